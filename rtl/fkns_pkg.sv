@@ -1,0 +1,34 @@
+// ============================================================================
+// fkns_pkg.sv    Shared sizes of the noise suppressor
+// ============================================================================
+
+package fkns_pkg;
+
+  // ==========================================================================
+  // Tile geometry
+  // ==========================================================================
+
+  localparam int TILE_EDGE      = 64;
+  localparam int TILE_SAMPLES   = TILE_EDGE * TILE_EDGE;
+  localparam int TILE_BEATS     = TILE_SAMPLES / 4;
+  localparam int TILE_SLOTS     = TILE_SAMPLES / 2;
+  localparam int SWEEP_WORDS    = TILE_SAMPLES / 16;
+
+  // ==========================================================================
+  // Memories (fixed at every tile edge)
+  // ==========================================================================
+
+  localparam int BUFFER_WORDS   = 512;
+  localparam int BUFFER_ADDR_W  = 9;
+  localparam int MACRO_WORDS    = 256;
+  localparam int MACRO_ADDR_W   = 8;
+
+  // ==========================================================================
+  // Block
+  // ==========================================================================
+
+  localparam int PARTITIONS     = 4;
+  localparam int FIBERS         = 8;
+  localparam int SCAN_CHAINS    = 20;
+
+endpackage
