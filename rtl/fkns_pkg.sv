@@ -23,6 +23,13 @@ package fkns_pkg;
   localparam int MACRO_WORDS    = 256;
   localparam int MACRO_ADDR_W   = 8;
 
+  // read request to read data at the requester
+  localparam int BUFFER_READ_LATENCY = 3;
+
+  // read request to gained write request of one tile word
+  localparam int GAIN_LATENCY        = 19;
+  localparam int GAIN_LATENCY_MAX    = 20;
+
   // ==========================================================================
   // Block
   // ==========================================================================
