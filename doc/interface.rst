@@ -1,0 +1,735 @@
+===================================================
+Veranda-FKNS adaptive f-k noise suppressor
+===================================================
+
+-----------------------
+Interface
+-----------------------
+
+1 Top-level ports
+=================
+
+The top level ``fkns`` has three interfaces in the core clock and one in the APB
+clock. Each interface is placed on the edge that faces its neighbor, with the
+external delay given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - Interface
+     - Edge
+     - External delay
+     - Clock
+   * - input stream
+     - south, centre
+     - 380 ps
+     - ``clk``
+   * - output stream
+     - north, centre
+     - 420 ps
+     - ``clk``
+   * - APB
+     - west
+     - 4.5 ns
+     - ``pclk``
+   * - test
+     - west
+     - 4.5 ns
+     - ``clk``, and ``pclk`` for chain 19
+   * - resets
+     - west
+     - asynchronous
+     - synchronized inside
+
+The ports are listed in the following table. No output has a combinational
+path from an input. ``in_ready``, ``out_valid`` and ``out_data`` come from
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.941 ns (10 ns in shift mode)
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized into ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronized into ``pclk`` and ``clk``
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - the input carries a beat
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes a beat at this edge
+   * - ``in_data``
+     - in
+     - 64
+     - ``clk``
+     - four samples of one pulse, sample i in bits 16i+15:16i
+   * - ``in_fiber``
+     - in
+     - 3
+     - ``clk``
+     - fiber tag, 0 to 7
+   * - ``in_tile``
+     - in
+     - 16
+     - ``clk``
+     - tile tag
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a tile
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - the output carries a beat
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the neighbor takes a beat at this edge
+   * - ``out_data``
+     - out
+     - 64
+     - ``clk``
+     - four cleaned samples, same layout as ``in_data``
+   * - ``out_fiber``
+     - out
+     - 3
+     - ``clk``
+     - fiber tag of the tile
+   * - ``out_tile``
+     - out
+     - 16
+     - ``clk``
+     - tile tag of the tile
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - beat 1,024 of the tile
+   * - ``psel``
+     - in
+     - 1
+     - ``pclk``
+     - APB select
+   * - ``penable``
+     - in
+     - 1
+     - ``pclk``
+     - APB access phase
+   * - ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - 1 for a write
+   * - ``paddr``
+     - in
+     - 16
+     - ``pclk``
+     - byte address
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid with ``pready`` on a read without error
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - ends the access phase
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - error, valid with ``pready``
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 1 in ``shift`` mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in ``shift`` and ``capture`` modes
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk``, ``pclk``
+     - chain inputs, bit 19 in ``pclk``
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk``, ``pclk``
+     - chain outputs, forced low unless ``scan_en`` is high
+
+The scan chains and the mode settings are given in the Veranda-FKNS
+specification, sections 7.1 and 11.1.
+
+2 Streams at the top
+====================
+
+2.1 Input
+---------
+
+A beat is transferred at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high. ``in_data``, ``in_fiber``, ``in_tile`` and
+``in_last`` are sampled only in such a cycle, so the block places no rule on the
+input in other cycles. ``in_ready`` does not depend on ``in_valid`` in the same
+cycle. A tile is 1,024 beats of one fiber, pulse by pulse, with ``in_last`` on
+its last beat, and beats of different tiles never interleave. The framing rules
+for short, long and mixed tiles are given in the Veranda-FKNS specification,
+section 6.1.
+
+The ingress lowers ``in_ready`` whenever it cannot take another beat.
+``in_ready`` is always low in the following cases:
+
+* while ``CTRL.enable`` is 0,
+* while a memory test runs,
+* while the core is in reset,
+* while a tile waits for a tile credit of its partition,
+* in the cycle in which a dropped tile is closed on its partition.
+
+Every accepted beat of a good tile is delivered. A stall at ``in_ready`` never
+loses data.
+
+2.2 Output
+----------
+
+A beat is transferred at a rising edge of ``clk`` at which ``out_valid`` and
+``out_ready`` are both high. Once ``out_valid`` is high, it stays high and
+``out_data``, ``out_fiber``, ``out_tile`` and ``out_last`` stay unchanged until
+the beat is transferred. A core reset is the one exception. Tiles leave whole,
+in the order in which they closed at the input, with ``out_last`` on beat 1,024.
+``out_fiber`` and ``out_tile`` repeat the tags of the input tile on every beat.
+Every output sample is the cleaned sample of the same pulse and channel.
+
+The block sustains two samples per cycle when tiles arrive in rotation over the
+fibers and ``out_ready`` stays high. ``out_ready`` held low stalls the output
+and, once the buffers are full, the input, without loss.
+
+3 APB
+=====
+
+The APB slave takes 32-bit accesses at byte addresses, without byte strobes.
+``pready`` stays low in the access phase until the ``clk`` side has answered,
+which takes a few ``pclk`` cycles, and its count is not fixed. A profile access
+takes a few ``clk`` cycles more for the read-modify-write. ``pslverr`` is valid
+with ``pready``, and an access that ends with ``pslverr`` has no effect.
+``prdata`` has no meaning in such an access. An access ends with ``pslverr`` in
+the following cases:
+
+* ``paddr[1:0]`` is not 0,
+* the address is not in the register map of section 4,
+* the access writes ``CTRL`` or reads or writes a profile entry while a memory
+  test runs,
+* its request reaches the ``clk`` side while the core is in reset.
+
+A write to a read-only register is ignored and ends without error. A read of a
+write-only register returns 0. Bits that are not listed read as 0 and are
+ignored on write.
+
+4 Registers
+===========
+
+The registers are listed in the following table. Access types are RO (read
+only), RW (read and write), W1C (write 1 to clear) and WO (write only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 16 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x464B_0100
+     - [31:0] block identification
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - [0] enable, 1 lets the input take beats
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [3:0], see below
+   * - 0x000C
+     - ``ERR``
+     - W1C
+     - 0x0000_0000
+     - [4:0], see below
+   * - 0x0010
+     - ``FIBER_KIND``
+     - RW
+     - 0x0000_0000
+     - [f] profile kind of fiber f (0 subsea, 1 highway), f = 0 to 7
+   * - 0x0014
+     - ``NOISE_SHIFT``
+     - RW
+     - 0x0000_0004
+     - [3:0] averaging shift s, 0 to 15
+   * - 0x0018
+     - ``POWER_SHIFT``
+     - RW
+     - 0x0000_0000
+     - [4f+3:4f] power shift ps of fiber f, 0 to 15
+   * - 0x001C
+     - ``NOISE_RESTART``
+     - WO
+     - reads 0
+     - [f] write 1 to restart the noise estimate of fiber f
+   * - 0x0020
+     - ``TILES_IN``
+     - RO
+     - 0x0000_0000
+     - [15:0] good tiles accepted, wraps
+   * - 0x0024
+     - ``TILES_OUT``
+     - RO
+     - 0x0000_0000
+     - [15:0] tiles delivered, wraps
+   * - 0x0028
+     - ``TILES_DROPPED``
+     - RO
+     - 0x0000_0000
+     - [15:0] tiles dropped, wraps
+   * - 0x0030
+     - ``BIST_CTRL``
+     - WO
+     - reads 0
+     - [0] write 1 to start the memory test
+   * - 0x0034
+     - ``BIST_FAIL``
+     - RO
+     - 0x0000_0000
+     - [25:0] fail map, see below
+   * - 0x8000 + 4e
+     - ``PROFILE_SUBSEA[e]``
+     - RW
+     - kept
+     - subsea profile entry e, e = 0 to 2,047
+   * - 0xA000 + 4e
+     - ``PROFILE_HIGHWAY[e]``
+     - RW
+     - kept
+     - highway profile entry e, e = 0 to 2,047
+
+The addresses 0x002C, 0x0038, 0x003C, 0x0040 to 0x7FFF and 0xC000 to 0xFFFF
+are not mapped. The profile entries keep their contents through a reset and are
+undefined after a memory test. Their fields (beta, floor and pass) and the bins
+that entry e serves are given in the Veranda-FKNS specification, sections 3.4
+and 3.5.
+
+The bits of ``STATUS`` are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - busy
+     - a tile is in flight in the ingress, the egress or any partition buffer
+   * - 1
+     - bist running
+     - a memory test runs
+   * - 2
+     - bist done
+     - a memory test has finished since the last start or reset
+   * - 3
+     - bist pass
+     - bist done, and ``BIST_FAIL`` is 0
+
+The bits of ``ERR`` are given in the following table. Each is set by its event
+and cleared by writing 1 to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - short tile
+     - a tile closed with ``in_last`` before beat 1,024
+   * - 1
+     - long tile
+     - beat 1,024 of a tile came without ``in_last``
+   * - 2
+     - tag change
+     - a beat's fiber or tile tag differed from that of the open tile, or of
+       the long tile whose beats are being dropped
+   * - 3
+     - bist refused
+     - a memory test start was refused
+   * - 4
+     - partition protocol
+     - a partition received a load beat with no buffer to take it
+
+Every dropped tile adds one to ``TILES_DROPPED``, whatever the reason. A long
+tile whose discarded beats end in a tag change is counted once.
+
+The bits of ``BIST_FAIL`` are given in the following table. They are valid
+while ``STATUS`` bit 2 is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Macro
+   * - 0
+     - subsea profile SRAM
+   * - 1
+     - highway profile SRAM
+   * - 2 + 6p + m
+     - macro m of partition p: m = 0 and 1 tile buffer 0, m = 2 and 3 tile
+       buffer 1, m = 4 and 5 noise SRAMs of fiber slots 0 and 1
+
+5 Partition ports
+=================
+
+Every partition port is registered inside the partition, and every port is in
+the ``clk`` domain. The ports of ``fkns_part`` are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, already synchronized by the top, piped again
+       inside
+   * - ``ld_valid``
+     - in
+     - 1
+     - a load beat
+   * - ``ld_data``
+     - in
+     - 64
+     - four windowed samples
+   * - ``ld_slot``
+     - in
+     - 1
+     - fiber slot (fiber mod 2), valid on every beat
+   * - ``ld_kind``
+     - in
+     - 1
+     - profile kind of the fiber, valid on every beat
+   * - ``ld_tile``
+     - in
+     - 16
+     - tile tag, valid on every beat
+   * - ``ld_last``
+     - in
+     - 1
+     - closes the tile, which is kept only if this is its beat 1,024
+   * - ``ld_free``
+     - out
+     - 1
+     - one pulse each time a tile buffer becomes free
+   * - ``ul_valid``
+     - out
+     - 1
+     - an unload beat
+   * - ``ul_credit``
+     - in
+     - 1
+     - one pulse for each beat that the egress can take
+   * - ``ul_data``
+     - out
+     - 64
+     - four cleaned samples
+   * - ``ul_slot``
+     - out
+     - 1
+     - fiber slot of the tile
+   * - ``ul_tile``
+     - out
+     - 16
+     - tile tag
+   * - ``ul_last``
+     - out
+     - 1
+     - beat 1,024 of the tile
+   * - ``prof_in_valid``
+     - in
+     - 1
+     - broadcast word valid, from the west
+   * - ``prof_in_kind``
+     - in
+     - 1
+     - 0 subsea, 1 highway
+   * - ``prof_in_addr``
+     - in
+     - 8
+     - profile word address a
+   * - ``prof_in_data``
+     - in
+     - 256
+     - profile word a, entries 8a to 8a+7
+   * - ``prof_out_valid``, ``prof_out_kind``, ``prof_out_addr``,
+       ``prof_out_data``
+     - out
+     - 1, 1, 8, 256
+     - the broadcast one register later, to the east
+   * - ``cfg_noise_shift``
+     - in
+     - 4
+     - averaging shift s (``NOISE_SHIFT``)
+   * - ``cfg_power_shift``
+     - in
+     - 8
+     - power shift of slot 0 in [3:0] and slot 1 in [7:4]
+       (``POWER_SHIFT[8p+7:8p]`` for partition p)
+   * - ``cfg_noise_restart``
+     - in
+     - 2
+     - one-cycle pulse per slot, restarts that slot's estimate
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse, runs the March test of the six macros
+   * - ``bist_done``
+     - out
+     - 1
+     - level, high from the end of a test until the next ``bist_start`` or
+       reset
+   * - ``bist_fail``
+     - out
+     - 6
+     - one bit per macro m, valid with ``bist_done``
+   * - ``err_credit``
+     - out
+     - 1
+     - one-cycle pulse, a load beat arrived with no buffer to take it
+   * - ``busy``
+     - out
+     - 1
+     - level, a tile buffer is not free
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 4
+     - inputs of chains 0 to 3
+   * - ``scan_out``
+     - out
+     - 4
+     - outputs of chains 0 to 3, tied low in the RTL until the chains are
+       stitched in layout
+
+6 Streams between the top and the partitions
+============================================
+
+6.1 Load stream
+---------------
+
+The load stream has no ready signal, and a partition takes a beat in every cycle
+in which ``ld_valid`` is high. The top opens a tile on partition p only while it
+holds a tile credit for p, and holds two credits per partition after reset. The
+partition loads one buffer at a time, in load order. A tile is kept when
+``ld_last`` comes on its beat 1,024. A tile closed earlier by ``ld_last`` is
+discarded, its buffer is freed, and ``ld_free`` pulses. ``ld_free`` also pulses
+when the unload of a buffer ends. Each pulse returns one tile credit. A load beat
+that finds no buffer is a protocol error, reported by ``err_credit`` and
+``ERR`` bit 4.
+
+6.2 Unload stream
+-----------------
+
+The unload stream is credit-based in beats. Each pulse of ``ul_credit`` allows
+the partition one beat, and the partition sends at most one beat per credit,
+in any later cycle. The egress gives credits only to the partition whose tile is
+at the head of the order FIFO, exactly 1,024 per tile and never more than its
+output FIFO can take. The partition unloads its tiles in load order, with
+``ul_last`` on beat 1,024.
+
+6.3 Profile bus
+---------------
+
+The top drives the profile bus into ``u_part0``. Each partition registers the
+bus once and drives it on ``prof_out_*`` to the next partition, and the
+``prof_out_*`` ports of ``u_part3`` are left open. In every four-cycle slot the
+bus carries the subsea word in the first cycle and the highway word in the
+second, as given in the Veranda-FKNS specification, section 5.1.
+
+7 Resets
+========
+
+7.1 Resets during a transfer
+----------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The outcome of
+a reset that meets a transfer is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Transfer
+     - Core reset (``rst_n``)
+     - APB reset (``presetn``)
+   * - input tile
+     - every accepted beat is discarded, and ``in_ready`` is low
+     - no effect
+   * - output tile
+     - ``out_valid`` falls, and the tile ends without ``out_last``
+     - no effect
+   * - tiles in the partitions
+     - discarded
+     - no effect
+   * - APB access
+     - ends with ``PSLVERR`` and no effect, unless its answer was decided at a
+       ``clk`` edge before the reset
+     - both ends of the handshake return to idle, and a write in flight may
+       or may not take effect
+   * - profile write in flight
+     - ends with ``PSLVERR``, and the entry holds the old or the new value
+     - may or may not take effect
+   * - credits
+     - the top holds two tile credits per partition, the egress holds no
+       beat credit, credit pulses in flight are discarded, every partition
+       buffer is free
+     - no effect
+   * - memory test
+     - stops, every macro is undefined, ``STATUS`` bits 1 to 3 clear
+     - no effect
+
+When both resets are asserted together, each has its own outcome from the table.
+The minimum lengths are given in the Veranda-FKNS specification, section 7.3.
+
+7.2 First access after a reset
+------------------------------
+
+After a core reset the registers hold their reset values, so ``CTRL.enable`` is
+0 and ``in_ready`` stays low until a write sets it. The first beat accepted
+afterwards opens a tile, so the remainder of a tile that was cut by the reset is
+framed as a new tile and is dropped by the framing rules. An APB request that
+reaches the ``clk`` side in the first cycle after the core reset ends is carried
+out normally, and one that reached it during the reset ended with ``PSLVERR``.
+The first tile of every fiber after a core reset is a first tile for its noise
+estimate.
+
+After an APB reset the ``clk`` end of the handshake leaves reset two ``clk``
+cycles after ``presetn`` rises, and the ``pclk`` end two ``pclk`` cycles after.
+An access whose access phase starts before the ``pclk`` end has left reset waits
+and then completes normally. When both resets end together, the first APB access
+is carried out normally if the core has left reset when its request reaches the
+``clk`` side, and ends with ``PSLVERR`` otherwise.
+
+8 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is given in
+the following table, or it is stated that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - APB profile write and the broadcast read of the same word
+     - The write is a read-modify-write of the whole 256-bit word in cycles that
+       the broadcast leaves free. The broadcast reads a whole word in one
+       cycle, so it carries the old or the new word, never a mix within one
+       entry. The order is free.
+   * - APB profile read and the broadcast
+     - The read returns the entry as written last. The order is free.
+   * - profile write during a gain pass
+     - A tile takes each profile word once, and every bin of that word uses
+       the same version. A tile whose gain pass spans profile writes may use
+       the old entry for some bins and the new one for others. For a defined
+       result the profiles are written while ``CTRL.enable`` is 0 and
+       ``STATUS.busy`` is 0.
+   * - ``NOISE_SHIFT`` or ``POWER_SHIFT`` written while tiles are in flight
+     - A tile whose gain pass is running may use the old or the new value for
+       each bin. Tiles whose gain pass starts after the write use the new value.
+   * - ``FIBER_KIND`` written while a tile of that fiber is loading
+     - The tile may use either kind. Tiles that open after the write use the new
+       kind.
+   * - ``NOISE_RESTART`` during a gain pass of that fiber slot
+     - The running tile completes with the old estimate and writes it back. The
+       restart takes effect at the slot's next tile, which uses N' = P and t = 0.
+       A restart of the other slot has no effect on the running pass.
+   * - ``CTRL.enable`` cleared during a tile
+     - ``in_ready`` falls. The open tile stays open and continues when enable is
+       set again. Tiles already accepted are processed and delivered.
+   * - ``BIST_CTRL`` start while ``CTRL.enable`` is 1, ``STATUS.busy`` is 1 or
+       a test runs
+     - The start is refused and sets ``ERR`` bit 3. No test runs, and the write
+       itself ends without error.
+   * - memory test and stream traffic
+     - A test starts only with the block idle and disabled. While it runs,
+       ``in_ready`` is low and the broadcast stops.
+   * - memory test and APB
+     - Writes to ``CTRL`` and every profile access end with ``PSLVERR`` and no
+       effect. Other registers are accessed normally.
+   * - memory test end and ``NOISE_RESTART``
+     - Every estimate restarts after a test, so the order is free.
+   * - ``ERR`` write of 1 and a new event of the same bit in the same cycle
+     - The bit stays set.
+   * - read of ``TILES_IN``, ``TILES_OUT`` or ``TILES_DROPPED`` while it counts
+     - The read returns the value before or after the count.
+   * - two tiles in a row for one partition without a free buffer
+     - ``in_ready`` stays low until ``ld_free`` returns a credit. No beat is
+       lost.

@@ -1,0 +1,1372 @@
+===================================================
+Veranda-FKNS adaptive f-k noise suppressor
+===================================================
+
+-----------------------
+Specification
+-----------------------
+
+1 Function
+==========
+
+Veranda-FKNS removes stationary noise from distributed acoustic sensing data in
+the frequency-wavenumber (f-k) domain. It serves eight fibers of 40 km with 1 m
+channels. Tiles of 64 channels by 64 pulses of 16-bit strain rate arrive on a
+64-bit stream, overlapped by half in both directions upstream. Each tile is
+windowed, transformed in two dimensions, scaled bin by bin with a
+spectral-subtraction gain against a recursively averaged noise spectrum of its
+fiber, transformed back and returned in arrival order with its tags. Overlap-add
+is done downstream.
+
+The block is a top level (``fkns``) with four identical hardened partitions
+(``fkns_part``, instances ``u_part0`` to ``u_part3`` from west to east). Fiber f
+is served by partition f/2 in fiber slot f mod 2. The top holds a subsea and a
+highway profile of over-subtraction, gain floor and velocity mask per bin, loaded
+over APB, and broadcasts them to the partitions.
+
+1.1 Data flow
+-------------
+
+A tile passes through the steps in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 20 20
+
+   * - Step
+     - Operation
+     - Unit
+     - Place
+   * - 1
+     - Accept beats, frame tiles on ``in_last``, check tags
+     - ``fkns_ingress``
+     - south strip
+   * - 2
+     - Apply the 2-D periodic Hann window (section 4.1)
+     - ``fkns_ingress``
+     - south strip
+   * - 3
+     - Steer to partition f/2 against a tile credit
+     - ``fkns_ingress``
+     - south strip
+   * - 4
+     - Write the beats into a free tile buffer
+     - ``part_loader``
+     - partition
+   * - 5
+     - Forward row pass and forward column pass
+     - ``part_fft``, ``part_sequencer``
+     - partition
+   * - 6
+     - Gain pass: power, noise update, divide, gain, apply
+     - ``part_gain``, ``part_noise``, ``part_profile``
+     - partition
+   * - 7
+     - Inverse column pass and inverse row pass
+     - ``part_fft``, ``part_sequencer``
+     - partition
+   * - 8
+     - Read the finished buffer out against beat credits
+     - ``part_unloader``
+     - partition
+   * - 9
+     - Return the tiles in arrival order
+     - ``fkns_egress``
+     - north strip
+
+1.2 Throughput
+--------------
+
+Every partition must finish a tile in 8,192 ``clk`` cycles. Four partitions then
+process 4 x 4,096 samples in 8,192 cycles, which is two samples per cycle or
+2.125 GS/s at 1.0625 GHz. After the fourfold overlap this serves 531 MS/s of
+fiber data, above the 512 MS/s of eight fibers of 40,000 channels at 1.6 kHz.
+The rate holds when tiles arrive in rotation over the fibers. A long run of
+tiles for one partition, or ``out_ready`` held low, stalls the input at
+``in_ready`` without loss.
+
+2 Units
+=======
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers are
+reached only through the wrappers ``fkns_sram_256x128``, ``fkns_sram_256x256``,
+``fkns_clock_gate`` and ``fkns_sync``.
+
+2.1 Top level
+-------------
+
+The units of the top level are listed in the following table with their
+planned cell counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``fkns_ingress``
+     - Skid buffer, framing and tag checks, window (eight multipliers),
+       steering, tile credits
+     - 7,000
+   * - ``fkns_egress``
+     - Order FIFO of partition numbers, beat credits, output FIFO
+     - 2,000
+   * - ``fkns_profile``
+     - Two profile SRAMs, APB read-modify-write, broadcast sequencer
+     - 2,500
+   * - ``fkns_apb``
+     - APB slave in ``pclk`` and four-phase handshake into ``clk``
+     - 1,200
+   * - ``fkns_regs``
+     - Control and status registers in ``clk``
+     - 900
+   * - ``fkns_mbist``
+     - March test of the profile SRAMs, sequencing of the partition tests,
+       fail map
+     - 1,600
+   * - ``fkns_strip``
+     - Register stages on the long runs between the stream units and the
+       partitions
+     - 2,000
+   * - synchronizers, clock gates
+     -
+     - 300
+   * - total
+     -
+     - 17,500
+
+2.2 Partition
+-------------
+
+The units of a partition are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``part_loader``
+     - Load beats into 128-bit words of the loading buffer, return tile credits
+     - 900
+   * - ``part_buffers``
+     - Four tile-buffer SRAMs, port scheduling between loader, engine, gain
+       unit and unloader
+     - 900
+   * - ``part_fft``
+     - Two-lane pipelined radix-2\ :sup:`2` engine for both directions, twiddle
+       tables, split and merge of packed sequences, output reorder
+     - 14,000
+   * - ``part_sequencer``
+     - Pass order, address generation, transposition, buffer states
+     - 1,500
+   * - ``part_gain``
+     - Power, noise update, divide, gain and apply, two bins per cycle
+     - 9,500
+   * - ``part_noise``
+     - Two noise-spectrum SRAMs, one per fiber slot, and two extra real-bin
+       values per slot
+     - 400
+   * - ``part_profile``
+     - Broadcast feedthrough register and two capture registers
+     - 1,100
+   * - ``part_unloader``
+     - Words of the finished buffer to output beats
+     - 700
+   * - ``part_mbist``
+     - March test of the six SRAMs
+     - 1,100
+   * - reset pipeline, clock gates
+     -
+     - 200
+   * - total
+     -
+     - 30,300
+
+The statement of work estimates 27,000 cells per partition and 16,000 at the
+top, about 12% below these sums. Hold buffers at the SRAM inputs, about five per
+input, add about 4,100 cells in a partition and 2,700 at the top. They are
+placed in layout and are reported on their own line. The counts are corrected
+unit by unit from the first synthesis. The design is neither padded nor cut to
+meet an estimate.
+
+2.3 Synthesized size per unit
+-----------------------------
+
+The following table receives the cell count of every unit from the first
+synthesis of each level. No synthesis has been run for this release yet.
+
+.. list-table:: Synthesized size per unit
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Unit
+     - Cells from synthesis
+   * - ``fkns``
+     - every unit of section 2.1
+     - not yet measured
+   * - ``fkns_part``
+     - every unit of section 2.2
+     - not yet measured
+   * - ``fkns_part``
+     - hold buffers after layout
+     - not yet measured
+   * - ``fkns``
+     - hold buffers after layout
+     - not yet measured
+
+3 Formats and memories
+======================
+
+3.1 Samples, beats and tiles
+----------------------------
+
+A sample is a signed 16-bit integer. A complex value is held in 32 bits, with
+the real part in bits 15:0 and the imaginary part in bits 31:16.
+
+A beat carries four samples of one pulse at four consecutive channels. Sample i
+(i = 0 to 3) is in bits 16i+15:16i. A tile is 1,024 consecutive beats, and beat
+b (b = 0 to 1,023) carries pulse p = b / 16 at channels c = 4 (b mod 16) + i.
+The sample at pulse p and channel c is written x[p][c]. The input stream, the
+output stream, the load stream (``ld_data``) and the unload stream (``ul_data``)
+all use this layout.
+
+3.2 Memories
+------------
+
+All 26 macros are single-port and read or write one whole word per cycle without
+a bit mask. Read data is valid only in the cycle after the read. The project's
+behavioural models drive unknown read data in every other cycle, so no unit may
+rely on read data being held. The macros are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Group
+     - Macro
+     - Count
+     - Contents
+   * - tile buffers 0 and 1
+     - ``fakeram_256x128``
+     - 4 per partition
+     - one tile per buffer (two macros, 512 words of 128 bits)
+   * - noise spectra
+     - ``fakeram_256x128``
+     - 2 per partition
+     - 2,048 noise values of 16 bits for one fiber slot
+   * - profiles
+     - ``fakeram7_256x256``
+     - 2 at the top
+     - 2,048 entries of 32 bits, subsea and highway
+
+Within a tile buffer, consecutive word addresses alternate between the two
+macros. The memory test reports the macros of a partition as m = 0 to 5: m = 0
+and 1 are buffer 0, m = 2 and 3 are buffer 1, m = 4 and 5 are the noise SRAMs of
+fiber slots 0 and 1.
+
+3.3 Load format
+---------------
+
+The loader writes one buffer word per two beats. Word 8p + g (g = 0 to 7) holds
+x[p][8g] to x[p][8g+7]: beat 16p + 2g in bits 63:0 and beat 16p + 2g + 1 in bits
+127:64. The forward row pass reads this format, and the inverse row pass leaves
+the cleaned samples so that the unloader returns them in the same beat order.
+Formats between passes are internal to the partition. They follow the rule that
+every pass writes in place and writes a word only after its last read of it in
+that pass.
+
+3.4 Logical tile words and the slot map
+---------------------------------------
+
+After the forward column pass a buffer holds the tile spectrum as 2,048
+complex slots, numbered by entry index e = 0 to 2,047. Logical tile word t
+(t = 0 to 511) holds entries 4t to 4t+3, entry 4t+i in bits 32i+31:32i with the
+real part low. The gain pass addresses logical words, and ``part_buffers`` maps
+each to its physical place.
+
+The bins are named (f, kx), where f is the frequency along pulses and kx the
+wavenumber along channels, both 0 to 63. A real tile has 2,050 distinct bins:
+the 1,984 complex bins with f = 1 to 31, the 31 complex bins with f = 0 and
+kx = 1 to 31, the 31 with f = 32 and kx = 1 to 31, and the four real bins (0, 0),
+(0, 32), (32, 0) and (32, 32). The remaining bins are complex conjugates of
+these.
+
+Entry e is split as e = 4t + pos and t = 32j + kappa, with j = 0 to 15,
+kappa = 0 to 31 and pos = 0 to 3. The mirror of kappa is m(kappa) = 64 - kappa,
+and m(0) = 32. In the general case (j of 1 or more, or pos of 2 or more) the
+entry holds one complex bin:
+
+* f = 2j + (pos / 2), using integer division,
+* kx = kappa for even pos and kx = m(kappa) for odd pos.
+
+For j = 0 and pos = 0 or 1 the entry holds a bin of the f = 0 sequence (pos 0)
+or the f = 32 sequence (pos 1) at kx = kappa. At kappa = 0 these two entries are
+the packed slots, each holding two real bins. The following table lists the
+special entries and the first and last entries of the general case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Entry e
+     - t, pos
+     - Bins (f, kx)
+     - Note
+   * - 0
+     - 0, 0
+     - (0, 0) and (0, 32)
+     - packed slot S0, (0, 0) in the real part, (0, 32) in the imaginary part
+   * - 1
+     - 0, 1
+     - (32, 0) and (32, 32)
+     - packed slot S1, (32, 0) in the real part, (32, 32) in the imaginary part
+   * - 2
+     - 0, 2
+     - (1, 0)
+     - general case
+   * - 3
+     - 0, 3
+     - (1, 32)
+     - general case, m(0) = 32
+   * - 4
+     - 1, 0
+     - (0, 1)
+     - f = 0 sequence, A[1]
+   * - 5
+     - 1, 1
+     - (32, 1)
+     - f = 32 sequence, B[1]
+   * - 4 kappa
+     - kappa, 0
+     - (0, kappa)
+     - A[kappa], kappa = 1 to 31
+   * - 4 kappa + 1
+     - kappa, 1
+     - (32, kappa)
+     - B[kappa], kappa = 1 to 31
+   * - 127
+     - 31, 3
+     - (1, 33)
+     - last entry of j = 0
+   * - 128
+     - 32, 0
+     - (2, 0)
+     - first entry of j = 1
+   * - 2,047
+     - 511, 3
+     - (31, 33)
+     - last entry
+
+This is the order in which the forward column pass writes its results, with
+lane 0 on column 2j and lane 1 on column 2j + 1. The profile entries and the
+noise values use the same entry index, so that profile entry e applies to the
+bins of slot e.
+
+3.5 Noise and profile words
+---------------------------
+
+Each fiber slot holds 2,050 noise values N, numbered by bin index b. The index
+b = e names the one bin of every complex entry and the real-part bin of entries
+0 and 1. The imaginary-part bins of entries 0 and 1 are b = 2,048 and b = 2,049.
+The storage of the noise values of one fiber slot is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Contents
+   * - noise SRAM word a (a = 0 to 255)
+     - N of bins 8a to 8a+7, bin 8a+i in bits 16i+15:16i, unsigned
+   * - first register in ``part_noise``
+     - N of bin 2,048, bin (0, 32)
+   * - second register in ``part_noise``
+     - N of bin 2,049, bin (32, 32)
+
+Profile SRAM word a (a = 0 to 255) holds entries 8a to 8a+7, entry 8a+i in bits
+32i+31:32i. The fields of one profile entry are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Bits
+     - Name
+     - Format
+     - Meaning
+   * - 15:0
+     - beta
+     - unsigned Q4.12
+     - over-subtraction factor, 0 to 15.9998
+   * - 30:16
+     - floor
+     - unsigned Q0.15
+     - smallest gain inside the pass region, 0 to 0.99997
+   * - 31
+     - pass
+     - 1 bit
+     - 1 inside the velocity pass region (subtraction applies), 0 outside
+       (the gain is the floor)
+
+The two real bins of entry 0 share one profile entry, as do those of entry 1.
+A profile sweep of 256 words covers the tile words 2a and 2a + 1 and the noise
+word a for every profile word a.
+
+4 Arithmetic
+============
+
+Rounding is round half up (add half, then shift right arithmetically) unless
+stated otherwise. sat16 limits a value to -32,768 to 32,767. The reference model
+must follow the rules of this section bit for bit.
+
+4.1 Window
+----------
+
+The window is a 2-D periodic Hann window. The 1-D weight is the unsigned 16-bit
+value W[n] = round(32,768 (0.5 - 0.5 cos(2 pi n / 64))), rounded half away from
+zero, for n = 0 to 63, so W[0] = 0 and W[32] = 32,768. Each sample is windowed
+as follows::
+
+   wpc    = (W[p] * W[c] + 16384) >> 15              unsigned, at most 32768
+   xw     = (x[p][c] * wpc + 16384) >>> 15           signed, fits 16 bits
+
+Each beat needs four products W[p] W[c] and four products x wpc. The periodic
+weights satisfy W[n] + W[n+32] = 32,768 exactly, and wpc(p, c) + wpc(p+32, c)
+is at most 32,768.
+
+4.2 Transform engine
+--------------------
+
+One lane computes a 64-point DFT, X[k] = sum of x[n] exp(-2 pi i n k / 64), by
+radix-2\ :sup:`2` decimation in frequency in three double stages. Stage 2t is a
+butterfly of points 32 / 4\ :sup:`t` apart (BF-I) and stage 2t + 1 combines its
+results with the factor -j folded into the add and subtract (BF-II). After
+double stages 0 and 1 the four outputs of a group are multiplied by the twiddle
+factors W64 to the powers 0, 2n, n and 3n, each times 64 / L for a group of L
+points. The results leave in bit-reversed index order and the engine returns
+them in natural or mirrored-pair order (section 5.3).
+
+Each butterfly output is rounded with the stage shift s as
+R(v, s) = sat16((v + 2\ :sup:`s-1`) >>> s), or sat16(v) for s = 0, computed per
+component on 17-bit sums. A twiddle factor W64 to the power m is held in Q1.14
+as wc = round(16,384 cos(2 pi m / 64)) and ws = round(-16,384 sin(2 pi m / 64)),
+rounded half away from zero. The product with a point (xr, xi) is::
+
+   re = sat16((xr * wc - xi * ws + 8192) >>> 14)
+   im = sat16((xr * ws + xi * wc + 8192) >>> 14)
+
+The power m = 0 leaves the point unchanged and can be bypassed. The inverse
+transform is swap(FFT64(swap(x))), where swap(a + jb) = b + ja, which gives the
+inverse DFT without its factor 1/64. The same hardware serves both directions
+and only the stage shifts differ.
+
+The stage shifts and the gain of each 1-D pass against the exact DFT are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Direction
+     - Shifts, stages 0 to 5
+     - Gain of one pass
+   * - forward
+     - 0, 1, 1, 1, 1, 1
+     - 1/32 of the DFT
+   * - inverse
+     - 1, 0, 0, 0, 0, 0
+     - 32 times the inverse DFT (with its 1/64)
+
+In the forward passes stage 0 has no shift and still cannot overflow. Its sums
+add the point at n to the point at n + 32, and because the periodic Hann weights
+satisfy w[n] + w[n+32] = 1, each component of such a sum is at most full scale.
+This holds for the windowed samples in the row pass and, in magnitude, for the
+row-pass results in the column pass, since those are bounded by full scale times
+w[c] within rounding. The one exception, in the row pass, is 32,767 at both
+pulses 16 and 48 of channel 32, whose sum is 32,768 and saturates to 32,767. Each later stage halves
+its sums, so the magnitude of a partial result never exceeds that of its inputs.
+A component can still exceed full scale where two real sequences share one
+complex value, in the row pass and in the packed column, because a twiddle
+rotation can turn their combined magnitude (up to 1.41 times full scale) into
+one component. Such values saturate. Tiles below 0.7 of full scale on every
+sample do not saturate in the forward passes apart from rounding. In the inverse
+passes the gained spectrum can describe a tile larger than the input, and those
+values saturate as well.
+
+4.3 Real 2-D transform
+----------------------
+
+The 4,096 real samples of a tile are held as 2,048 complex values, which is
+exactly their number of degrees of freedom. The passes are:
+
+1. Row pass (forward, along pulses). For each channel pair u = 0 to 31 the
+   packed row z\ :sub:`u`\ [p] = xw[p][2u] + j xw[p][2u+1] is transformed to
+   Z\ :sub:`u`.
+2. Split of packed rows (on the column pass input). For f = 1 to 31 and
+   channel c with u = c / 2, with Za = Z\ :sub:`u`\ [f] and
+   Zb = Z\ :sub:`u`\ [64-f]::
+
+      even(Za, Zb) = (R(Za.re + Zb.re, 1), R(Za.im - Zb.im, 1))
+      odd(Za, Zb)  = (R(Za.im + Zb.im, 1), R(Zb.re - Za.re, 1))
+
+   X\ :sub:`c`\ [f] is even(Za, Zb) for even c and odd(Za, Zb) for odd c. The
+   shift of one is the exact factor 1/2 of the packing identity and does not
+   scale the data. The sequences f = 0 and f = 32 are real and are packed into
+   one complex column c0[2u] = (Z\ :sub:`u`\ [0].re, Z\ :sub:`u`\ [32].re) and
+   c0[2u+1] = (Z\ :sub:`u`\ [0].im, Z\ :sub:`u`\ [32].im).
+3. Column pass (forward, along channels). Y\ :sub:`f` is the transform of
+   X\ :sub:`c`\ [f] over c for f = 1 to 31, and C is the transform of c0.
+4. Split of the packed column (on the column pass output). For kappa = 1 to 31,
+   A[kappa] = even(C[kappa], C[64-kappa]) is bin (0, kappa) and
+   B[kappa] = odd(C[kappa], C[64-kappa]) is bin (32, kappa). The packed slots
+   are S0 = (C[0].re, C[32].re), holding A[0] and A[32], and
+   S1 = (C[0].im, C[32].im), holding B[0] and B[32]. The 2,050 distinct bins
+   now occupy the 2,048 slots of section 3.4.
+5. Gain pass (section 4.4), giving the gained slots.
+6. Merge of the packed column (on the inverse column pass input). For
+   kappa = 1 to 31::
+
+      lo(A, B) = (sat16(A.re - B.im), sat16(A.im + B.re))
+      hi(A, B) = (sat16(A.re + B.im), sat16(B.re - A.im))
+      C'[kappa]    = lo(A'[kappa], B'[kappa])
+      C'[64-kappa] = hi(A'[kappa], B'[kappa])
+
+   with C'[0] = (S0'.re, S1'.re) and C'[32] = (S0'.im, S1'.im). The columns
+   f = 1 to 31 already hold all 64 values of kx.
+7. Column pass (inverse) of Y'\ :sub:`f` for f = 1 to 31 and of C'.
+8. Row merge (on the inverse column pass output). For f = 1 to 31,
+   Z'\ :sub:`u`\ [f] = lo(X'\ :sub:`2u`\ [f], X'\ :sub:`2u+1`\ [f]) and
+   Z'\ :sub:`u`\ [64-f] = hi(X'\ :sub:`2u`\ [f], X'\ :sub:`2u+1`\ [f]). From
+   the packed column, Z'\ :sub:`u`\ [0] = (c'[2u].re, c'[2u+1].re) and
+   Z'\ :sub:`u`\ [32] = (c'[2u].im, c'[2u+1].im).
+9. Row pass (inverse). z'\ :sub:`u` is the inverse transform of
+   Z'\ :sub:`u`, and the output samples are out[p][2u] = z'\ :sub:`u`\ [p].re
+   and out[p][2u+1] = z'\ :sub:`u`\ [p].im.
+
+The scaling of each pass is summarized in the following table. With every gain
+at 1.0 the output equals the windowed input within rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pass
+     - Scaling
+     - Accumulated
+   * - window
+     - w[p] w[c], at most 1
+     - windowed tile
+   * - forward row pass
+     - 1/32
+     - DFT / 32
+   * - splits
+     - 1
+     - DFT / 32
+   * - forward column pass
+     - 1/32
+     - DFT / 1,024
+   * - gain pass
+     - g, at most 1
+     - gained spectrum
+   * - merges
+     - 1
+     -
+   * - inverse column pass
+     - 32 times the inverse DFT
+     -
+   * - inverse row pass
+     - 32 times the inverse DFT
+     - 1,024 times the inverse DFT, so 1 overall
+
+4.4 Gain pass
+-------------
+
+The gain pass treats every bin on its own. A complex slot is one bin, and each
+packed slot (entries 0 and 1) is two real bins, its real and its imaginary part.
+Its inputs per tile are the fiber slot, the profile kind of the fiber, the
+first-tile flag and the tile count t of that fiber slot, the averaging shift s
+(``NOISE_SHIFT``, 0 to 15) and the power shift ps of the fiber (``POWER_SHIFT``,
+0 to 15). For a bin of value (re, im), with im = 0 for a real bin, and its
+profile entry (beta, floor, pass)::
+
+   P32 = re*re + im*im                                 unsigned 32 bits
+   P   = min(65535, P32 >> ps)                         unsigned 16 bits
+   d   = 0                                             if s = 0
+   d   = (((((t & 15) << 12) | b) * 40503) mod 65536) >> (16 - s)    otherwise
+   N'  = P                                             on the first tile
+   N'  = N + floor((P - N + d) / 2^s)                  otherwise
+   Q   = 0 if N' = 0, else 65535 if N' >= 16 P, else floor(N' * 4096 / P)
+   T15 = (beta * Q) >> 9
+   G   = 0 if T15 >= 32768, else 32768 - T15
+   g   = max(floor, G) if pass = 1, else floor
+   out = (v * g + 16384) >>> 15                        for v = re and v = im
+
+The formats of the quantities are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Quantity
+     - Format
+     - Note
+   * - P32
+     - unsigned 32 bits
+     - at most 2\ :sup:`31`
+   * - P, N, N'
+     - unsigned 16 bits
+     - N' always lies between P and N, so it stays within 0 to 65,535
+   * - d
+     - unsigned, below 2\ :sup:`s`
+     - dither
+   * - Q
+     - unsigned Q4.12
+     - N' / P, 0 to 15.9998
+   * - T15
+     - unsigned Q8.15
+     - beta Q
+   * - G, g
+     - unsigned Q1.15, 0 to 32,768
+     - 32,768 is a gain of 1.0
+   * - out
+     - signed 16 bits
+     - never larger in magnitude than v
+
+N' is written back as the bin's new noise value. The floor division in the
+noise update is an arithmetic shift right, so a negative difference rounds
+towards minus infinity.
+
+Power shift
+  The power is taken from the full 32-bit re\ :sup:`2` + im\ :sup:`2`, shifted
+  right by the fiber's own ps and saturated to 16 bits. The shift exists because
+  the forward scaling of 1/1,024 leaves ordinary bins small. A noise-free sine
+  of amplitude 200 on one bin gives P32 of about 10,000, and white noise of
+  1,000 rms gives a mean P32 of about 550. A fixed shift of 14 would turn both
+  into P = 0 and force every such bin to the floor. For white noise of rms
+  sigma the mean P32 of a bin is sigma\ :sup:`2` (sum of w\ :sup:`2`)\ :sup:`2`
+  / 2\ :sup:`20` = 5.5 x 10\ :sup:`-4` sigma\ :sup:`2`. A power shift that puts
+  the mean noise power after the shift near 2\ :sup:`8` keeps eight bits of
+  resolution in the estimate and leaves 24 dB above it before P saturates. This
+  gives ps = 1 for 1,000 rms and ps = 8 for broadband noise of 10,000 rms. A
+  saturated P raises Q above its true value, so it can only lower the gain of a
+  strong bin, by at most beta / 256 with the noise at 2\ :sup:`8`.
+
+Noise update and dither
+  The update is a recursive average with weight 2\ :sup:`-s`. Without the
+  dither the truncation would hold the estimate still for every rise smaller
+  than 2\ :sup:`s` and bias it low. The dither d is added before the shift and
+  is spread close to evenly below 2\ :sup:`s`, so the estimate has no material
+  bias and a small difference still moves it on average. The bin index b is e for every complex
+  slot and for the real-part bins of entries 0 and 1, and 2,048 + e for the
+  imaginary-part bins of entries 0 and 1. The dither is a function of b and t
+  only. It does not depend on arrival time, stalls, the sweep start address or
+  any free-running state, so identical input gives identical output. Because
+  40,503 is odd, the 16 tile counts of one bin give 16 different 16-bit
+  products.
+
+First tile
+  The tile count t counts the tiles of a fiber slot whose gain pass has run
+  since its estimate restarted. The first tile after a restart has t = 0 and
+  uses N' = P, so its quotient is 1.0 wherever P > 0 and its gain is
+  max(floor, 1 - beta). The estimate restarts on a core reset, on a write of 1
+  to the fiber's bit of ``NOISE_RESTART``, and for every fiber after a memory
+  test.
+
+Divider
+  The quotient Q = N' / P is formed in Q4.12 by a radix-4 digit recurrence of
+  eight stages, two quotient bits per stage. Its range is N' < 16 P. The range
+  compare is done in the noise update stage, before the divider, and a bin
+  outside the range gets Q = 65,535. Bins dominated by noise, with N' of 16 P
+  or more, therefore get the largest quotient, and P = 0 with N' > 0 falls in
+  the same case. The first tile, with N' = P, is inside the range.
+
+The special cases of the gain pass are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Case
+     - Q
+     - Gain g
+   * - N' = 0, any P (P = 0 included)
+     - 0
+     - 32,768 (1.0) inside the pass region, floor outside
+   * - P = 0 and N' > 0
+     - 65,535
+     - floor for every beta of 257 (0.063) or more, inside the pass region
+   * - N' at least 16 P
+     - 65,535
+     - as above
+   * - first tile, P > 0
+     - 4,096 (1.0)
+     - max(floor, 1 - beta)
+   * - pass = 0
+     - any
+     - floor
+
+5 Timing inside a partition
+===========================
+
+5.1 Profile broadcast
+---------------------
+
+The top reads each profile SRAM once in every four-cycle slot and drives a
+registered bus (``prof_valid``, ``prof_kind``, ``prof_addr[7:0]``,
+``prof_data[255:0]``). In slot a the bus carries subsea word a in its first
+cycle and highway word a in its second, and ``prof_valid`` is low in the other
+two cycles. The sweep address advances by one per slot and wraps after
+TILE_EDGE\ :sup:`2` / 16 = 256 words, so a sweep takes 1,024 cycles. The bus
+enters ``u_part0`` at its west edge through the strip stages. Every partition
+registers it once and passes it east, so partition p sees each word p cycles
+after partition 0. APB accesses to the profiles use the cycles in which the
+broadcast does not read that SRAM. The broadcast stops only for the memory
+test.
+
+A gain pass starts at a slot boundary, at whatever sweep address arrives
+next, and covers the 256 words once, wrapping after word 255. For profile word a
+it processes tile words 2a and 2a + 1 and noise word a. Because the broadcast
+address advances by one every slot, the partition knows which word will arrive
+and issues its tile and noise reads ahead of it. Word a has been captured when
+the first bin of tile word 2a reaches the gain stage, and it is held in one of
+two capture registers until the last bin of tile word 2a + 1 has passed that
+stage, while word a + 1 is captured in the other. The result of a tile does not
+depend on the start address.
+
+5.2 Gain pipeline
+-----------------
+
+A bin's tile-buffer read request and the write request of its gained word must
+be at most 20 cycles apart. The pipeline uses 19. A read request in cycle n gives
+read data in cycle n + 3 (request register, macro read, read data register),
+and a write request in cycle m writes the macro at the end of cycle m + 1, so
+the macro read and the macro write are also 19 cycles apart. The stages are
+given in the following table, for the second bin pair of a tile word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Stage
+     - Cycles
+     - Ends in cycle
+   * - read request registered, macro read, read data registered
+     - 3
+     - 3
+   * - second bin pair of the word, one cycle after the first
+     - 1
+     - 4
+   * - power re\ :sup:`2` + im\ :sup:`2`, shift and saturation
+     - 2
+     - 6
+   * - noise update and quotient range compare
+     - 1
+     - 7
+   * - divide, radix 4, eight stages
+     - 8
+     - 15
+   * - gain, max(floor, 1 - beta Q)
+     - 2
+     - 17
+   * - apply, g times re and im, write request with the assembled word
+     - 2
+     - 19
+
+The gain pass reads one tile word every two cycles, on even cycles of the pass,
+and one noise word every four. Each word is written back once. The distance of
+19 is odd, so the writes fall on odd cycles and never meet the reads. Each noise
+value is read once and written once per tile, and the tiles of one fiber slot
+pass through the gain unit in arrival order, so the update has no
+read-after-write hazard. An assertion in ``part_gain`` reports an error in
+simulation when a write request comes more than 20 cycles after its read
+request.
+
+5.3 Pass schedule
+-----------------
+
+The engine has two lanes in lockstep, each taking and returning one complex
+point per cycle. Each pass runs 16 jobs of 64 cycles, so its input takes 1,024
+cycles. A pass averages one buffer word access per cycle, half of what the two
+macros of a buffer can give, and no macro is asked for two accesses in one
+cycle. An assertion in ``part_buffers`` checks this. The passes are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Pass
+     - Jobs and lanes
+     - Reads
+     - Writes
+   * - forward row
+     - job (g, h), g = 0 to 7, h = 0 and 1: lane 0 on channel pair 4g + 2h,
+       lane 1 on the next pair, output in mirrored-pair order
+     - load word 8p + g in cycle p of the job, one per cycle
+     - one word of Z[f] and Z[64-f] for both lanes every two cycles
+   * - forward column
+     - job j = 0 to 15: lane 0 on column 2j (the packed column for j = 0),
+       lane 1 on column 2j + 1, splits on input and output, mirrored-pair order
+     - two words every four cycles
+     - logical tile word 32j + kappa every two cycles
+   * - gain
+     - 256 profile slots, two bins per cycle
+     - one tile word every two cycles, one noise word every four
+     - the same words, 19 cycles later
+   * - inverse column
+     - job j: lane 0 on column 2j (merged packed column for j = 0), lane 1
+       on column 2j + 1, natural order, row merge on output
+     - one per cycle, words kappa = 0 to 31, then 0 and 31 down to 1
+     - two words every four cycles
+   * - inverse row
+     - job v = 0 to 15: lanes on channel pairs 2v and 2v + 1, natural order
+     - about one every two cycles
+     - one word of pulses p and p + 1 every two cycles
+
+In the mirrored-pair order the engine returns k = 0, 32, 1, 63, 2, 62 and so on
+to 31, 33, so that step 2m gives k = m and step 2m + 1 gives 64 - m (32 for
+m = 0).
+
+5.4 Engine occupancy
+--------------------
+
+The engine occupancy for one tile at TILE_EDGE = 64 is given in the following
+table. The latency L of the engine with its split and merge stages is budgeted
+at 200 cycles, and the measured latency of the engine replaces this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Input cycles
+     - Drain
+     - Cycles
+   * - forward row pass
+     - 1,024
+     - L
+     - 1,224
+   * - forward column pass with both splits
+     - 1,024
+     - L
+     - 1,224
+   * - gain pass
+     - 1,024
+     - 19, and up to 4 to reach a slot boundary
+     - 1,047
+   * - inverse column pass with both merges
+     - 1,024
+     - L
+     - 1,224
+   * - inverse row pass
+     - 1,024
+     - L
+     - 1,224
+   * - total
+     - 5,120
+     - 823
+     - 5,943, which is 72.5% of 8,192
+
+5.5 Tile interval
+-----------------
+
+Each partition has two tile buffers. Loading and unloading use the buffer that
+the engine is not using. The interval between finished tiles is therefore the
+larger of the engine occupancy O and half of the time that one buffer is held,
+(load + O + drain) / 2. At the sustained rate of two samples per cycle a tile
+arrives in 2,048 cycles (one beat every two cycles) and leaves in 2,048. The
+derivation is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Cycles
+   * - engine occupancy O
+     - 5,943
+   * - (2,048 + 5,943 + 2,048) / 2
+     - 5,020
+   * - interval, the larger of the two
+     - 5,943
+   * - required interval
+     - 8,192
+   * - margin
+     - 2,249 (27%)
+   * - longest wait for the head of the output order that still holds the
+       rate, 2 x 8,192 - 2,048 - 5,943 - 2,048
+     - 6,345, about three tiles at the sustained output rate
+
+5.6 Tile edge
+-------------
+
+The statement of work accepts a tile edge (``TILE_EDGE``) from 32 to 64, a power
+of two, with the same rate per sample. This release builds 64 only, and an
+elaboration-time check rejects any other value. The engine is a
+pipeline of three radix-2\ :sup:`2` double stages for 64 points, while 32 points
+need five radix-2 stages, an odd count that needs a lone radix-2 stage of a
+different kind. The slot map, the address generators of every pass and the
+twiddle and window tables are also written for 64. The memories keep the sizes
+of section 3.2 at every edge, and the profile sweep is TILE_EDGE\ :sup:`2` / 16
+words. At 32 every pass and the sweep shrink by four, and the occupancy would be
+about 1,500 of 2,048 cycles. A build at 32 needs a new engine and new address
+maps, and is left to a later release in case the first synthesis shows the cell
+counts at 64 far from the statement of work.
+
+6 Streams
+=========
+
+6.1 Framing
+-----------
+
+Framing follows ``in_last``, so a reset or a lost beat upstream costs one tile
+and no more. The ingress applies the following rules to every accepted beat,
+counting beats of a tile from 1.
+
+* A tile opens at the first beat accepted while no tile is open. Its fiber and
+  tile tags are taken from that beat.
+* A beat with ``in_last`` on beat 1,024 closes a good tile.
+* A beat with ``in_last`` before beat 1,024 closes a short tile, which is
+  dropped and counted.
+* Beat 1,024 without ``in_last`` makes a long tile, which is dropped and
+  counted. The beats after it are dropped up to and including the next beat
+  with ``in_last``.
+* A beat whose fiber or tile tag differs from that of the open tile, or of the
+  long tile whose beats are being dropped, ends that tile and opens a new tile at
+  this beat. An open tile ended this way is dropped and counted, and the tag
+  change is flagged.
+* After a core reset the ingress frames from the first beat it accepts.
+
+A dropped tile that has already started on a partition is closed there by one
+extra load beat with ``ld_last`` high, so that the loader discards it and frees
+its buffer. ``in_ready`` is low in that cycle. The error flags and counters are
+described in Veranda-FKNS interface, section 4.
+
+6.2 Credits and order
+---------------------
+
+The streams between the top and the partitions carry no ready signal, so no
+valid and ready loop crosses the strips. The top holds two tile credits per
+partition after reset. A tile opens on partition p only while the ingress holds
+a credit for p, and otherwise ``in_ready`` stays low without loss of data. The
+partition returns a credit by a pulse on ``ld_free`` each time a tile buffer
+becomes free, after its unload or after a discarded load. A partition never
+stalls a load beat.
+
+Good tiles push their partition number into the order FIFO of the egress when
+they close. The egress gives beat credits (``ul_credit``) only to the partition
+at the head of that FIFO, exactly 1,024 per tile and never more than its output
+FIFO can take, and a partition sends at most one beat per credit. A later tile
+of the same partition therefore cannot overtake, and tiles leave in arrival
+order with their tags.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other. The core clock ``clk``
+runs at 0.941 ns (1.0625 GHz) in the functional and capture modes and at 10 ns
+in shift. The APB clock ``pclk`` runs at 10 ns in every mode. The uncertainty is
+28 ps for setup and 8 ps for hold in every mode, with 5% on-chip variation.
+Setup is met at SS, 0.63 V and 100 C, and hold at SS and FF. The modes are set by
+two static inputs, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+     - ``pclk`` period
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - 0.941 ns
+     - 10 ns
+     - all functional paths
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - scan chains and ``scan_out``
+   * - ``capture``
+     - 0
+     - 1
+     - 0.941 ns
+     - 10 ns
+     - functional paths at speed
+
+The APB request and acknowledge cross between the clocks through two-flop
+synchronizers. The address, write data and read data that they qualify are held
+until the other side has answered, and every path between the two clocks is
+bounded to one core period. ``scan_out`` is forced low unless ``scan_en`` is
+high, so only shift mode times it.
+
+7.2 Resets
+----------
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low and
+asynchronous at the pins. ``rst_n`` is synchronized into ``clk`` only.
+``presetn`` is synchronized into ``pclk`` for the APB slave and into ``clk`` for
+the ``clk`` end of the handshake (its request synchronizer, acknowledge, read
+data and error flag). Inside, every reset is synchronous. Only control state is
+reset: valid bits, counters, state machines, buffer states, credits, first-tile
+flags and registers. Datapath and pipeline data flops have no reset, and every
+output that they feed is qualified by a reset valid bit. Every clock gate is
+enabled while its reset is asserted, so that the reset reaches units whose
+clock is otherwise stopped. There is no reset bypass for test. The synchronizer
+flops are on the scan chains, and the tester holds both resets inactive in
+shift and capture.
+
+The ingress and egress leave reset in the same cycle as the partitions or later,
+so that no load beat or credit reaches a partition that is still in reset.
+
+The outcome of each reset is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - ``rst_n`` alone
+     - ``presetn`` alone
+     - both
+   * - tiles in flight
+     - discarded
+     - unaffected
+     - discarded
+   * - ``in_ready``, ``out_valid``
+     - low during the reset
+     - unaffected
+     - low during the reset
+   * - tile leaving at the output
+     - ends without ``out_last``
+     - unaffected
+     - ends without ``out_last``
+   * - credits
+     - two tile credits per partition, no beat credit
+     - unaffected
+     - as ``rst_n``
+   * - noise estimates
+     - restart for every fiber
+     - unaffected
+     - restart
+   * - core registers
+     - reset values
+     - unaffected
+     - reset values
+   * - tile buffers, noise SRAMs
+     - contents kept but unused
+     - unaffected
+     - as ``rst_n``
+   * - profile SRAMs
+     - kept, except that the word of an interrupted profile write holds the
+       old or the new entry
+     - kept, except that a write in flight may or may not take effect
+     - kept, except a word being written
+   * - memory test
+     - stopped, every macro undefined
+     - unaffected
+     - stopped, every macro undefined
+   * - APB access in flight
+     - ends with ``PSLVERR`` and no effect, unless its answer was decided
+       before the reset
+     - both handshake ends idle, a write may or may not take effect
+     - both handshake ends idle
+
+While the core is in reset the ``clk`` end of the handshake answers every
+request with an error acknowledge, so the access ends with ``PSLVERR`` and no
+effect. Every outcome is decided at one ``clk`` edge. The acknowledge and read
+data are held until the request falls, so an access is never repeated after a
+reset.
+
+7.3 Minimum reset lengths
+-------------------------
+
+Each reset must be held long enough to clear every synchronizer, clock gate and
+handshake behind it. What each must clear, and the minimum length that follows,
+are given in the following table. The minimum lengths leave margin over the
+sums for the pipeline depths, which are set in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Reset
+     - Must clear
+     - Needs
+     - Minimum
+   * - ``rst_n``
+     - two-flop synchronizer (2), reset pipeline to the farthest partition
+       flop through the strip stages (at most 8), clock gates opened by the
+       reset (1), one reset edge behind every gate (1), macro command in flight
+       (2)
+     - 14 ``clk``
+     - 64 ``clk``
+   * - ``rst_n``
+     - an APB request raised in the first ``pclk`` cycle of the reset
+       reaches the ``clk`` end within one ``pclk`` and three ``clk`` cycles and
+       is answered there with an error, with margin for the arbitrary phase
+       between the clocks
+     - 2 ``pclk``
+     - 4 ``pclk``
+   * - ``presetn``
+     - synchronizer into ``pclk`` (2), APB state, request, ``pready`` and
+       ``pslverr`` cleared (1), and the dropped request must reach the ``clk``
+       end before that end leaves reset
+     - 3 ``pclk`` and 3 ``clk``
+     - 4 ``pclk``
+   * - ``presetn``
+     - synchronizer into ``clk`` (2), acknowledge, read data and error flag
+       cleared (1), request synchronizer flushed (2)
+     - 5 ``clk``
+     - 16 ``clk``
+
+When both resets are applied together, each must meet its own minimum. The
+first access after each reset is described in Veranda-FKNS interface, section 7.
+
+8 Floorplan
+===========
+
+8.1 Outline and placement
+-------------------------
+
+The die is four times as wide as it is tall, with the input neighbor on the
+south edge and the output neighbor on the north edge. ASAP7 routes M2, M4, M6
+and M8 horizontally and M1, M3, M5, M7 and M9 vertically. The partitions route
+on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only. The top can
+therefore cross a partition only from north to south on M7, and its east-west
+wiring runs in two strips along the south and north edges. The first floorplan
+is sketched below::
+
+   north edge: output stream pins at the centre
+   +------------------------------------------------------------------+
+   | north strip: egress at the centre, output collection             |
+   | +--------+ +----------+ +----------+ +----------+ +----------+   |
+   | | west   | | u_part0  | | u_part1  | | u_part2  | | u_part3  |   |
+   | | column | |    R0    | |    R0    | |    R0    | |    R0    |   |
+   | +--------+ +----------+ +----------+ +----------+ +----------+   |
+   | south strip: ingress at the centre, input distribution           |
+   +------------------------------------------------------------------+
+   south edge: clk and input stream pins at the centre
+   west edge: APB, test and resets
+
+The west column holds the two profile SRAMs and the APB, register, profile and
+memory-test units, next to the APB pins. The four partitions stand side by side
+in orientation R0 with channels of at most 10 um between them. The profile
+broadcast enters ``u_part0`` at its west edge and runs the length of the block
+with one registered hop per partition. The ingress is placed in the south strip
+and the egress in the north strip, both at the centre next to their pins. The
+load pins of the farthest partition are then about 290 um from the ingress,
+and the strip stages break that run.
+
+8.2 Partition
+-------------
+
+A partition's six macros stand in one row along its north edge as three mirrored
+pairs, so that the pins of each pair face a shared channel of about 12 um for
+pin access and hold buffers. Its logic occupies the south part, and the unload
+stream reaches the north edge on M5 over the macros. The partition pins are
+placed by interface as given in the following table, in the partition's own
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Interface
+     - Ports
+     - Edge
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - south, centre
+   * - load stream
+     - ``ld_*``
+     - south
+   * - control and status
+     - ``cfg_*``, ``bist_*``, ``err_credit``, ``busy``
+     - south
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+   * - unload stream
+     - ``ul_*``
+     - north
+   * - profile in
+     - ``prof_in_*``
+     - west
+   * - profile out
+     - ``prof_out_*``
+     - east
+
+8.3 Sizes
+---------
+
+The main sizes are derived in the following table. The core area of a partition
+is its cell area, scan cells included, plus its six macros, divided by the
+starting utilization of 0.53. The cell area assumes about 0.14 um\ :sup:`2` per
+cell over 34,400 cells (30,300 and 4,100 hold buffers). Every figure is an
+estimate until the first synthesis replaces it, and the die area is fixed at RTL
+freeze from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Derivation
+     - Value (estimate)
+   * - partition cells
+     - 34,400 cells at about 0.14 um\ :sup:`2`
+     - 4,750 um\ :sup:`2`
+   * - partition macros
+     - 6 x 16.72 um x 84 um
+     - 8,427 um\ :sup:`2`
+   * - partition core
+     - (4,750 + 8,427) / 0.53
+     - 24,860 um\ :sup:`2`, 154 um by 162 um
+   * - macro row
+     - 3 x (2 x 16.72 um + 12 um)
+     - 136 um by 84 um
+   * - logic area of a partition
+     - 162 um - 84 um, less the macro halo
+     - about 74 um by 154 um
+   * - strips
+     -
+     - 14 um each
+   * - west column
+     - SRAM pair 2 x 33.25 um + 12 um wide, 84 um tall
+     - 79 um by 84 um in a column 90 um wide
+   * - die width
+     - 90 um + 4 x 154 um + 3 x 10 um, and edges
+     - about 760 um
+   * - die height
+     - 162 um + 2 x 14 um
+     - about 190 um
+   * - aspect ratio
+     - 760 / 190
+     - 4.0
+
+The utilization of the top is low because the outline follows the partitions.
+
+9 Clock structure
+=================
+
+The ``clk`` pin is at the centre of the south edge, beside the input stream. The
+top's tree feeds the four partition clock pins, the top's registers and the two
+profile SRAMs. Each partition pin gets an arrival earlier than the top's
+registers by that partition's own insertion delay, so that the partition's
+registers are aligned with the top's. Each partition builds its own tree from
+its clock pin at the centre of its south edge. The ``pclk`` pin is on the west
+edge with the APB, and its tree serves only the APB slave and its
+synchronizers. Units that are idle between passes are gated with the kit's ICG
+cell behind ``fkns_clock_gate``, whose test enable is ``scan_en``. Sign-off times
+the top against the partitions' timing views, and the project's own script
+times both levels flat.
+
+10 Power grid and IR drop
+=========================
+
+Supply enters from bumps at 50 um pitch in x and y, VDD and VSS in a
+checkerboard, with the array centred on the die. The four partitions therefore
+sit at four different offsets to the bumps. Each bump lands on a 20 um square of
+M9, and the feed points are where the M9 straps cross that square. The top's
+grid runs M9 and M8 straps, M7 straps that connect down to the partitions' M6
+supply pins, and M5, M6, M2 and M1 in its own standard-cell areas. A partition's
+grid runs M1 and M2 rails and M5 and M6 straps, with its supply pins on M6, and
+joins each macro's M4 supply pins from M5.
+
+The static drop must be at most 3% of the 0.63 V supply per rail at 1.25 times
+the power of the peak workload, which is full-scale broadband noise on all eight
+fibers at the full tile rate. The drops of the two levels add, so at 1.0 times
+load they share 3% / 1.25 = 2.4%, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share at 1.0 times load
+     - Drop at 0.63 V
+   * - top
+     - 1.9%
+     - 12.0 mV
+   * - partition
+     - 0.5%
+     - 3.2 mV
+   * - sum
+     - 2.4%
+     - 15.1 mV
+   * - sum at 1.25 times load
+     - 3.0%
+     - 18.9 mV
+
+Sign-off judges each level at the SS corner, with the SRAMs at 2.0 mW per
+256x128 and 3.5 mW per 256x256, each accessed every cycle (55 mW for all 26).
+The kit's SRAM Liberty adds about 2.9 mW of clock-pin energy at this clock, so
+the flow gives sign-off a run-time copy of each SRAM Liberty without its
+internal-power tables, and the SRAM power is the specification's figure alone.
+The project's own script adds, for each partition instance, the top's worst drop
+over that instance's supply pins to the partition's own worst drop, scales the
+sum by 1.25, and reports the figure and its location for each instance and for
+the top.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+All flip-flops are on scan chains, and the clock gates stay in place. The chains
+are mapped to the top-level scan ports as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - Clock
+     - Chain
+   * - ``scan_in[4p+i]``, ``scan_out[4p+i]``
+     - ``clk``
+     - chain i (0 to 3) of partition p (0 to 3)
+   * - ``scan_in[16]`` to ``scan_in[18]``
+     - ``clk``
+     - the three ``clk`` chains of the top
+   * - ``scan_in[19]``
+     - ``pclk``
+     - the ``pclk`` chain of the top
+
+No chain mixes clocks or ends on the first stage of a synchronizer. Scan cells
+are swapped in after the floorplan and stitched by location after the first
+global placement, so the RTL ties the partition's ``scan_out`` low. The
+project's own scan-shift simulation flushes every chain.
+
+11.2 Memory test
+----------------
+
+A March C- test runs on all 26 macros at once, with solid data backgrounds and
+ten operations per word: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0. It is started by a write of 1 to ``BIST_CTRL`` bit 0 and read through
+``STATUS`` and ``BIST_FAIL`` (Veranda-FKNS interface, section 4). One testbench
+run performs it, so sign-off simulates it on the final netlists.
+
+A start is refused, with ``ERR`` bit 3 set and no test, while ``CTRL.enable`` is
+1, while ``STATUS.busy`` is 1, or while a test runs. While a test runs,
+``in_ready`` is low, writes to ``CTRL`` and every profile access end with
+``PSLVERR``, and the broadcast stops. A partition that does not report the end
+of its test within 8,192 cycles of the start is marked failed in all six of its
+bits. A
+test, or a reset during one, leaves the contents of every macro undefined, so
+the profiles must be reloaded. Every noise estimate restarts after a test.
