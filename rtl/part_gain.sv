@@ -1,0 +1,516 @@
+// ============================================================================
+// part_gain.sv    Gain pass over one tile, two bins per cycle
+// ============================================================================
+
+module part_gain (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic         start_slot,
+  input  logic         start_kind,
+  output logic         done,
+  input  logic [3:0]   cfg_noise_shift,
+  input  logic [7:0]   cfg_power_shift,
+
+  output logic         rd_valid,
+  output logic [8:0]   rd_word,
+  input  logic [127:0] rd_data,
+  output logic         wr_valid,
+  output logic [8:0]   wr_word,
+  output logic [127:0] wr_data,
+
+  output logic         noise_slot,
+  output logic         noise_begin,
+  output logic         noise_end,
+  input  logic         noise_first,
+  input  logic [15:0]  noise_count,
+  output logic [1:0]   noise_ce,
+  output logic         noise_we,
+  output logic [7:0]   noise_addr,
+  output logic [127:0] noise_wdata,
+  input  logic [127:0] noise_rdata,
+  input  logic [31:0]  noise_extra_rdata,
+  output logic         noise_extra_we,
+  output logic [31:0]  noise_extra_wdata,
+
+  input  logic         prof_slot_start,
+  input  logic [7:0]   prof_slot_addr,
+  output logic         prof_capture_en,
+  output logic         prof_capture_kind,
+  output logic [2:0]   prof_entry_sel,
+  input  logic [63:0]  prof_entries
+);
+
+  localparam int BUFFER_READ_LATENCY = 3;
+  localparam int GAIN_LATENCY        = 19;
+  localparam int LANE_LATENCY        = 15;
+  localparam int LANE_NOISE_STAGE    = 3;
+  localparam int LANE_ENTRY_STAGE    = 10;
+
+  // The second bin pair of a word enters the lanes one cycle after the first
+  if (BUFFER_READ_LATENCY + 1 + LANE_LATENCY != GAIN_LATENCY) begin : g_latency_check
+    $error("gain pipeline does not add up to GAIN_LATENCY");
+  end
+
+  // ==========================================================================
+  // Pass schedule
+  // ==========================================================================
+
+  // The first tile read follows the slot start seen on the broadcast by three
+  // cycles and takes profile address + 3, so profile word j of the pass is
+  // captured nine cycles after its tile reads begin and its bins reach the
+  // gain stage while it is held. Step 0 is the cycle after the slot start, so
+  // pass cycle c is step c + 2. Word 0 is read a second time at step 1041 for
+  // the im bins of entries 0 and 1.
+  localparam logic [10:0] LAST_READ_STEP   = 11'd1023;
+  localparam logic [10:0] EXTRA_READ_STEP  = 11'd1041;
+  localparam logic [10:0] LAST_NOISE_STEP  = 11'd1022;
+  localparam logic [10:0] CAPTURE_ON_STEP  = 11'd8;
+  localparam logic [10:0] CAPTURE_OFF_STEP = 11'd1032;
+  localparam logic [10:0] FINAL_STEP       = 11'd1061;
+  localparam logic [7:0]  SWEEP_LEAD       = 8'd3;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_SLOT,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic [10:0] step;
+  logic [7:0]  base_addr;
+  logic        pass_slot;
+  logic        pass_kind;
+  logic [3:0]  noise_shift;
+  logic [4:0]  dither_shift;
+  logic [3:0]  power_shift;
+  logic        first_tile;
+  logic [3:0]  tile_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      step  <= 11'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= WAIT_SLOT;
+          end
+        end
+        WAIT_SLOT: begin
+          if (prof_slot_start) begin
+            state <= RUN;
+            step  <= 11'd0;
+          end
+        end
+        default: begin
+          if (step == FINAL_STEP) begin
+            state <= IDLE;
+          end
+          step <= step + 11'd1;
+        end
+      endcase
+    end
+  end
+
+  // Pass settings
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      pass_kind    <= start_kind;
+      noise_shift  <= cfg_noise_shift;
+      dither_shift <= 5'd16 - {1'b0, cfg_noise_shift};
+      power_shift  <= start_slot ? cfg_power_shift[7:4] : cfg_power_shift[3:0];
+    end
+    if (noise_begin) begin
+      first_tile <= noise_first;
+      tile_count <= noise_count[3:0];
+    end
+    if (state == WAIT_SLOT && prof_slot_start) begin
+      base_addr <= prof_slot_addr + SWEEP_LEAD;
+    end
+  end
+
+  assign pass_slot = noise_slot;
+
+  // Only the low four bits of the tile count reach the dither
+  logic [11:0] unused_count;
+
+  assign unused_count = noise_count[15:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noise_slot  <= 1'b0;
+      noise_begin <= 1'b0;
+      done        <= 1'b0;
+    end else begin
+      if (state == IDLE && start) begin
+        noise_slot <= start_slot;
+      end
+      noise_begin <= state == IDLE && start;
+      done        <= state == RUN && step == FINAL_STEP;
+    end
+  end
+
+  assign noise_end = done;
+
+  // ==========================================================================
+  // Tile word reads
+  // ==========================================================================
+
+  logic read_issue;
+  logic extra_issue;
+  logic rd_extra;
+
+  assign read_issue  = state == RUN && step[0] && step <= LAST_READ_STEP;
+  assign extra_issue = state == RUN && step == EXTRA_READ_STEP;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= read_issue || extra_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_extra <= extra_issue;
+    rd_word  <= extra_issue ? 9'd0 : {base_addr, 1'b0} + 9'(step[10:1]);
+  end
+
+  // Read requests travel to the cycle of their data
+  logic       request_valid [1:BUFFER_READ_LATENCY+1];
+  logic       request_extra [1:BUFFER_READ_LATENCY+1];
+  logic [8:0] request_word  [1:BUFFER_READ_LATENCY+1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= BUFFER_READ_LATENCY + 1; k++) begin
+        request_valid[k] <= 1'b0;
+      end
+    end else begin
+      request_valid[1] <= rd_valid;
+      for (int k = 2; k <= BUFFER_READ_LATENCY + 1; k++) begin
+        request_valid[k] <= request_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_extra[1] <= rd_extra;
+    request_word[1]  <= rd_word;
+    for (int k = 2; k <= BUFFER_READ_LATENCY + 1; k++) begin
+      request_extra[k] <= request_extra[k-1];
+      request_word[k]  <= request_word[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Noise word reads
+  // ==========================================================================
+
+  logic         noise_read_issue;
+  logic         noise_write_issue;
+  logic [7:0]   noise_write_addr;
+  logic         noise_read_data;
+  logic [127:0] noise_word;
+
+  assign noise_read_issue = state == RUN && step[1:0] == 2'd2 && step <= LAST_NOISE_STEP;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noise_ce        <= 2'b00;
+      noise_we        <= 1'b0;
+      noise_read_data <= 1'b0;
+    end else begin
+      noise_ce[0]     <= (noise_read_issue || noise_write_issue) && !pass_slot;
+      noise_ce[1]     <= (noise_read_issue || noise_write_issue) && pass_slot;
+      noise_we        <= noise_write_issue;
+      noise_read_data <= noise_ce != 2'b00 && !noise_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (noise_write_issue) begin
+      noise_addr <= noise_write_addr;
+    end else begin
+      noise_addr <= base_addr + 8'(step[10:2]);
+    end
+    if (noise_read_data) begin
+      noise_word <= noise_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Bin pair dispatch
+  // ==========================================================================
+
+  localparam int PAIR_STAGES = LANE_LATENCY;
+
+  logic [63:0] word_high;
+  logic        pair_valid;
+  logic        pair_extra;
+  logic [8:0]  pair_word;
+  logic        pair_second;
+  logic [63:0] pair_data;
+  logic        pair_word0;
+  logic        pair_special;
+
+  always_ff @(posedge clk) begin
+    if (request_valid[BUFFER_READ_LATENCY]) begin
+      word_high <= rd_data[127:64];
+    end
+  end
+
+  assign pair_second  = request_valid[BUFFER_READ_LATENCY+1];
+  assign pair_valid   = request_valid[BUFFER_READ_LATENCY] || pair_second;
+  assign pair_extra   = pair_second ? request_extra[BUFFER_READ_LATENCY+1] : request_extra[BUFFER_READ_LATENCY];
+  assign pair_word    = pair_second ? request_word[BUFFER_READ_LATENCY+1] : request_word[BUFFER_READ_LATENCY];
+  assign pair_data    = pair_second ? word_high : rd_data[63:0];
+  assign pair_word0   = pair_word == 9'd0;
+  assign pair_special = pair_word0 && !pair_second;
+
+  // Pair records, index k for the pair that entered the lanes k cycles ago
+  logic pipe_valid   [1:PAIR_STAGES];
+  logic pipe_extra   [1:PAIR_STAGES];
+  logic pipe_special [1:PAIR_STAGES];
+  logic pipe_second  [1:PAIR_STAGES];
+  logic pipe_odd     [1:PAIR_STAGES];
+  logic pipe_capture [1:PAIR_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= PAIR_STAGES; k++) begin
+        pipe_valid[k] <= 1'b0;
+      end
+    end else begin
+      pipe_valid[1] <= pair_valid;
+      for (int k = 2; k <= PAIR_STAGES; k++) begin
+        pipe_valid[k] <= pipe_valid[k-1];
+      end
+    end
+  end
+
+  // Profile word j of the pass sits in capture register j mod 2
+  always_ff @(posedge clk) begin
+    pipe_extra[1]   <= pair_extra;
+    pipe_special[1] <= pair_special;
+    pipe_second[1]  <= pair_second;
+    pipe_odd[1]     <= pair_word[0];
+    pipe_capture[1] <= pair_word[1] ^ base_addr[0];
+    for (int k = 2; k <= PAIR_STAGES; k++) begin
+      pipe_extra[k]   <= pipe_extra[k-1];
+      pipe_special[k] <= pipe_special[k-1];
+      pipe_second[k]  <= pipe_second[k-1];
+      pipe_odd[k]     <= pipe_odd[k-1];
+      pipe_capture[k] <= pipe_capture[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic [31:0]  special_entries [2];
+  logic [15:0]  lane_noise_new  [2];
+  logic [31:0]  lane_result     [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic        use_re;
+    logic        use_im;
+    logic [11:0] bin;
+    logic [15:0] noise;
+    logic [31:0] entry;
+    logic [2:0]  noise_field;
+
+    // Entries 0 and 1 are two real bins each: re in place, im on the second read
+    always_comb begin
+      if (pair_extra) begin
+        use_re = 1'b0;
+        use_im = !pair_second;
+        bin    = 12'd2048 + 12'(lane);
+        noise  = noise_extra_rdata[16*lane +: 16];
+      end else begin
+        use_re = 1'b1;
+        use_im = !pair_special;
+        bin    = {1'b0, pair_word, pair_second, 1'(lane)};
+        noise  = noise_word[16*noise_field +: 16];
+      end
+    end
+
+    assign noise_field = {pair_word[0], pair_second, 1'(lane)};
+
+    assign entry = pipe_extra[LANE_ENTRY_STAGE] ? special_entries[lane] : prof_entries[32*lane +: 32];
+
+    always_ff @(posedge clk) begin
+      if (pipe_valid[LANE_ENTRY_STAGE] && pipe_special[LANE_ENTRY_STAGE] && !pipe_extra[LANE_ENTRY_STAGE]) begin
+        special_entries[lane] <= prof_entries[32*lane +: 32];
+      end
+    end
+
+    part_gain_lane u_lane (
+      .clk          (clk),
+      .first        (first_tile),
+      .noise_shift  (noise_shift),
+      .dither_shift (dither_shift),
+      .power_shift  (power_shift),
+      .tile_count   (tile_count),
+      .re           (pair_data[32*lane +: 16]),
+      .im           (pair_data[32*lane+16 +: 16]),
+      .use_re       (use_re),
+      .use_im       (use_im),
+      .noise        (noise),
+      .bin          (bin),
+      .entry        (entry),
+      .noise_new    (lane_noise_new[lane]),
+      .result       (lane_result[lane])
+    );
+  end
+
+  // ==========================================================================
+  // Profile capture
+  // ==========================================================================
+
+  assign prof_capture_kind = pass_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prof_capture_en <= 1'b0;
+    end else begin
+      prof_capture_en <= state == RUN && step >= CAPTURE_ON_STEP && step < CAPTURE_OFF_STEP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prof_entry_sel <= {pipe_capture[LANE_ENTRY_STAGE-1], pipe_odd[LANE_ENTRY_STAGE-1], pipe_second[LANE_ENTRY_STAGE-1]};
+  end
+
+  // ==========================================================================
+  // Noise write-back
+  // ==========================================================================
+
+  logic noise_store;
+
+  assign noise_store       = pipe_valid[LANE_NOISE_STAGE] && !pipe_extra[LANE_NOISE_STAGE];
+  assign noise_write_issue = noise_store && pipe_odd[LANE_NOISE_STAGE] && pipe_second[LANE_NOISE_STAGE];
+
+  always_ff @(posedge clk) begin
+    if (noise_store) begin
+      noise_wdata[64*pipe_odd[LANE_NOISE_STAGE] + 32*pipe_second[LANE_NOISE_STAGE] +: 16]      <= lane_noise_new[0];
+      noise_wdata[64*pipe_odd[LANE_NOISE_STAGE] + 32*pipe_second[LANE_NOISE_STAGE] + 16 +: 16] <= lane_noise_new[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_SLOT) begin
+      noise_write_addr <= prof_slot_addr + SWEEP_LEAD;
+    end else if (noise_write_issue) begin
+      noise_write_addr <= noise_write_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noise_extra_we <= 1'b0;
+    end else begin
+      noise_extra_we <= pipe_valid[LANE_NOISE_STAGE-1] && pipe_extra[LANE_NOISE_STAGE-1] && !pipe_second[LANE_NOISE_STAGE-1];
+    end
+  end
+
+  assign noise_extra_wdata = {lane_noise_new[1], lane_noise_new[0]};
+
+  // ==========================================================================
+  // Word assembly and write
+  // ==========================================================================
+
+  logic [63:0] result_low;
+  logic [8:0]  write_next;
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid[PAIR_STAGES] && !pipe_second[PAIR_STAGES]) begin
+      result_low <= {lane_result[1], lane_result[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= pipe_valid[PAIR_STAGES-1] && pipe_second[PAIR_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_word <= pipe_extra[PAIR_STAGES-1] ? 9'd0 : write_next;
+    if (state == WAIT_SLOT) begin
+      write_next <= {prof_slot_addr + SWEEP_LEAD, 1'b0};
+    end else if (pipe_valid[PAIR_STAGES-1] && pipe_second[PAIR_STAGES-1] && !pipe_extra[PAIR_STAGES-1]) begin
+      write_next <= write_next + 9'd1;
+    end
+  end
+
+  assign wr_data = {lane_result[1], lane_result[0], result_low};
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Read-to-write distance: entry k holds the read requested k + 1 cycles ago
+  localparam int DISTANCE_LIMIT = 20;
+
+  logic       open_valid [0:DISTANCE_LIMIT-1];
+  logic [8:0] open_word  [0:DISTANCE_LIMIT-1];
+  logic       open_match [0:DISTANCE_LIMIT-1];
+  logic       write_matched;
+
+  always_comb begin
+    write_matched = 1'b0;
+    for (int k = DISTANCE_LIMIT - 1; k >= 0; k--) begin
+      open_match[k] = 1'b0;
+      if (wr_valid && !write_matched && open_valid[k] && open_word[k] == wr_word) begin
+        open_match[k] = 1'b1;
+        write_matched = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DISTANCE_LIMIT; k++) begin
+        open_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (wr_valid && !write_matched) begin
+        $error("part_gain: write of word %0d has no read in the last %0d cycles", wr_word, DISTANCE_LIMIT);
+      end
+      if (open_valid[DISTANCE_LIMIT-1] && !open_match[DISTANCE_LIMIT-1]) begin
+        $error("part_gain: word %0d not written within %0d cycles of its read", open_word[DISTANCE_LIMIT-1], DISTANCE_LIMIT);
+      end
+      open_valid[0] <= rd_valid;
+      open_word[0]  <= rd_word;
+      for (int k = 1; k < DISTANCE_LIMIT; k++) begin
+        open_valid[k] <= open_valid[k-1] && !open_match[k-1];
+        open_word[k]  <= open_word[k-1];
+      end
+    end
+  end
+
+  // Pass protocol and broadcast order
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (start && state != IDLE) begin
+        $error("part_gain: start during a pass");
+      end
+      if (state == RUN && step[1:0] == 2'd3 && step >= 11'd11 && step <= 11'd1031) begin
+        if (!prof_slot_start || prof_slot_addr != base_addr + 8'(step[10:2]) - 8'd2) begin
+          $error("part_gain: broadcast slot %0d seen where %0d was due", prof_slot_addr, base_addr + 8'(step[10:2]) - 8'd2);
+        end
+      end
+      if (noise_read_issue && noise_write_issue) begin
+        $error("part_gain: noise read and write in one cycle");
+      end
+    end
+  end
+
+endmodule
