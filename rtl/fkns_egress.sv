@@ -1,0 +1,256 @@
+// ============================================================================
+// fkns_egress.sv    Output ordering, beat credits and output FIFO
+// ============================================================================
+
+module fkns_egress #(
+  parameter int DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // tile order
+  input  logic         order_push,
+  input  logic [1:0]   order_partition,
+
+  // unload streams
+  input  logic [3:0]   ul_valid,
+  input  logic [255:0] ul_data,
+  input  logic [3:0]   ul_slot,
+  input  logic [63:0]  ul_tile,
+  input  logic [3:0]   ul_last,
+  output logic [3:0]   ul_credit,
+
+  // output stream
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [63:0]  out_data,
+  output logic [2:0]   out_fiber,
+  output logic [15:0]  out_tile,
+  output logic         out_last,
+
+  // events and status
+  output logic         tile_delivered,
+  output logic         error_protocol,
+  output logic         busy
+);
+
+  import fkns_pkg::*;
+
+  localparam int          POINTER_W = $clog2(DEPTH);
+  localparam logic [9:0]  LAST_BEAT = 10'(TILE_BEATS - 1);
+  localparam logic [10:0] ALL_BEATS = 11'(TILE_BEATS);
+
+  // ==========================================================================
+  // Order FIFO
+  // ==========================================================================
+
+  // Two buffers per partition bound the tiles in flight to eight.
+  logic [1:0] order_entry [8];
+  logic [2:0] order_write;
+  logic [2:0] order_read;
+  logic [3:0] order_count;
+  logic       order_pop;
+  logic       head_valid;
+  logic [1:0] head;
+
+  assign head_valid = (order_count != 4'd0);
+  assign head       = order_entry[order_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 3'd1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 3'd1;
+      end
+      order_count <= order_count + 4'(order_push) - 4'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_entry[order_write] <= order_partition;
+    end
+  end
+
+  // ==========================================================================
+  // Beat credits
+  // ==========================================================================
+
+  // Credits go to the head tile only, and reserved counts the FIFO entries
+  // plus the credits whose beats have not arrived. It is lowered a cycle
+  // after each pop, which keeps out_ready off the counter's path and can
+  // only hold back a credit by one cycle. The next tile gets credits only
+  // after every beat of the head tile has arrived, so beats of two
+  // partitions never meet on their way in.
+  logic [10:0]        credits_given;
+  logic [9:0]         beats_arrived;
+  logic [POINTER_W:0] reserved;
+  logic               issue;
+  logic               storage_pop;
+  logic               storage_popped;
+  logic               arrive;
+  logic               arrive_last;
+  logic [3:0]         head_select;
+  logic [3:0]         stray;
+
+  assign head_select = head_valid ? (4'b0001 << head) : 4'b0000;
+  assign issue       = head_valid && (credits_given != ALL_BEATS) && (reserved != (POINTER_W+1)'(DEPTH));
+  assign arrive      = |(ul_valid & head_select);
+  assign arrive_last = arrive && (beats_arrived == LAST_BEAT);
+  assign order_pop   = arrive_last;
+  assign stray       = ul_valid & ~head_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_given  <= '0;
+      beats_arrived  <= '0;
+      reserved       <= '0;
+      storage_popped <= 1'b0;
+      ul_credit      <= '0;
+      error_protocol <= 1'b0;
+    end else begin
+      ul_credit      <= issue ? head_select : 4'b0000;
+      storage_popped <= storage_pop;
+      reserved       <= reserved + (POINTER_W+1)'(issue) - (POINTER_W+1)'(storage_popped);
+      error_protocol <= (|stray) || (arrive && (ul_last[head] != (beats_arrived == LAST_BEAT)));
+      if (arrive_last) begin
+        credits_given <= '0;
+        beats_arrived <= '0;
+      end else begin
+        if (issue) begin
+          credits_given <= credits_given + 11'd1;
+        end
+        if (arrive) begin
+          beats_arrived <= beats_arrived + 10'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tags
+  // ==========================================================================
+
+  // At most two tiles have beats in the FIFO, so their tags are kept once
+  // per tile rather than with every beat.
+  logic [18:0] tag_entry [2];
+  logic        tag_write;
+  logic        tag_read;
+  logic        tag_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write <= 1'b0;
+      tag_read  <= 1'b0;
+    end else begin
+      if (arrive && (beats_arrived == '0)) begin
+        tag_write <= !tag_write;
+      end
+      if (tag_pop) begin
+        tag_read <= !tag_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive && (beats_arrived == '0)) begin
+      tag_entry[tag_write] <= {head, ul_slot[head], ul_tile[16*head +: 16]};
+    end
+  end
+
+  // ==========================================================================
+  // Output FIFO
+  // ==========================================================================
+
+  logic [64:0]          storage [DEPTH];
+  logic [POINTER_W-1:0] storage_write;
+  logic [POINTER_W-1:0] storage_read;
+  logic [POINTER_W:0]   storage_count;
+  logic                 load;
+  logic [64:0]          storage_head;
+
+  assign load         = (storage_count != '0) && (!out_valid || out_ready);
+  assign storage_pop  = load;
+  assign storage_head = storage[storage_read];
+  assign tag_pop      = load && storage_head[64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      storage_write <= '0;
+      storage_read  <= '0;
+      storage_count <= '0;
+    end else begin
+      if (arrive) begin
+        storage_write <= storage_write + 1'b1;
+      end
+      if (load) begin
+        storage_read <= storage_read + 1'b1;
+      end
+      storage_count <= storage_count + (POINTER_W+1)'(arrive) - (POINTER_W+1)'(load);
+    end
+  end
+
+  // Each entry has its own clock gate, open only for its write, in place
+  // of a hold multiplexer on every bit.
+  logic [64:0] write_word;
+
+  assign write_word = {arrive_last, ul_data[64*head +: 64]};
+
+  for (genvar r = 0; r < DEPTH; r++) begin : g_entry
+    logic entry_clk;
+
+    fkns_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((arrive && (storage_write == POINTER_W'(r))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [64:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_word;
+    end
+
+    assign storage[r] = entry;
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid      <= 1'b0;
+      out_last       <= 1'b0;
+      tile_delivered <= 1'b0;
+    end else begin
+      tile_delivered <= out_valid && out_ready && out_last;
+      if (load) begin
+        out_valid <= 1'b1;
+        out_last  <= storage_head[64];
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+        out_last  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data  <= storage_head[63:0];
+      out_fiber <= tag_entry[tag_read][18:16];
+      out_tile  <= tag_entry[tag_read][15:0];
+    end
+  end
+
+  assign busy = head_valid || (storage_count != '0) || out_valid;
+
+endmodule

@@ -1,0 +1,430 @@
+// ============================================================================
+// fkns_ingress.sv    Input framing, window and steering
+// ============================================================================
+
+module fkns_ingress (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        test_active,
+  input  logic [7:0]  fiber_kind,
+
+  // input stream
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+  input  logic [2:0]  in_fiber,
+  input  logic [15:0] in_tile,
+  input  logic        in_last,
+
+  // load streams
+  output logic [3:0]  ld_valid,
+  output logic [63:0] ld_data,
+  output logic        ld_slot,
+  output logic        ld_kind,
+  output logic [15:0] ld_tile,
+  output logic        ld_last,
+  input  logic [3:0]  ld_free,
+
+  // order and events
+  output logic        order_push,
+  output logic [1:0]  order_partition,
+  output logic        tile_good,
+  output logic        tile_dropped,
+  output logic        error_short,
+  output logic        error_long,
+  output logic        error_tag,
+  output logic        busy
+);
+
+  import fkns_pkg::*;
+
+  localparam logic [9:0] LAST_BEAT = 10'(TILE_BEATS - 1);
+
+  // ==========================================================================
+  // Skid buffer
+  // ==========================================================================
+
+  // Two entries, so that in_ready can come from a flop at full rate.
+  logic [83:0] skid_entry [2];
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_push;
+  logic        skid_pop;
+  logic [83:0] skid_in;
+
+  assign skid_in   = {in_last, in_tile, in_fiber, in_data};
+  assign skid_push = in_valid && in_ready;
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (skid_push && !skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
+    end else if (!skid_push && skid_pop) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      in_ready   <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      in_ready   <= enable && !test_active && (skid_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_entry[0] <= (skid_count == 2'd2) ? skid_entry[1] : skid_in;
+    end else if (skid_push && (skid_count == 2'd0)) begin
+      skid_entry[0] <= skid_in;
+    end
+    if (skid_push && (skid_count_next == 2'd2)) begin
+      skid_entry[1] <= skid_in;
+    end
+  end
+
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic [2:0]  head_fiber;
+  logic [15:0] head_tile;
+  logic        head_last;
+
+  assign head_valid = (skid_count != 2'd0);
+  assign {head_last, head_tile, head_fiber, head_data} = skid_entry[0];
+
+  // ==========================================================================
+  // Framing
+  // ==========================================================================
+
+  logic        tile_open;
+  logic        discarding;
+  logic        abort_pending;
+  logic        abort_padding;
+  logic [9:0]  beat_count;
+  logic [2:0]  open_fiber;
+  logic [15:0] open_tile;
+  logic        open_kind;
+  logic [1:0]  credit [4];
+
+  logic        tag_change;
+  logic        has_credit;
+  logic        send;
+  logic        send_last;
+  logic        send_first;
+  logic        beat_is_final;
+  logic        take_credit;
+
+  assign tag_change    = (tile_open || discarding) && ((head_fiber != open_fiber) || (head_tile != open_tile));
+  assign has_credit    = (credit[head_fiber[2:1]] != 2'd0);
+  assign beat_is_final = (beat_count == LAST_BEAT);
+
+  always_comb begin
+    skid_pop    = 1'b0;
+    send        = 1'b0;
+    send_first  = 1'b0;
+    send_last   = 1'b0;
+    take_credit = 1'b0;
+    if (abort_pending) begin
+      send      = 1'b1;
+      send_last = !abort_padding;
+    end else if (head_valid && !tag_change) begin
+      if (discarding) begin
+        skid_pop = 1'b1;
+      end else if (tile_open) begin
+        skid_pop  = 1'b1;
+        send      = 1'b1;
+        send_last = head_last;
+      end else if (has_credit) begin
+        skid_pop    = 1'b1;
+        send        = 1'b1;
+        send_first  = 1'b1;
+        send_last   = head_last;
+        take_credit = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_open     <= 1'b0;
+      discarding    <= 1'b0;
+      abort_pending <= 1'b0;
+      abort_padding <= 1'b0;
+      beat_count    <= '0;
+      order_push    <= 1'b0;
+      tile_good     <= 1'b0;
+      tile_dropped  <= 1'b0;
+      error_short   <= 1'b0;
+      error_long    <= 1'b0;
+      error_tag     <= 1'b0;
+    end else begin
+      order_push   <= 1'b0;
+      tile_good    <= 1'b0;
+      tile_dropped <= 1'b0;
+      error_short  <= 1'b0;
+      error_long   <= 1'b0;
+      error_tag    <= 1'b0;
+
+      if (abort_pending) begin
+        abort_pending <= abort_padding;
+        abort_padding <= 1'b0;
+      end else if (head_valid && tag_change) begin
+        // The beat is kept and opens a tile once the state is idle. A
+        // dropped tile of 1,023 beats gets a padding beat first, so that
+        // its closing beat is not its 1,024th and the loader discards it.
+        error_tag  <= 1'b1;
+        discarding <= 1'b0;
+        if (tile_open) begin
+          tile_open     <= 1'b0;
+          tile_dropped  <= 1'b1;
+          abort_pending <= 1'b1;
+          abort_padding <= beat_is_final;
+        end
+      end else if (skid_pop && discarding) begin
+        discarding <= !head_last;
+      end else if (send) begin
+        beat_count <= send_first ? 10'd1 : beat_count + 10'd1;
+        tile_open  <= 1'b1;
+        if (!send_first && beat_is_final) begin
+          tile_open <= 1'b0;
+          if (head_last) begin
+            order_push <= 1'b1;
+            tile_good  <= 1'b1;
+          end else begin
+            tile_dropped  <= 1'b1;
+            error_long    <= 1'b1;
+            discarding    <= 1'b1;
+            abort_pending <= 1'b1;
+          end
+        end else if (head_last) begin
+          tile_open    <= 1'b0;
+          tile_dropped <= 1'b1;
+          error_short  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_first) begin
+      open_fiber <= head_fiber;
+      open_tile  <= head_tile;
+      open_kind  <= fiber_kind[head_fiber];
+    end
+    order_partition <= open_fiber[2:1];
+  end
+
+  // tile credits, two buffers per partition
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        credit[p] <= 2'd2;
+      end else if (take_credit && (head_fiber[2:1] == 2'(p))) begin
+        credit[p] <= ld_free[p] ? credit[p] : credit[p] - 2'd1;
+      end else if (ld_free[p]) begin
+        credit[p] <= credit[p] + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window pipeline
+  // ==========================================================================
+
+  // Stage 1 takes the beat and its weights, stages 2 and 3 form the 2-D
+  // weight, stages 4 and 5 apply it. Each product's first stage multiplies
+  // by three slices of the weight (bits 5:0, 11:6 and 15:12) and its second
+  // stage adds the three partial products.
+  logic       window_clk;
+  logic [4:0] stage_valid;
+  logic       window_enable;
+
+  assign window_enable = send || (|stage_valid) || !rst_n;
+
+  fkns_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  // beat controls, carried alongside the data
+  typedef struct packed {
+    logic [1:0]  partition;
+    logic        slot;
+    logic        kind;
+    logic [15:0] tile;
+    logic        last;
+  } beat_control_t;
+
+  beat_control_t control [5];
+  logic [63:0]   stage_data [3];
+  beat_control_t send_control;
+  logic [9:0]    beat_index;
+
+  always_comb begin
+    send_control.partition = send_first ? head_fiber[2:1] : open_fiber[2:1];
+    send_control.slot      = send_first ? head_fiber[0] : open_fiber[0];
+    send_control.kind      = send_first ? fiber_kind[head_fiber] : open_kind;
+    send_control.tile      = send_first ? head_tile : open_tile;
+    send_control.last      = send_last;
+  end
+
+  assign beat_index = send_first ? 10'd0 : beat_count;
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], send};
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    control[0]    <= send_control;
+    stage_data[0] <= head_data;
+    for (int s = 1; s < 5; s++) begin
+      control[s] <= control[s-1];
+    end
+    for (int s = 1; s < 3; s++) begin
+      stage_data[s] <= stage_data[s-1];
+    end
+  end
+
+  // stage 1, weights of the pulse and of the four channels
+  logic [15:0] pulse_weight;
+  logic [15:0] channel_weight [4];
+
+  always_ff @(posedge window_clk) begin
+    pulse_weight <= window_weight(beat_index[9:4]);
+    for (int i = 0; i < 4; i++) begin
+      channel_weight[i] <= window_weight({beat_index[3:0], 2'(i)});
+    end
+  end
+
+  // stages 2 and 3, wpc = (W[p] * W[c] + 2^14) >> 15
+  logic [21:0] weight_low [4];
+  logic [21:0] weight_mid [4];
+  logic [19:0] weight_high [4];
+  logic [15:0] joint_weight [4];
+  logic [31:0] weight_sum [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      weight_sum[i] = 32'(weight_low[i]) + {4'd0, weight_mid[i], 6'd0} + {weight_high[i], 12'd0} + 32'd16384;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      weight_low[i]   <= pulse_weight * channel_weight[i][5:0];
+      weight_mid[i]   <= pulse_weight * channel_weight[i][11:6];
+      weight_high[i]  <= pulse_weight * channel_weight[i][15:12];
+      joint_weight[i] <= weight_sum[i][30:15];
+    end
+  end
+
+  // stages 4 and 5, xw = (x * wpc + 2^14) >>> 15
+  logic signed [22:0] sample_low [4];
+  logic signed [22:0] sample_mid [4];
+  logic signed [20:0] sample_high [4];
+  logic signed [33:0] sample_sum [4];
+  logic [63:0]        windowed;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      sample_sum[i] = 34'(sample_low[i]) + (34'(sample_mid[i]) <<< 6) + (34'(sample_high[i]) <<< 12) + 34'sd16384;
+      windowed[16*i +: 16] = sample_sum[i][30:15];
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      sample_low[i]  <= $signed(stage_data[2][16*i +: 16]) * $signed({1'b0, joint_weight[i][5:0]});
+      sample_mid[i]  <= $signed(stage_data[2][16*i +: 16]) * $signed({1'b0, joint_weight[i][11:6]});
+      sample_high[i] <= $signed(stage_data[2][16*i +: 16]) * $signed({1'b0, joint_weight[i][15:12]});
+    end
+    ld_data <= windowed;
+  end
+
+  // load stream outputs
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
+      ld_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        ld_valid[p] <= stage_valid[3] && (control[3].partition == 2'(p));
+      end
+    end
+  end
+
+  assign ld_slot = control[4].slot;
+  assign ld_kind = control[4].kind;
+  assign ld_tile = control[4].tile;
+  assign ld_last = control[4].last;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic credits_home;
+
+  always_comb begin
+    credits_home = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      credits_home = credits_home && (credit[p] == 2'd2);
+    end
+  end
+
+  assign busy = head_valid || tile_open || abort_pending || (|stage_valid) || (|ld_valid) || !credits_home;
+
+  // ==========================================================================
+  // Window weights
+  // ==========================================================================
+
+  // W[n] = round(32768 * (0.5 - 0.5 cos(2 pi n / 64))), symmetric about 32
+  function automatic logic [15:0] window_weight(input logic [5:0] n);
+    logic [5:0] folded;
+    folded = (n > 6'd32) ? 6'd0 - n : n;
+    case (folded)
+      6'd0:    window_weight = 16'd0;
+      6'd1:    window_weight = 16'd79;
+      6'd2:    window_weight = 16'd315;
+      6'd3:    window_weight = 16'd705;
+      6'd4:    window_weight = 16'd1247;
+      6'd5:    window_weight = 16'd1935;
+      6'd6:    window_weight = 16'd2761;
+      6'd7:    window_weight = 16'd3719;
+      6'd8:    window_weight = 16'd4799;
+      6'd9:    window_weight = 16'd5990;
+      6'd10:   window_weight = 16'd7282;
+      6'd11:   window_weight = 16'd8661;
+      6'd12:   window_weight = 16'd10114;
+      6'd13:   window_weight = 16'd11628;
+      6'd14:   window_weight = 16'd13188;
+      6'd15:   window_weight = 16'd14778;
+      6'd16:   window_weight = 16'd16384;
+      6'd17:   window_weight = 16'd17990;
+      6'd18:   window_weight = 16'd19580;
+      6'd19:   window_weight = 16'd21140;
+      6'd20:   window_weight = 16'd22654;
+      6'd21:   window_weight = 16'd24107;
+      6'd22:   window_weight = 16'd25486;
+      6'd23:   window_weight = 16'd26778;
+      6'd24:   window_weight = 16'd27969;
+      6'd25:   window_weight = 16'd29049;
+      6'd26:   window_weight = 16'd30007;
+      6'd27:   window_weight = 16'd30833;
+      6'd28:   window_weight = 16'd31521;
+      6'd29:   window_weight = 16'd32063;
+      6'd30:   window_weight = 16'd32453;
+      6'd31:   window_weight = 16'd32689;
+      default: window_weight = 16'd32768;
+    endcase
+  endfunction
+
+endmodule
