@@ -1,0 +1,330 @@
+// ============================================================================
+// part_buffers.sv    Tile-buffer macros and their port scheduling
+// ============================================================================
+
+module part_buffers (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         load_wr_valid,
+  input  logic         load_wr_buffer,
+  input  logic [8:0]   load_wr_word,
+  input  logic [127:0] load_wr_data,
+
+  input  logic         unload_rd_valid,
+  input  logic         unload_rd_buffer,
+  input  logic [8:0]   unload_rd_word,
+  output logic [127:0] unload_rd_data,
+
+  input  logic         engine_buffer,
+  input  logic         engine_rd_valid,
+  input  logic         engine_rd_pair,
+  input  logic [8:0]   engine_rd_word,
+  output logic [127:0] engine_rd_data,
+  output logic [127:0] engine_rd_data_pair,
+  input  logic         engine_wr_valid,
+  input  logic [8:0]   engine_wr_word,
+  input  logic [127:0] engine_wr_data,
+  output logic         engine_wr_idle,
+
+  input  logic         gain_active,
+  input  logic         gain_rd_valid,
+  input  logic [8:0]   gain_rd_word,
+  output logic [127:0] gain_rd_data,
+  input  logic         gain_wr_valid,
+  input  logic [8:0]   gain_wr_word,
+  input  logic [127:0] gain_wr_data,
+
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wdata,
+  output logic [127:0] bist_rdata0,
+  output logic [127:0] bist_rdata1,
+  output logic [127:0] bist_rdata2,
+  output logic [127:0] bist_rdata3
+);
+
+  localparam int MACROS      = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int COUNT_W     = $clog2(QUEUE_DEPTH + 1);
+  localparam int INDEX_W     = $clog2(QUEUE_DEPTH);
+  localparam int DELAY       = fkns_pkg::BUFFER_READ_LATENCY;
+
+  // Logical tile word t = 32j + kappa is placed at physical word
+  // {j, kappa[1], kappa[0], kappa[4:2]}.
+  function automatic logic [8:0] tile_place(input logic [8:0] word);
+    tile_place = {word[8:5], word[1], word[0], word[4:2]};
+  endfunction
+
+  // ==========================================================================
+  // Engine write queue
+  // ==========================================================================
+
+  // Engine reads are never held back, so a pass's writes wait here for a
+  // cycle in which their macro is free. Two entries cover every pass.
+
+  logic [COUNT_W-1:0] queue_count;
+  logic [8:0]         queue_word [QUEUE_DEPTH];
+  logic [127:0]       queue_data [QUEUE_DEPTH];
+  logic               queue_pop;
+  logic               queue_push;
+  logic [COUNT_W-1:0] queue_slot;
+  logic [1:0]         head_macro;
+
+  assign queue_push     = engine_wr_valid;
+  assign head_macro     = {engine_buffer, queue_word[0][3]};
+  assign engine_wr_idle = queue_count == '0;
+
+  always_comb begin
+    queue_slot = queue_count;
+    if (queue_pop) begin
+      queue_slot = queue_count - COUNT_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + COUNT_W'(queue_push) - COUNT_W'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        queue_word[i] <= queue_word[i+1];
+        queue_data[i] <= queue_data[i+1];
+      end
+    end
+    if (queue_push && queue_slot < COUNT_W'(QUEUE_DEPTH)) begin
+      queue_word[queue_slot[INDEX_W-1:0]] <= engine_wr_word;
+      queue_data[queue_slot[INDEX_W-1:0]] <= engine_wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && queue_push) begin
+      assert (queue_slot < COUNT_W'(QUEUE_DEPTH))
+        else $error("part_buffers: engine write queue overflow");
+    end
+  end
+
+  // ==========================================================================
+  // Requests per macro
+  // ==========================================================================
+
+  logic [8:0] gain_rd_place;
+  logic [8:0] gain_wr_place;
+  logic       gain_rd;
+  logic       gain_wr;
+
+  assign gain_rd_place = tile_place(gain_rd_word);
+  assign gain_wr_place = tile_place(gain_wr_word);
+  assign gain_rd       = gain_active && gain_rd_valid;
+  assign gain_wr       = gain_active && gain_wr_valid;
+
+  logic [MACROS-1:0] load_hit;
+  logic [MACROS-1:0] unload_hit;
+  logic [MACROS-1:0] engine_hit;
+  logic [MACROS-1:0] engine_pair_hit;
+  logic [MACROS-1:0] gain_rd_hit;
+  logic [MACROS-1:0] gain_wr_hit;
+  logic [MACROS-1:0] queue_hit;
+  logic [MACROS-1:0] other_hit;
+  logic [1:0]        buffer_writes [2];
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      load_hit[m]        = load_wr_valid && (m[1:0] == {load_wr_buffer, load_wr_word[3]});
+      unload_hit[m]      = unload_rd_valid && (m[1:0] == {unload_rd_buffer, unload_rd_word[3]});
+      engine_hit[m]      = engine_rd_valid && (m[1:0] == {engine_buffer, engine_rd_word[3]});
+      engine_pair_hit[m] = engine_rd_valid && engine_rd_pair && (m[1:0] == {engine_buffer, !engine_rd_word[3]});
+      gain_rd_hit[m]     = gain_rd && (m[1:0] == {engine_buffer, gain_rd_place[3]});
+      gain_wr_hit[m]     = gain_wr && (m[1:0] == {engine_buffer, gain_wr_place[3]});
+      other_hit[m]       = load_hit[m] || unload_hit[m] || engine_hit[m] || engine_pair_hit[m] || gain_rd_hit[m] || gain_wr_hit[m];
+    end
+  end
+
+  // The queue head waits while its macro is taken by any other request, or
+  // while another write uses the buffer's shared write data register.
+  logic head_blocked;
+
+  assign head_blocked = other_hit[head_macro] || (load_wr_valid && load_wr_buffer == engine_buffer) || gain_wr;
+  assign queue_pop    = queue_count != '0 && !head_blocked;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      queue_hit[m] = queue_pop && (m[1:0] == head_macro);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_writes[b] = 2'(load_wr_valid && load_wr_buffer == b[0]) + 2'(gain_wr && engine_buffer == b[0]) + 2'(queue_pop && engine_buffer == b[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int m = 0; m < MACROS; m++) begin
+        assert ($countones({load_hit[m], unload_hit[m], engine_hit[m], engine_pair_hit[m], gain_rd_hit[m], gain_wr_hit[m], queue_hit[m]}) <= 1)
+          else $error("part_buffers: macro %0d gets two accesses in one cycle", m);
+      end
+      for (int b = 0; b < 2; b++) begin
+        assert (buffer_writes[b] <= 2'd1)
+          else $error("part_buffers: buffer %0d gets two writes in one cycle", b);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Macro inputs
+  // ==========================================================================
+
+  // Physical word w of a buffer sits in macro bank w[3] at address
+  // {w[8:4], w[2:0]}, so that the row pass, which reads load words of
+  // consecutive pulses, alternates between the two macros.
+  logic [7:0] load_address;
+  logic [7:0] unload_address;
+  logic [7:0] engine_address;
+  logic [7:0] gain_rd_address;
+  logic [7:0] gain_wr_address;
+  logic [7:0] queue_address;
+
+  assign load_address    = {load_wr_word[8:4], load_wr_word[2:0]};
+  assign unload_address  = {unload_rd_word[8:4], unload_rd_word[2:0]};
+  assign engine_address  = {engine_rd_word[8:4], engine_rd_word[2:0]};
+  assign gain_rd_address = {gain_rd_place[8:4], gain_rd_place[2:0]};
+  assign gain_wr_address = {gain_wr_place[8:4], gain_wr_place[2:0]};
+  assign queue_address   = {queue_word[0][8:4], queue_word[0][2:0]};
+
+  logic [127:0] process_wr_data;
+
+  assign process_wr_data = gain_wr ? gain_wr_data : queue_data[0];
+
+  logic [MACROS-1:0] ce_next;
+  logic [MACROS-1:0] we_next;
+  logic [7:0]        addr_next [MACROS];
+  logic [127:0]      wdata_next [2];
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      ce_next[m]   = other_hit[m] || queue_hit[m];
+      we_next[m]   = load_hit[m] || gain_wr_hit[m] || queue_hit[m];
+      addr_next[m] = engine_address;
+      if (load_hit[m]) begin
+        addr_next[m] = load_address;
+      end else if (unload_hit[m]) begin
+        addr_next[m] = unload_address;
+      end else if (gain_rd_hit[m]) begin
+        addr_next[m] = gain_rd_address;
+      end else if (gain_wr_hit[m]) begin
+        addr_next[m] = gain_wr_address;
+      end else if (queue_hit[m]) begin
+        addr_next[m] = queue_address;
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      wdata_next[b] = process_wr_data;
+      if (load_wr_valid && load_wr_buffer == b[0]) begin
+        wdata_next[b] = load_wr_data;
+      end
+    end
+  end
+
+  logic [MACROS-1:0] macro_ce;
+  logic [MACROS-1:0] macro_we;
+  logic [7:0]        macro_addr [MACROS];
+  logic [127:0]      macro_wdata [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      macro_ce <= '0;
+    end else begin
+      macro_ce <= ce_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_we <= we_next;
+    for (int m = 0; m < MACROS; m++) begin
+      if (ce_next[m]) begin
+        macro_addr[m] <= addr_next[m];
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      macro_wdata[b] <= wdata_next[b];
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+
+  logic [127:0] macro_rdata [MACROS];
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    fkns_sram_256x128 u_sram (
+      .clk        (clk),
+      .ce         (macro_ce[m]),
+      .we         (macro_we[m]),
+      .addr       (macro_addr[m]),
+      .wdata      (macro_wdata[m/2]),
+      .rdata      (macro_rdata[m]),
+      .bist_en    (bist_en),
+      .bist_ce    (bist_ce),
+      .bist_we    (bist_we),
+      .bist_addr  (bist_addr),
+      .bist_wdata (bist_wdata)
+    );
+  end
+
+  assign bist_rdata0 = macro_rdata[0];
+  assign bist_rdata1 = macro_rdata[1];
+  assign bist_rdata2 = macro_rdata[2];
+  assign bist_rdata3 = macro_rdata[3];
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  // Read data is taken every cycle and is used only in the cycle that
+  // follows a read.
+  logic [127:0] read_data [MACROS];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      read_data[m] <= macro_rdata[m];
+    end
+  end
+
+  // Bank and buffer of each read, delayed to the cycle its data is held.
+  // The engine passes and the gain pass never overlap, so they share one
+  // return path from the buffer in process.
+  logic [DELAY-1:0] process_bank_delay;
+  logic [DELAY-1:0] unload_bank_delay;
+  logic [DELAY-1:0] unload_buffer_delay;
+  logic             process_bank;
+
+  assign process_bank = gain_rd ? gain_rd_place[3] : engine_rd_word[3];
+
+  always_ff @(posedge clk) begin
+    process_bank_delay  <= {process_bank_delay[DELAY-2:0], process_bank};
+    unload_bank_delay   <= {unload_bank_delay[DELAY-2:0], unload_rd_word[3]};
+    unload_buffer_delay <= {unload_buffer_delay[DELAY-2:0], unload_rd_buffer};
+  end
+
+  logic [127:0] process_bank0;
+  logic [127:0] process_bank1;
+
+  assign process_bank0       = engine_buffer ? read_data[2] : read_data[0];
+  assign process_bank1       = engine_buffer ? read_data[3] : read_data[1];
+  assign engine_rd_data      = process_bank_delay[DELAY-1] ? process_bank1 : process_bank0;
+  assign engine_rd_data_pair = process_bank_delay[DELAY-1] ? process_bank0 : process_bank1;
+  assign gain_rd_data        = engine_rd_data;
+  assign unload_rd_data      = read_data[{unload_buffer_delay[DELAY-1], unload_bank_delay[DELAY-1]}];
+
+endmodule
