@@ -214,16 +214,18 @@ its last beat, and beats of different tiles never interleave. The framing rules
 for short, long and mixed tiles are given in the Veranda-FKNS specification,
 section 6.1.
 
-The ingress lowers ``in_ready`` whenever it cannot take another beat.
-``in_ready`` is always low in the following cases:
+The ingress takes beats into a two-entry input buffer, and ``in_ready`` comes
+from a flip-flop. ``in_ready`` is low in the following cases:
 
 * while ``CTRL.enable`` is 0,
 * while a memory test runs,
 * while the core is in reset,
-* while a tile waits for a tile credit of its partition,
-* in the cycle in which a dropped tile is closed on its partition.
+* while the input buffer is full.
 
-Every accepted beat of a good tile is delivered. A stall at ``in_ready`` never
+The input buffer fills while a tile waits for a tile credit of its partition,
+and it can fill while a dropped tile is closed on its partition, because the
+ingress takes no beat from it in those cycles. Every accepted beat of a good
+tile is delivered. A stall at ``in_ready`` never
 loses data.
 
 2.2 Output
@@ -370,7 +372,8 @@ The bits of ``STATUS`` are given in the following table.
      - Meaning
    * - 0
      - busy
-     - a tile is in flight in the ingress, the egress or any partition buffer
+     - a tile is in flight in the ingress, the egress or any partition buffer,
+       or a tile credit has not yet returned to the ingress
    * - 1
      - bist running
      - a memory test runs
@@ -400,13 +403,17 @@ and cleared by writing 1 to it.
    * - 2
      - tag change
      - a beat's fiber or tile tag differed from that of the open tile, or of
-       the long tile whose beats are being dropped
+       the long tile whose beats are being dropped (this ends the dropping
+       and opens a new tile, and the long tile is not counted again)
    * - 3
      - bist refused
      - a memory test start was refused
    * - 4
      - partition protocol
-     - a partition received a load beat with no buffer to take it
+     - a partition received a load beat with no buffer to take it, or a beat
+       reached the egress from a partition that is not at the head of the
+       order, or a beat's ``ul_last`` disagreed with the egress's count of
+       the beats of its tile
 
 Every dropped tile adds one to ``TILES_DROPPED``, whatever the reason. A long
 tile whose discarded beats end in a tag change is counted once.
@@ -475,7 +482,8 @@ table.
    * - ``ld_last``
      - in
      - 1
-     - closes the tile, which is kept only if this is its beat 1,024
+     - closes the tile, which is kept only if this is its beat 1,024, and
+       discarded on any other beat (section 6.1)
    * - ``ld_free``
      - out
      - 1
@@ -537,7 +545,8 @@ table.
    * - ``cfg_noise_restart``
      - in
      - 2
-     - one-cycle pulse per slot, restarts that slot's estimate
+     - one-cycle pulse per slot, restarts that slot's estimate from the
+       slot's next gain pass (section 6.4)
    * - ``bist_start``
      - in
      - 1
@@ -575,7 +584,7 @@ table.
      - out
      - 4
      - outputs of chains 0 to 3, tied low in the RTL until the chains are
-       stitched in layout
+       stitched in layout, and gated by ``scan_en`` at the top
 
 6 Streams between the top and the partitions
 ============================================
@@ -587,8 +596,14 @@ The load stream has no ready signal, and a partition takes a beat in every cycle
 in which ``ld_valid`` is high. The top opens a tile on partition p only while it
 holds a tile credit for p, and holds two credits per partition after reset. The
 partition loads one buffer at a time, in load order. A tile is kept when
-``ld_last`` comes on its beat 1,024. A tile closed earlier by ``ld_last`` is
-discarded, its buffer is freed, and ``ld_free`` pulses. ``ld_free`` also pulses
+``ld_last`` comes on its beat 1,024. A tile closed by ``ld_last`` on any other
+beat is discarded, its buffer is freed, and ``ld_free`` pulses. Beats after the
+1,024th are not written. The top closes a good or short tile with ``ld_last`` on
+its own last beat. A long tile gets its beat 1,024 without ``ld_last`` and then
+a closing beat with ``ld_last`` as beat 1,025. When a tag change ends a tile
+after 1,023 beats, the top sends a padding beat without ``ld_last`` first, so
+that the closing beat is again beat 1,025. The rules are given in the
+Veranda-FKNS specification, section 6.1. ``ld_free`` also pulses
 when the unload of a buffer ends. Each pulse returns one tile credit. A load beat
 that finds no buffer is a protocol error, reported by ``err_credit`` and
 ``ERR`` bit 4.
@@ -600,8 +615,11 @@ The unload stream is credit-based in beats. Each pulse of ``ul_credit`` allows
 the partition one beat, and the partition sends at most one beat per credit,
 in any later cycle. The egress gives credits only to the partition whose tile is
 at the head of the order FIFO, exactly 1,024 per tile and never more than its
-output FIFO can take. The partition unloads its tiles in load order, with
-``ul_last`` on beat 1,024.
+output FIFO of 16 entries can take. The next tile gets its first credit only
+after every beat of the head tile has arrived. The partition unloads its tiles
+in load order, with ``ul_last`` on beat 1,024. The egress counts the beats of
+each tile and sets ``ERR`` bit 4 for a beat from another partition or a
+``ul_last`` that disagrees with its count.
 
 6.3 Profile bus
 ---------------
@@ -610,7 +628,18 @@ The top drives the profile bus into ``u_part0``. Each partition registers the
 bus once and drives it on ``prof_out_*`` to the next partition, and the
 ``prof_out_*`` ports of ``u_part3`` are left open. In every four-cycle slot the
 bus carries the subsea word in the first cycle and the highway word in the
-second, as given in the Veranda-FKNS specification, section 5.1.
+second, as given in the Veranda-FKNS specification, section 5.1. The bus starts
+and stops only at slot boundaries.
+
+6.4 Noise restart
+-----------------
+
+A pulse on ``cfg_noise_restart`` is registered at the partition port. A pulse
+that reaches the noise unit in or before the cycle in which the slot's gain
+pass starts applies to that pass, which then uses N' = P and t = 0. A later
+pulse applies to the slot's next pass, and the running pass completes with the
+old estimate and writes it back. A memory test start restarts both slots in
+the same way.
 
 7 Resets
 ========
@@ -689,8 +718,8 @@ the following table, or it is stated that the order is free.
    * - Requests
      - Outcome
    * - APB profile write and the broadcast read of the same word
-     - The write is a read-modify-write of the whole 256-bit word in cycles that
-       the broadcast leaves free. The broadcast reads a whole word in one
+     - The write is a read-modify-write of the whole 256-bit word in the three
+       cycles of each slot that the broadcast leaves free on that SRAM. The broadcast reads a whole word in one
        cycle, so it carries the old or the new word, never a mix within one
        entry. The order is free.
    * - APB profile read and the broadcast
@@ -710,7 +739,9 @@ the following table, or it is stated that the order is free.
    * - ``NOISE_RESTART`` during a gain pass of that fiber slot
      - The running tile completes with the old estimate and writes it back. The
        restart takes effect at the slot's next tile, which uses N' = P and t = 0.
-       A restart of the other slot has no effect on the running pass.
+       A restart that reaches the partition before the pass starts applies to
+       that pass (section 6.4). A restart of the other slot has no effect on
+       the running pass.
    * - ``CTRL.enable`` cleared during a tile
      - ``in_ready`` falls. The open tile stays open and continues when enable is
        set again. Tiles already accepted are processed and delivered.
@@ -720,10 +751,12 @@ the following table, or it is stated that the order is free.
        itself ends without error.
    * - memory test and stream traffic
      - A test starts only with the block idle and disabled. While it runs,
-       ``in_ready`` is low and the broadcast stops.
+       ``in_ready`` is low and the broadcast stops at a slot boundary. The
+       sweep address keeps counting, and the broadcast resumes at a slot
+       boundary after the test.
    * - memory test and APB
-     - Writes to ``CTRL`` and every profile access end with ``PSLVERR`` and no
-       effect. Other registers are accessed normally.
+     - Writes to ``CTRL`` and every profile read and write end with
+       ``PSLVERR`` and no effect. Other registers are accessed normally.
    * - memory test end and ``NOISE_RESTART``
      - Every estimate restarts after a test, so the order is free.
    * - ``ERR`` write of 1 and a new event of the same bit in the same cycle

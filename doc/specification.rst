@@ -96,127 +96,205 @@ reached only through the wrappers ``fkns_sram_256x128``, ``fkns_sram_256x256``,
 -------------
 
 The units of the top level are listed in the following table with their
-planned cell counts.
+planned cell counts and the counts of the first synthesis of ``fkns``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 22 48 14 16
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Planned
+     - First synthesis
    * - ``fkns_ingress``
      - Skid buffer, framing and tag checks, window (eight multipliers),
        steering, tile credits
      - 7,000
+     - 7,201
    * - ``fkns_egress``
      - Order FIFO of partition numbers, beat credits, output FIFO
      - 2,000
+     - 2,521
    * - ``fkns_profile``
      - Two profile SRAMs, APB read-modify-write, broadcast sequencer
      - 2,500
+     - 2,680
    * - ``fkns_apb``
      - APB slave in ``pclk`` and four-phase handshake into ``clk``
      - 1,200
+     - 334
    * - ``fkns_regs``
      - Control and status registers in ``clk``
      - 900
+     - 705
    * - ``fkns_mbist``
      - March test of the profile SRAMs, sequencing of the partition tests,
        fail map
      - 1,600
+     - 877
    * - ``fkns_strip``
      - Register stages on the long runs between the stream units and the
-       partitions
+       partitions (section 6.3)
      - 2,000
-   * - synchronizers, clock gates
+     - 915
+   * - profile run register
+     - Register stage of the broadcast into ``u_part0``
+     - (in the strips)
+     - 532
+   * - synchronizers, reset pipeline, clock gates, glue
      -
      - 300
+     - 1,076
    * - total
      -
      - 17,500
+     - 16,841
 
 2.2 Partition
 -------------
 
-The units of a partition are listed in the following table.
+The units of a partition are listed in the following table with their planned
+cell counts and the counts of the first synthesis of ``fkns_part``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 22 48 14 16
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Planned
+     - First synthesis
    * - ``part_loader``
      - Load beats into 128-bit words of the loading buffer, return tile credits
      - 900
+     - 194
    * - ``part_buffers``
      - Four tile-buffer SRAMs, port scheduling between loader, engine, gain
        unit and unloader
      - 900
+     - 3,016
    * - ``part_fft``
      - Two-lane pipelined radix-2\ :sup:`2` engine for both directions, twiddle
-       tables, split and merge of packed sequences, output reorder
+       tables, output reorder
      - 14,000
+     - 40,647
    * - ``part_sequencer``
-     - Pass order, address generation, transposition, buffer states
+     - Pass order, address generation, transposition, split and merge of
+       packed sequences, buffer states
      - 1,500
+     - 6,020
    * - ``part_gain``
      - Power, noise update, divide, gain and apply, two bins per cycle
      - 9,500
+     - 16,472
    * - ``part_noise``
-     - Two noise-spectrum SRAMs, one per fiber slot, and two extra real-bin
-       values per slot
+     - Two noise-spectrum SRAMs, one per fiber slot, two extra real-bin
+       values per slot, first-tile flags and tile counts
      - 400
+     - 572
    * - ``part_profile``
      - Broadcast feedthrough register and two capture registers
      - 1,100
+     - 2,339
    * - ``part_unloader``
      - Words of the finished buffer to output beats
      - 700
+     - 199
    * - ``part_mbist``
      - March test of the six SRAMs
      - 1,100
-   * - reset pipeline, clock gates
+     - 902
+   * - port registers, reset pipeline, clock gates
      -
      - 200
+     - 1,560
    * - total
      -
      - 30,300
+     - 71,921
 
-The statement of work estimates 27,000 cells per partition and 16,000 at the
-top, about 12% below these sums. Hold buffers at the SRAM inputs, about five per
-input, add about 4,100 cells in a partition and 2,700 at the top. They are
-placed in layout and are reported on their own line. The counts are corrected
-unit by unit from the first synthesis. The design is neither padded nor cut to
-meet an estimate.
+Hold buffers at the SRAM inputs, about five per input, are expected to add
+about 4,100 cells in a partition and 2,700 at the top. They are placed in
+layout and are reported on their own line. The design is neither padded nor
+cut to meet an estimate.
 
-2.3 Synthesized size per unit
------------------------------
+2.3 Block size
+--------------
 
-The following table receives the cell count of every unit from the first
-synthesis of each level. No synthesis has been run for this release yet.
+The size of the block from the first synthesis of each level is derived in the
+following table. The statement of work estimates about 124,000 cells for the
+block (27,000 per partition and 16,000 at the top).
 
-.. list-table:: Synthesized size per unit
+.. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 40 36 24
+
+   * - Item
+     - Derivation
+     - Cells
+   * - partition, first synthesis
+     - section 2.2
+     - 71,921
+   * - four partitions
+     - 4 x 71,921
+     - 287,684
+   * - top without the partitions, first synthesis
+     - section 2.1
+     - 16,841
+   * - block
+     - 287,684 + 16,841
+     - 304,525
+   * - statement of work
+     -
+     - about 124,000
+   * - hold buffers after layout, each level
+     -
+     - not yet measured
+
+The block is about 2.5 times the estimate of the statement of work, and the
+planned size of section 2.2 is replaced by the synthesized one. Most of the
+difference is storage in flip-flops, which the estimate did not count:
+
+* The engine holds 4,032 flip-flops in the delay lines of its twelve
+  butterfly stages (63 points of 32 bits per lane) and 4,096 in its two reorder
+  stores (64 points of 32 bits per lane), and has four complex twiddle
+  multipliers. Its 40,647 cells are more than half of a partition.
+* The gain unit carries every sample through its pipeline to the apply stage,
+  about 950 flip-flops over its two lanes, beside its squarers, divider and
+  gain and apply multipliers.
+* Synthesis keeps registers that equivalence checking maps one to one, and the
+  kit flip-flops offer only an inverted output, so many stored values need a
+  polarity inverter.
+
+The threshold-voltage mix of the first synthesis is given in the following
+table. The statement of work allows at most 25% SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
    * - Level
-     - Unit
-     - Cells from synthesis
-   * - ``fkns``
-     - every unit of section 2.1
-     - not yet measured
+     - LVT
+     - RVT
+     - SLVT
    * - ``fkns_part``
-     - every unit of section 2.2
-     - not yet measured
-   * - ``fkns_part``
-     - hold buffers after layout
-     - not yet measured
-   * - ``fkns``
-     - hold buffers after layout
-     - not yet measured
+     - 16,678 (23.2%)
+     - 54,224 (75.4%)
+     - 1,019 (1.4%)
+   * - ``fkns``, without the partitions
+     - 2,052 (12.2%)
+     - 14,415 (85.6%)
+     - 374 (2.2%)
+
+2.4 Open items
+--------------
+
+A tile edge of 32 would roughly halve the storage of the engine, about 11,000
+cells fewer per partition. This figure is an estimate and has not been
+measured. TILE_EDGE 32 is not built in this release, because the engine's
+radix-2\ :sup:`2` structure and the address maps of every pass are written for
+64 (section 5.6). The block size against the statement of work therefore stays
+an open item.
 
 3 Formats and memories
 ======================
@@ -421,7 +499,8 @@ word a for every profile word a.
 ============
 
 Rounding is round half up (add half, then shift right arithmetically) unless
-stated otherwise. sat16 limits a value to -32,768 to 32,767. The reference model
+stated otherwise. The butterflies and the splits round half to even (section
+4.2). sat16 limits a value to -32,768 to 32,767. The reference model
 must follow the rules of this section bit for bit.
 
 4.1 Window
@@ -451,9 +530,15 @@ factors W64 to the powers 0, 2n, n and 3n, each times 64 / L for a group of L
 points. The results leave in bit-reversed index order and the engine returns
 them in natural or mirrored-pair order (section 5.3).
 
-Each butterfly output is rounded with the stage shift s as
-R(v, s) = sat16((v + 2\ :sup:`s-1`) >>> s), or sat16(v) for s = 0, computed per
-component on 17-bit sums. A twiddle factor W64 to the power m is held in Q1.14
+Each butterfly output is rounded with the stage shift s, which is 0 or 1,
+computed per component on 17-bit sums::
+
+   R(v, 0) = sat16(v)
+   R(v, 1) = sat16((v + ((v >>> 1) & 1)) >>> 1)       round half to even
+
+Round half up would add a bias of half an LSB to every forward bin, and the
+round trip gathers that bias at the corner of the tile (out[0][0]). Round half
+to even has no such bias. A twiddle factor W64 to the power m is held in Q1.14
 as wc = round(16,384 cos(2 pi m / 64)) and ws = round(-16,384 sin(2 pi m / 64)),
 rounded half away from zero. The product with a point (xr, xi) is::
 
@@ -597,9 +682,9 @@ profile entry (beta, floor, pass)::
    P32 = re*re + im*im                                 unsigned 32 bits
    P   = min(65535, P32 >> ps)                         unsigned 16 bits
    d   = 0                                             if s = 0
-   d   = (((((t & 15) << 12) | b) * 40503) mod 65536) >> (16 - s)    otherwise
+   d   = ((t * 40503 + b * 28657) mod 65536) >> (16 - s)    otherwise
    N'  = P                                             on the first tile
-   N'  = N + floor((P - N + d) / 2^s)                  otherwise
+   N'  = (N * (2^s - 1) + d + P) >> s                  otherwise
    Q   = 0 if N' = 0, else 65535 if N' >= 16 P, else floor(N' * 4096 / P)
    T15 = (beta * Q) >> 9
    G   = 0 if T15 >= 32768, else 32768 - T15
@@ -637,9 +722,9 @@ The formats of the quantities are given in the following table.
      - signed 16 bits
      - never larger in magnitude than v
 
-N' is written back as the bin's new noise value. The floor division in the
-noise update is an arithmetic shift right, so a negative difference rounds
-towards minus infinity.
+N' is written back as the bin's new noise value. The update equals
+N + floor((P - N + d) / 2\ :sup:`s`), a difference that rounds towards minus
+infinity, and the hardware forms it from non-negative terms as given above.
 
 Power shift
   The power is taken from the full 32-bit re\ :sup:`2` + im\ :sup:`2`, shifted
@@ -663,11 +748,14 @@ Noise update and dither
   is spread close to evenly below 2\ :sup:`s`, so the estimate has no material
   bias and a small difference still moves it on average. The bin index b is e for every complex
   slot and for the real-part bins of entries 0 and 1, and 2,048 + e for the
-  imaginary-part bins of entries 0 and 1. The dither is a function of b and t
-  only. It does not depend on arrival time, stalls, the sweep start address or
-  any free-running state, so identical input gives identical output. Because
-  40,503 is odd, the 16 tile counts of one bin give 16 different 16-bit
-  products.
+  imaginary-part bins of entries 0 and 1. The tile count t is 16 bits wide and
+  wraps. The dither is a function of b and t only. It does not depend on
+  arrival time, stalls, the sweep start address or any free-running state, so
+  identical input gives identical output. Because 40,503 is odd, the 65,536
+  values of t give 65,536 different 16-bit values for one bin, so over the
+  tiles the dither of every bin is spread evenly below 2\ :sup:`s`. A tile
+  count of four bits would repeat the dither every 16 tiles and leave the
+  estimate of low-level noise 2 to 9 dB off at a shift of 15.
 
 First tile
   The tile count t counts the tiles of a fiber slot whose gain pass has run
@@ -675,13 +763,17 @@ First tile
   uses N' = P, so its quotient is 1.0 wherever P > 0 and its gain is
   max(floor, 1 - beta). The estimate restarts on a core reset, on a write of 1
   to the fiber's bit of ``NOISE_RESTART``, and for every fiber after a memory
-  test.
+  test. Inside the partition a restart pulse that arrives in or before the
+  cycle in which the slot's gain pass starts applies to that pass. A later
+  pulse applies to the slot's next pass, and the running pass completes with
+  the old estimate.
 
 Divider
   The quotient Q = N' / P is formed in Q4.12 by a radix-4 digit recurrence of
   eight stages, two quotient bits per stage. Its range is N' < 16 P. The range
-  compare is done in the noise update stage, before the divider, and a bin
-  outside the range gets Q = 65,535. Bins dominated by noise, with N' of 16 P
+  compare runs beside the first digit stage, which compares the first partial
+  remainder, floor(N' / 4), with P, 2P and 3P to choose the digit and with 4P
+  to find a bin outside the range. Such a bin gets Q = 65,535. Bins dominated by noise, with N' of 16 P
   or more, therefore get the largest quotient, and P = 0 with N' > 0 falls in
   the same case. The first tile, with N' = P, is inside the range.
 
@@ -722,11 +814,15 @@ registered bus (``prof_valid``, ``prof_kind``, ``prof_addr[7:0]``,
 cycle and highway word a in its second, and ``prof_valid`` is low in the other
 two cycles. The sweep address advances by one per slot and wraps after
 TILE_EDGE\ :sup:`2` / 16 = 256 words, so a sweep takes 1,024 cycles. The bus
-enters ``u_part0`` at its west edge through the strip stages. Every partition
-registers it once and passes it east, so partition p sees each word p cycles
-after partition 0. APB accesses to the profiles use the cycles in which the
-broadcast does not read that SRAM. The broadcast stops only for the memory
-test.
+enters ``u_part0`` at its west edge through one register stage in the strip.
+Every partition registers it once and passes it east, so partition p sees each
+word p cycles after partition 0.
+
+An APB access to a profile SRAM may use any of the three cycles of a slot in
+which the broadcast does not read that SRAM. The broadcast stops only for the
+memory test, and it starts and stops at slot boundaries only, so a partition
+never sees part of a slot. The sweep address keeps counting while the test
+runs, and the broadcast resumes at the address it has reached.
 
 A gain pass starts at a slot boundary, at whatever sweep address arrives
 next, and covers the 256 words once, wrapping after word 255. For profile word a
@@ -761,13 +857,14 @@ given in the following table, for the second bin pair of a tile word.
    * - second bin pair of the word, one cycle after the first
      - 1
      - 4
-   * - power re\ :sup:`2` + im\ :sup:`2`, shift and saturation
+   * - squares re\ :sup:`2` and im\ :sup:`2`, then their sum with shift and
+       saturation
      - 2
      - 6
-   * - noise update and quotient range compare
+   * - noise update
      - 1
      - 7
-   * - divide, radix 4, eight stages
+   * - divide, radix 4, eight stages, with the range compare beside the first
      - 8
      - 15
    * - gain, max(floor, 1 - beta Q)
@@ -777,11 +874,32 @@ given in the following table, for the second bin pair of a tile word.
      - 2
      - 19
 
-The gain pass reads one tile word every two cycles, on even cycles of the pass,
-and one noise word every four. Each word is written back once. The distance of
-19 is odd, so the writes fall on odd cycles and never meet the reads. Each noise
-value is read once and written once per tile, and the tiles of one fiber slot
-pass through the gain unit in arrival order, so the update has no
+The samples travel beside the pipeline to the apply stage. The noise update
+forms N' = (N (2\ :sup:`s` - 1) + d + P) >> s in one stage. The term
+N 2\ :sup:`s` + d is formed in the power stage by one shift, of N placed above
+the 16-bit dither hash, right by 16 - s.
+
+The cycles of a pass are counted from its first read request. The gain pass
+reads one tile word in every even cycle from 0 to 1,022 and one noise word
+every four cycles, and writes each word back 19 cycles after its read, in the
+odd cycles from 19 to 1,041. The distance of 19 is odd, so the writes never
+meet the reads.
+
+Tile word 0 is read and written twice in every pass. Its two packed slots hold
+four real bins, and with the two complex bins of entries 2 and 3 the word holds
+six bins, while the two lanes take four bins in the two cycles of a word. The
+first read gains the real parts of entries 0 and 1 and both complex entries.
+A second read in cycle 1,040 gains the imaginary parts of entries 0 and 1,
+with the profile entries kept from the first read and the noise values of
+bins 2,048 and 2,049, and its write request follows in cycle 1,059. The other
+values of the word are written back unchanged. Word 0 is read in an even
+position of the pass, in cycle 1,020 at the latest, so its first write always
+comes before its second read. A pass takes 1,064 to 1,067 cycles from its start
+to its done pulse, depending on the wait for the next slot boundary, and done
+follows the last write request by one cycle.
+
+Each noise value is read once and written once per tile, and the tiles of one
+fiber slot pass through the gain unit in arrival order, so the update has no
 read-after-write hazard. An assertion in ``part_gain`` reports an error in
 simulation when a write request comes more than 20 cycles after its read
 request.
@@ -816,7 +934,8 @@ following table.
      - logical tile word 32j + kappa every two cycles
    * - gain
      - 256 profile slots, two bins per cycle
-     - one tile word every two cycles, one noise word every four
+     - one tile word every two cycles, one noise word every four, and word 0
+       a second time
      - the same words, 19 cycles later
    * - inverse column
      - job j: lane 0 on column 2j (merged packed column for j = 0), lane 1
@@ -832,12 +951,52 @@ In the mirrored-pair order the engine returns k = 0, 32, 1, 63, 2, 62 and so on
 to 31, 33, so that step 2m gives k = m and step 2m + 1 gives 64 - m (32 for
 m = 0).
 
-5.4 Engine occupancy
---------------------
+5.4 Engine latency and occupancy
+--------------------------------
 
-The engine occupancy for one tile at TILE_EDGE = 64 is given in the following
-table. The latency L of the engine with its split and merge stages is budgeted
-at 200 cycles, and the measured latency of the engine replaces this budget.
+The latency of the engine, from ``in_first`` of a frame to ``out_first`` of its
+results, is 139 cycles in both orders. It is made up as given in the following
+table. A delay-feedback stage of delay D passes a point on one register after
+point p + D has arrived, so it adds D + 1 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Cycles
+   * - input register
+     - 1
+   * - stages 0 and 1 (delays 32 and 16)
+     - 33 + 17
+   * - twiddle multiplier
+     - 2
+   * - stages 2 and 3 (delays 8 and 4)
+     - 9 + 5
+   * - twiddle multiplier
+     - 2
+   * - stages 4 and 5 (delays 2 and 1)
+     - 3 + 2
+   * - reorder store
+     - 64
+   * - read registers
+     - 1
+   * - total
+     - 139
+
+Each twiddle multiplier takes two cycles. The first forms sums of 16 x 8
+partial products, with each twiddle part split into a signed high byte and an
+unsigned low byte, and the second adds them, rounds and saturates. Each lane has
+a reorder store of 64 points. A frame is written to the addresses from which
+the frame before it is read, so frames can follow back to back in either order
+without a second store. The addresses come from a pair of 64 x 6-bit tables
+shared by both lanes, one read while the other is built, and the same pair
+gives both output orders. The last result of a frame leaves 202 cycles after
+its ``in_first`` (139 + 63), and the engine's clock gate must stay open until
+then. The sequencer keeps it open until the last write of the pass.
+
+The engine occupancy for one tile at TILE_EDGE = 64 is derived in the following
+table with L = 139.
 
 .. list-table::
    :header-rows: 1
@@ -850,27 +1009,32 @@ at 200 cycles, and the measured latency of the engine replaces this budget.
    * - forward row pass
      - 1,024
      - L
-     - 1,224
+     - 1,163
    * - forward column pass with both splits
      - 1,024
      - L
-     - 1,224
-   * - gain pass
+     - 1,163
+   * - gain pass, start to done
      - 1,024
-     - 19, and up to 4 to reach a slot boundary
-     - 1,047
+     - 40 to 43
+     - 1,064 to 1,067
    * - inverse column pass with both merges
      - 1,024
      - L
-     - 1,224
+     - 1,163
    * - inverse row pass
      - 1,024
      - L
-     - 1,224
+     - 1,163
    * - total
      - 5,120
-     - 823
-     - 5,943, which is 72.5% of 8,192
+     - 599
+     - 5,719 at most, which is 69.8% of 8,192
+
+The partition unit test, with the engine and the gain unit in RTL, measured an
+occupancy of 5,770 cycles per tile (5,772 at most in its four-state runs). The
+difference of about 13 cycles per pass is the sequencer's read pipeline ahead
+of the engine, its write pipeline behind it and the hand-over between passes.
 
 5.5 Tile interval
 -----------------
@@ -880,7 +1044,8 @@ the engine is not using. The interval between finished tiles is therefore the
 larger of the engine occupancy O and half of the time that one buffer is held,
 (load + O + drain) / 2. At the sustained rate of two samples per cycle a tile
 arrives in 2,048 cycles (one beat every two cycles) and leaves in 2,048. The
-derivation is given in the following table.
+derivation is given in the following table, with O as measured by the partition
+unit test.
 
 .. list-table::
    :header-rows: 1
@@ -889,18 +1054,18 @@ derivation is given in the following table.
    * - Item
      - Cycles
    * - engine occupancy O
-     - 5,943
-   * - (2,048 + 5,943 + 2,048) / 2
-     - 5,020
+     - 5,770
+   * - (2,048 + 5,770 + 2,048) / 2
+     - 4,933
    * - interval, the larger of the two
-     - 5,943
+     - 5,770
    * - required interval
      - 8,192
    * - margin
-     - 2,249 (27%)
+     - 2,422 (30%)
    * - longest wait for the head of the output order that still holds the
-       rate, 2 x 8,192 - 2,048 - 5,943 - 2,048
-     - 6,345, about three tiles at the sustained output rate
+       rate, 2 x 8,192 - 2,048 - 5,770 - 2,048
+     - 6,518, about three tiles at the sustained output rate
 
 5.6 Tile edge
 -------------
@@ -914,9 +1079,10 @@ different kind. The slot map, the address generators of every pass and the
 twiddle and window tables are also written for 64. The memories keep the sizes
 of section 3.2 at every edge, and the profile sweep is TILE_EDGE\ :sup:`2` / 16
 words. At 32 every pass and the sweep shrink by four, and the occupancy would be
-about 1,500 of 2,048 cycles. A build at 32 needs a new engine and new address
-maps, and is left to a later release in case the first synthesis shows the cell
-counts at 64 far from the statement of work.
+about 1,500 of 2,048 cycles. The delay lines and reorder stores of the engine
+would shrink by about half, which is estimated at about 11,000 cells fewer per
+partition. A build at 32 needs a new engine and new address maps, and it is an
+open item of this release (section 2.4).
 
 6 Streams
 =========
@@ -936,16 +1102,39 @@ counting beats of a tile from 1.
 * Beat 1,024 without ``in_last`` makes a long tile, which is dropped and
   counted. The beats after it are dropped up to and including the next beat
   with ``in_last``.
-* A beat whose fiber or tile tag differs from that of the open tile, or of the
-  long tile whose beats are being dropped, ends that tile and opens a new tile at
-  this beat. An open tile ended this way is dropped and counted, and the tag
-  change is flagged.
+* A beat whose fiber or tile tag differs from that of the open tile ends that
+  tile and opens a new tile at this beat. The open tile is dropped and counted,
+  and the tag change is flagged.
+* A beat whose fiber or tile tag differs from that of the long tile whose beats
+  are being dropped ends the dropping and opens a new tile at this beat. The
+  tag change is flagged, and the long tile is not counted a second time.
 * After a core reset the ingress frames from the first beat it accepts.
 
-A dropped tile that has already started on a partition is closed there by one
-extra load beat with ``ld_last`` high, so that the loader discards it and frees
-its buffer. ``in_ready`` is low in that cycle. The error flags and counters are
-described in Veranda-FKNS interface, section 4.
+Every tile is steered to its partition from its first beat, and the loader
+keeps a tile only when ``ld_last`` comes on its beat 1,024. A dropped tile is
+closed on its partition as given in the following table, so that the loader
+discards it and frees its buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Tile
+     - Load beats
+   * - short
+     - its own last beat, sent with ``ld_last`` = 1
+   * - long
+     - beat 1,024 sent with ``ld_last`` = 0, then a closing beat with
+       ``ld_last`` = 1 as beat 1,025
+   * - ended by a tag change after k beats, k below 1,023
+     - a closing beat with ``ld_last`` = 1 as beat k + 1
+   * - ended by a tag change after 1,023 beats
+     - a padding beat with ``ld_last`` = 0 as beat 1,024, then a closing beat
+       with ``ld_last`` = 1 as beat 1,025
+
+The ingress takes no beat from its two-entry input buffer while it sends a
+padding or closing beat, and ``in_ready`` falls when that buffer is full. The
+error flags and counters are described in Veranda-FKNS interface, section 4.
 
 6.2 Credits and order
 ---------------------
@@ -953,7 +1142,7 @@ described in Veranda-FKNS interface, section 4.
 The streams between the top and the partitions carry no ready signal, so no
 valid and ready loop crosses the strips. The top holds two tile credits per
 partition after reset. A tile opens on partition p only while the ingress holds
-a credit for p, and otherwise ``in_ready`` stays low without loss of data. The
+a credit for p, and otherwise ``in_ready`` falls without loss of data. The
 partition returns a credit by a pulse on ``ld_free`` each time a tile buffer
 becomes free, after its unload or after a discarded load. A partition never
 stalls a load beat.
@@ -961,9 +1150,59 @@ stalls a load beat.
 Good tiles push their partition number into the order FIFO of the egress when
 they close. The egress gives beat credits (``ul_credit``) only to the partition
 at the head of that FIFO, exactly 1,024 per tile and never more than its output
-FIFO can take, and a partition sends at most one beat per credit. A later tile
-of the same partition therefore cannot overtake, and tiles leave in arrival
-order with their tags.
+FIFO of 16 entries can take, and a partition sends at most one beat per credit.
+The egress gives the next tile its first credit only after every beat of the
+head tile has arrived, so beats of two partitions never meet on their way in.
+A later tile of the same partition therefore cannot overtake, and tiles leave in
+arrival order with their tags. ``out_last`` is set on the 1,024th beat that
+arrives for a tile.
+
+The credit round trip, from a credit leaving the egress to its beat arriving,
+is about ten cycles by the count of the register stages in the strips and the
+partition, below the 16 credits that the output FIFO allows. Each change of head tile costs about one
+such round trip, which is small against the 2,048 cycles of a tile at the
+sustained rate.
+
+The egress also checks the unload streams. A beat from a partition that is not
+at the head of the order, or a beat whose ``ul_last`` disagrees with the beat
+count of its tile, sets ``ERR`` bit 4, as does a load beat that finds no free
+buffer in a partition.
+
+6.3 Strip stages
+----------------
+
+The register stages between the top's units and the partitions are given in the
+following table. The control stages, which also carry the partition's reset,
+are deeper for the two partitions farther from the west column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12 14
+
+   * - Signals
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+   * - load and unload streams, ``ld_free``, ``ul_credit``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - settings, test start, status and test results, ``err_credit``,
+       partition reset
+     - 1
+     - 1
+     - 2
+     - 2
+   * - profile broadcast
+     - 1
+     -
+     -
+     -
+
+The broadcast enters only ``u_part0`` and reaches the other partitions through
+their own feedthrough registers.
 
 7 Clocks, modes and resets
 ==========================
@@ -1168,8 +1407,8 @@ in orientation R0 with channels of at most 10 um between them. The profile
 broadcast enters ``u_part0`` at its west edge and runs the length of the block
 with one registered hop per partition. The ingress is placed in the south strip
 and the egress in the north strip, both at the centre next to their pins. The
-load pins of the farthest partition are then about 290 um from the ingress,
-and the strip stages break that run.
+centre of the farthest partition, ``u_part3``, is then about 350 um from the
+ingress in the first floorplan, and the strip stages break that run.
 
 8.2 Partition
 -------------
@@ -1215,50 +1454,70 @@ frame.
 
 The main sizes are derived in the following table. The core area of a partition
 is its cell area, scan cells included, plus its six macros, divided by the
-starting utilization of 0.53. The cell area assumes about 0.14 um\ :sup:`2` per
-cell over 34,400 cells (30,300 and 4,100 hold buffers). Every figure is an
-estimate until the first synthesis replaces it, and the die area is fixed at RTL
-freeze from the synthesized area.
+starting utilization of 0.53. The source of every figure is given beside it.
+The first floorplan and the first placement are those of the first synthesis
+of section 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 26 36 20 18
 
    * - Item
      - Derivation
-     - Value (estimate)
+     - Value
+     - Source
    * - partition cells
-     - 34,400 cells at about 0.14 um\ :sup:`2`
-     - 4,750 um\ :sup:`2`
+     - section 2.2
+     - 71,921 cells
+     - first synthesis
+   * - partition cell area
+     - as sized by the floorplan
+     - 11,969 um\ :sup:`2`
+     - first floorplan
+   * - partition cell area after placement
+     - with the buffers and resizing of timing repair
+     - 12,216 um\ :sup:`2`, about 0.17 um\ :sup:`2` per cell
+     - first placement
    * - partition macros
      - 6 x 16.72 um x 84 um
      - 8,427 um\ :sup:`2`
+     - kit macro views
    * - partition core
-     - (4,750 + 8,427) / 0.53
-     - 24,860 um\ :sup:`2`, 154 um by 162 um
-   * - macro row
-     - 3 x (2 x 16.72 um + 12 um)
-     - 136 um by 84 um
-   * - logic area of a partition
-     - 162 um - 84 um, less the macro halo
-     - about 74 um by 154 um
+     - (11,969 + 8,427) / 0.53 = 38,483 um\ :sup:`2`
+     - 193.91 um by 198.72 um, 38,535 um\ :sup:`2`
+     - first floorplan
+   * - partition outline
+     - core and a 0.54 um margin on each side
+     - 194.99 um by 199.80 um
+     - first floorplan
+   * - partition utilization after placement
+     - (12,216 + 8,640 of macros and fixed cells) / 38,535
+     - 54.1%
+     - first placement
    * - strips
-     -
-     - 14 um each
+     - (228.96 um - 199.80 um) / 2
+     - 14.58 um each
+     - first floorplan
    * - west column
-     - SRAM pair 2 x 33.25 um + 12 um wide, 84 um tall
-     - 79 um by 84 um in a column 90 um wide
-   * - die width
-     - 90 um + 4 x 154 um + 3 x 10 um, and edges
-     - about 760 um
-   * - die height
-     - 162 um + 2 x 14 um
-     - about 190 um
+     - SRAM pair of 2 x 33.25 um + 12 um (78.5 um), with margins
+     - 94.28 um wide
+     - first floorplan
+   * - channels between partitions
+     - partition pitch 202.61 um - 194.99 um
+     - 7.62 um
+     - first floorplan
+   * - die
+     - west column, four partitions, three channels and edges
+     - 915.84 um by 228.96 um
+     - first floorplan
    * - aspect ratio
-     - 760 / 190
+     - 915.84 / 228.96
      - 4.0
+     - first floorplan
 
-The utilization of the top is low because the outline follows the partitions.
+The hold buffers of the SRAM inputs are not yet in these figures, and the die
+area is fixed at RTL freeze from the synthesized area. The utilization of the
+top is low because the outline follows the partitions.
 
 9 Clock structure
 =================
@@ -1350,23 +1609,29 @@ are mapped to the top-level scan ports as given in the following table.
 
 No chain mixes clocks or ends on the first stage of a synchronizer. Scan cells
 are swapped in after the floorplan and stitched by location after the first
-global placement, so the RTL ties the partition's ``scan_out`` low. The
-project's own scan-shift simulation flushes every chain.
+global placement, so the RTL ties the partition's ``scan_out`` low. In the
+top's RTL, ``scan_out[4p+i]`` is ``scan_en`` AND output i of partition p,
+``scan_out[19:16]`` is 0 and ``scan_in[19:16]`` has no load, because the top's
+own chains are added in layout. The project's own scan-shift simulation flushes
+every chain.
 
 11.2 Memory test
 ----------------
 
-A March C- test runs on all 26 macros at once, with solid data backgrounds and
-ten operations per word: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-up r0. It is started by a write of 1 to ``BIST_CTRL`` bit 0 and read through
+A March C- test runs on all 26 macros at once, the two profile SRAMs and the
+six macros of every partition, with solid data backgrounds and ten operations
+per word: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. A test
+takes about 2,571 cycles from the start to ``STATUS`` bit 2, as measured by the
+memory-test unit test. It is started by a write of 1 to ``BIST_CTRL`` bit 0 and read through
 ``STATUS`` and ``BIST_FAIL`` (Veranda-FKNS interface, section 4). One testbench
 run performs it, so sign-off simulates it on the final netlists.
 
 A start is refused, with ``ERR`` bit 3 set and no test, while ``CTRL.enable`` is
-1, while ``STATUS.busy`` is 1, or while a test runs. While a test runs,
-``in_ready`` is low, writes to ``CTRL`` and every profile access end with
-``PSLVERR``, and the broadcast stops. A partition that does not report the end
-of its test within 8,192 cycles of the start is marked failed in all six of its
-bits. A
-test, or a reset during one, leaves the contents of every macro undefined, so
+1, while ``STATUS.busy`` is 1, or while a test runs. The write of a refused start
+ends without error. While a test runs, ``in_ready`` is low, writes to ``CTRL``
+and every profile read and write end with ``PSLVERR``, and the broadcast stops
+at the next slot boundary. A partition that has not reported the end of its
+test within 8,191 cycles of the start is marked failed in all six of its bits,
+so that a broken partition cannot hold the test open. A test, or a reset during
+one, leaves the contents of every macro undefined, so
 the profiles must be reloaded. Every noise estimate restarts after a test.
