@@ -16,7 +16,8 @@ BEATS = EDGE * EDGE // 4
 FORWARD_SHIFTS = (0, 1, 1, 1, 1, 1)
 INVERSE_SHIFTS = (1, 0, 0, 0, 0, 0)
 
-DITHER_MULTIPLIER = 40503
+DITHER_COUNT_MULTIPLIER = 40503
+DITHER_BIN_MULTIPLIER = 28657
 NOISE_SHIFT_RESET = 4
 
 FIBERS = 8
@@ -51,11 +52,18 @@ def sat16(value):
     return np.clip(value, -32768, 32767)
 
 
-def round_shift(value, shift):
+def round_shift_wide(value, shift):
+    """R(v, s) before saturation: half to even for s = 1, half up for larger shifts."""
     value = np.asarray(value, dtype=np.int64)
+    if shift == 1:
+        return (value + ((value >> 1) & 1)) >> 1
     if shift:
-        value = (value + (1 << (shift - 1))) >> shift
-    return sat16(value)
+        return (value + (1 << (shift - 1))) >> shift
+    return value
+
+
+def round_shift(value, shift):
+    return sat16(round_shift_wide(value, shift))
 
 
 def bitrev6(index):
@@ -418,7 +426,7 @@ def dither(bins, count, noise_shift):
     count = np.asarray(count, dtype=np.int64)
     if noise_shift == 0:
         return np.zeros(np.broadcast_shapes(bins.shape, count.shape), dtype=np.int64)
-    hashed = ((((count & 15) << 12) | bins) * DITHER_MULTIPLIER) & 0xFFFF
+    hashed = (count * DITHER_COUNT_MULTIPLIER + bins * DITHER_BIN_MULTIPLIER) & 0xFFFF
     return hashed >> (16 - noise_shift)
 
 

@@ -33,7 +33,9 @@ def unity_profile():
 def recipe_fft64(points, shifts):
     """Scalar transcription of the stage recipe, kept apart from the vectorized model."""
     def rnd(v, s):
-        if s:
+        if s == 1:
+            v = (v + ((v >> 1) & 1)) >> 1
+        elif s:
             v = (v + (1 << (s - 1))) >> s
         return max(-32768, min(32767, v))
 
@@ -87,26 +89,27 @@ def test_fft64_matches_stage_recipe():
 
 
 def test_fft64_forward_against_numpy():
-    # Five halving stages round up by at most 0.5 LSB and two twiddle stages round by
-    # 0.5 LSB, 3.5 LSB in all; the coefficient error adds well under one LSB on random
-    # data at this level. Measured: 2.5 LSB.
+    # Five halving stages and two twiddle stages round by at most 0.5 LSB each, 3.5 LSB
+    # in all; the coefficient error adds well under one LSB on random data at this level.
     rng = np.random.default_rng(12)
     re, im = complex_frames(rng, 4000, 8000)
     out_re, out_im = model.fft64_batch(re, im)
     reference = np.fft.fft(re + 1j * im, axis=1) / 32
     error = max(np.abs(out_re - reference.real).max(), np.abs(out_im - reference.imag).max())
+    print(f"FFT64 forward: {error:.1f} LSB")
     assert error <= 4.0
 
 
 def test_fft64_inverse_against_numpy():
     # The inverse is the unnormalized inverse DFT halved, numpy's ifft times 32. Only the
     # first stage shifts, so earlier roundings grow by four in each later stage pair and the
-    # worst case is about 47 LSB. Random data cancels most of it: measured 13 LSB, held to 16.
+    # worst case is about 47 LSB. Random data cancels most of it, so 16 LSB is held.
     rng = np.random.default_rng(13)
     re, im = complex_frames(rng, 4000, 1000)
     out_re, out_im = model.fft64_batch(re, im, inverse=True)
     reference = np.fft.ifft(re + 1j * im, axis=1) * 32
     error = max(np.abs(out_re - reference.real).max(), np.abs(out_im - reference.imag).max())
+    print(f"FFT64 inverse: {error:.1f} LSB")
     assert error <= 16.0
 
 
@@ -159,22 +162,24 @@ def test_slot_map_covers_every_bin_once():
 def test_forward_tile_against_fft2():
     # The row pass leaves at most 2.6 LSB per component, the split adds 0.5 and the column
     # pass doubles the incoming error at most, then adds its own 2.6, so 8 LSB bounds every
-    # bin. Measured: 3.9 LSB, at kx = 0 where the round-up biases add.
+    # bin.
     rng = np.random.default_rng(14)
     for amplitude in (500, 8000):
         xw = model.window_tile(rng.integers(-amplitude, amplitude + 1, size=(64, 64)))
         slot_re, slot_im = model.forward_tile(xw)
         reference = np.fft.fft2(xw) / 1024
         checked = 0
+        worst = 0.0
         for e in range(model.SLOTS):
             bins = model.entry_bins(e)
             if len(bins) == 2:
-                assert abs(slot_re[e] - reference[bins[0]].real) <= 8.0
-                assert abs(slot_im[e] - reference[bins[1]].real) <= 8.0
+                errors = (slot_re[e] - reference[bins[0]].real, slot_im[e] - reference[bins[1]].real)
             else:
-                assert abs(slot_re[e] - reference[bins[0]].real) <= 8.0
-                assert abs(slot_im[e] - reference[bins[0]].imag) <= 8.0
+                errors = (slot_re[e] - reference[bins[0]].real, slot_im[e] - reference[bins[0]].imag)
+            worst = max(worst, *map(abs, errors))
             checked += len(bins)
+        print(f"forward 2-D, amplitude {amplitude}: {worst:.1f} LSB")
+        assert worst <= 8.0
         assert checked == 2050
 
 
@@ -217,7 +222,7 @@ def recipe_gain(slots, state, profile, config):
 
     def one(v_re, v_im, b, word):
         p = min(65535, (v_re * v_re + v_im * v_im) >> ps)
-        d = 0 if s == 0 else (((((t & 15) << 12) | b) * 40503) % 65536) >> (16 - s)
+        d = 0 if s == 0 else (((t % 65536) * 40503 + b * 28657) % 65536) >> (16 - s)
         n = p if first else noise[b] + ((p - noise[b] + d) >> s)
         if n == 0:
             q = 0
@@ -285,7 +290,7 @@ def test_real_bins_get_own_gains():
     gains = {}
     for b, (v, n, entry) in cases.items():
         p = v * v
-        d = ((((1 & 15) << 12) | b) * 40503 % 65536) >> 15
+        d = ((1 * 40503 + b * 28657) % 65536) >> 15
         n = n + ((p - n + d) >> 1)
         q = 65535 if n >= 16 * p else n * 4096 // p
         beta, floor = (4096, 1000) if entry == 0 else (2048, 0)
@@ -390,17 +395,16 @@ CONVERGENCE_TILES = 12 << 15
 
 def test_noise_converges_at_shift_15():
     # A well-dithered estimate at shift 15 has a relative spread of about 0.004, so every
-    # bin must end within 0.5 dB of the mean after twelve time constants. The level is ten
-    # times the dither step of 2^15 / 16, where the sixteen dither values per bin suffice.
+    # bin must end within 0.5 dB of the mean after twelve time constants.
     error = stationary_run(20000, 15, CONVERGENCE_TILES, CONVERGENCE_BINS, 19)
     print(f"shift 15, mean 20000: per-bin error {error.min():+.3f} to {error.max():+.3f} dB")
     assert np.abs(error).max() < 0.5
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: the dither takes only 16 values per bin "
-                   "(4 bits of tile count), so at shift 15 noise below about ten dither steps "
-                   "(2^15 / 16 each) ends up to 9 dB off")
 def test_noise_converges_at_shift_15_low_level():
+    # Mean power 1,000 is far below the dither range of 2^15, so each bin needs the dither
+    # values spread evenly over its tiles. The 16-bit tile count gives every value twice in
+    # 65,536 tiles.
     error = stationary_run(1000, 15, CONVERGENCE_TILES, CONVERGENCE_BINS, 20)
     print(f"shift 15, mean 1000: per-bin error {error.min():+.3f} to {error.max():+.3f} dB")
     assert np.abs(error).max() < 0.5
@@ -447,9 +451,17 @@ def test_dither_is_a_function_of_bin_and_count():
     for shift in (1, 4, 15):
         d = model.dither(bins, 5, shift)
         assert d.min() >= 0 and d.max() < 1 << shift
-        assert np.array_equal(d, model.dither(bins, 21, shift))
+        assert np.array_equal(d, model.dither(bins, 5 + 65536, shift))
+        assert not np.array_equal(d, model.dither(bins, 21, shift))
         assert not np.array_equal(d, model.dither(bins, 6, shift))
     assert np.all(model.dither(bins, 3, 0) == 0)
+
+    # over the 65,536 counts every bin meets each dither value equally often
+    counts = np.arange(65536)
+    for b in (0, 1, 2047, 2049):
+        for shift in (4, 15):
+            histogram = np.bincount(model.dither(b, counts, shift), minlength=1 << shift)
+            assert np.all(histogram == 1 << (16 - shift))
 
 
 # ============================================================================
@@ -530,26 +542,29 @@ def test_restart_reset_and_registers():
 
 
 def test_round_trip_unity_gain():
-    # Every forward output rounds up by about half an LSB on average, and the inverse
-    # scales the mean error of the 4,096 bins by 1,024 into out[0][0], so 1,024 LSB bounds the
-    # worst sample. Away from that bias the rounding floor is about 13 LSB rms.
-    # Measured: at most 788 LSB at out[0][0], 24 LSB rms.
+    # The halving stages round half to even, so the forward bins carry no mean error for
+    # the inverse to gather into out[0][0], and what is left is the rounding noise of a
+    # 16-bit transform raised by 1,024, about 13 LSB rms with tails to about 4.5 sigma.
     rng = np.random.default_rng(24)
-    for amplitude in (100, 8000):
+    worst, rms = 0, 0.0
+    for amplitude in (100, 8000) * 8:
         xw = model.window_tile(rng.integers(-amplitude, amplitude + 1, size=(64, 64)))
         gained, _ = model.gain_tile(model.forward_tile(xw), model.NoiseState(), unity_profile(),
                                     model.FiberConfig())
         error = model.inverse_tile(*gained) - xw
-        assert np.abs(error).max() <= 1024
-        assert np.sqrt(np.mean(error ** 2.0)) <= 32
+        worst = max(worst, np.abs(error).max())
+        rms = max(rms, np.sqrt(np.mean(error ** 2.0)))
+    print(f"round trip at unity gain: worst {worst} LSB, rms {rms:.1f} LSB")
+    assert worst <= 64
+    assert rms <= 16
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: round-half-up in the transform stages "
-                   "biases every bin, and the inverse gathers it into row 0 and channel 0")
 def test_round_trip_within_rounding_floor():
+    # Transforms only, without the gain pass
     rng = np.random.default_rng(25)
     xw = model.window_tile(rng.integers(-8000, 8001, size=(64, 64)))
     error = model.inverse_tile(*model.forward_tile(xw)) - xw
+    print(f"round trip of the transforms: worst {np.abs(error).max()} LSB")
     assert np.abs(error).max() <= 64
 
 

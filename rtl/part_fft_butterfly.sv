@@ -35,18 +35,38 @@ module part_fft_butterfly #(
   logic signed [17:0] re_minus;
   logic signed [17:0] im_plus;
   logic signed [17:0] im_minus;
-  logic signed [17:0] round;
 
   assign head_re    = head[15:0];
   assign head_im    = head[31:16];
   assign operand_re = rotate ? x[31:16] : x[15:0];
   assign operand_im = rotate ? x[15:0] : x[31:16];
-  assign round      = {17'd0, shift};
 
-  assign re_plus  = 18'(head_re) + 18'(operand_re) + round;
-  assign re_minus = 18'(head_re) - 18'(operand_re) + round;
-  assign im_plus  = 18'(head_im) + 18'(operand_im) + round;
-  assign im_minus = 18'(head_im) - 18'(operand_im) + round;
+  // Halving rounds half to even, so only a sum ending in binary 11 rounds up.
+  // The two low bits are summed apart and the round-up enters each adder as a
+  // carry, which keeps a second addition off the path.
+  logic [1:0] re_plus_low;
+  logic [1:0] re_minus_low;
+  logic [1:0] im_plus_low;
+  logic [1:0] im_minus_low;
+  logic       re_plus_up;
+  logic       re_minus_up;
+  logic       im_plus_up;
+  logic       im_minus_up;
+
+  assign re_plus_low  = head_re[1:0] + operand_re[1:0];
+  assign re_minus_low = head_re[1:0] - operand_re[1:0];
+  assign im_plus_low  = head_im[1:0] + operand_im[1:0];
+  assign im_minus_low = head_im[1:0] - operand_im[1:0];
+
+  assign re_plus_up  = shift && re_plus_low == 2'd3;
+  assign re_minus_up = shift && re_minus_low == 2'd3;
+  assign im_plus_up  = shift && im_plus_low == 2'd3;
+  assign im_minus_up = shift && im_minus_low == 2'd3;
+
+  assign re_plus  = 18'(head_re) + 18'(operand_re) + 18'(re_plus_up);
+  assign re_minus = 18'(head_re) - 18'(operand_re) + 18'(re_minus_up);
+  assign im_plus  = 18'(head_im) + 18'(operand_im) + 18'(im_plus_up);
+  assign im_minus = 18'(head_im) - 18'(operand_im) + 18'(im_minus_up);
 
   // ==========================================================================
   // Shift and saturation

@@ -48,6 +48,9 @@ module part_gain (
   localparam int LANE_NOISE_STAGE    = 3;
   localparam int LANE_ENTRY_STAGE    = 10;
 
+  localparam logic [15:0] DITHER_COUNT_MULTIPLIER = 16'd40503;
+  localparam logic [15:0] DITHER_BIN_MULTIPLIER   = 16'd28657;
+
   // The second bin pair of a word enters the lanes one cycle after the first
   if (BUFFER_READ_LATENCY + 1 + LANE_LATENCY != GAIN_LATENCY) begin : g_latency_check
     $error("gain pipeline does not add up to GAIN_LATENCY");
@@ -86,7 +89,8 @@ module part_gain (
   logic [4:0]  dither_shift;
   logic [3:0]  power_shift;
   logic        first_tile;
-  logic [3:0]  tile_count;
+  logic [15:0] tile_count;
+  logic [15:0] tile_hash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,7 +129,7 @@ module part_gain (
     end
     if (noise_begin) begin
       first_tile <= noise_first;
-      tile_count <= noise_count[3:0];
+      tile_count <= noise_count;
     end
     if (state == WAIT_SLOT && prof_slot_start) begin
       base_addr <= prof_slot_addr + SWEEP_LEAD;
@@ -134,10 +138,16 @@ module part_gain (
 
   assign pass_slot = noise_slot;
 
-  // Only the low four bits of the tile count reach the dither
-  logic [11:0] unused_count;
+  // Dither term of the tile. The product is split over two cycles, because
+  // the first bin reaches a lane at least six cycles after noise_begin.
+  logic [15:0] tile_hash_low;
+  logic [15:0] tile_hash_high;
 
-  assign unused_count = noise_count[15:4];
+  always_ff @(posedge clk) begin
+    tile_hash_low  <= 16'(tile_count[7:0]) * DITHER_COUNT_MULTIPLIER;
+    tile_hash_high <= {8'(tile_count[15:8] * DITHER_COUNT_MULTIPLIER[7:0]), 8'd0};
+    tile_hash      <= tile_hash_low + tile_hash_high;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,6 +281,15 @@ module part_gain (
   assign pair_word0   = pair_word == 9'd0;
   assign pair_special = pair_word0 && !pair_second;
 
+  // The same selection one cycle earlier, for the bin's dither term
+  logic       ahead_second;
+  logic       ahead_extra;
+  logic [8:0] ahead_word;
+
+  assign ahead_second = request_valid[BUFFER_READ_LATENCY];
+  assign ahead_extra  = ahead_second ? request_extra[BUFFER_READ_LATENCY] : request_extra[BUFFER_READ_LATENCY-1];
+  assign ahead_word   = ahead_second ? request_word[BUFFER_READ_LATENCY] : request_word[BUFFER_READ_LATENCY-1];
+
   // Pair records, index k for the pair that entered the lanes k cycles ago
   logic pipe_valid   [1:PAIR_STAGES];
   logic pipe_extra   [1:PAIR_STAGES];
@@ -319,7 +338,8 @@ module part_gain (
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic        use_re;
     logic        use_im;
-    logic [11:0] bin;
+    logic [11:0] ahead_bin;
+    logic [15:0] bin_hash;
     logic [15:0] noise;
     logic [31:0] entry;
     logic [2:0]  noise_field;
@@ -329,14 +349,19 @@ module part_gain (
       if (pair_extra) begin
         use_re = 1'b0;
         use_im = !pair_second;
-        bin    = 12'd2048 + 12'(lane);
         noise  = noise_extra_rdata[16*lane +: 16];
       end else begin
         use_re = 1'b1;
         use_im = !pair_special;
-        bin    = {1'b0, pair_word, pair_second, 1'(lane)};
         noise  = noise_word[16*noise_field +: 16];
       end
+    end
+
+    // Dither term of the bin, ready as its pair enters the lane
+    assign ahead_bin = ahead_extra ? 12'd2048 + 12'(lane) : {1'b0, ahead_word, ahead_second, 1'(lane)};
+
+    always_ff @(posedge clk) begin
+      bin_hash <= 16'(ahead_bin) * DITHER_BIN_MULTIPLIER;
     end
 
     assign noise_field = {pair_word[0], pair_second, 1'(lane)};
@@ -355,13 +380,13 @@ module part_gain (
       .noise_shift  (noise_shift),
       .dither_shift (dither_shift),
       .power_shift  (power_shift),
-      .tile_count   (tile_count),
+      .tile_hash    (tile_hash),
       .re           (pair_data[32*lane +: 16]),
       .im           (pair_data[32*lane+16 +: 16]),
       .use_re       (use_re),
       .use_im       (use_im),
       .noise        (noise),
-      .bin          (bin),
+      .bin_hash     (bin_hash),
       .entry        (entry),
       .noise_new    (lane_noise_new[lane]),
       .result       (lane_result[lane])

@@ -9,14 +9,14 @@ module part_gain_lane (
   input  logic [3:0]  noise_shift,
   input  logic [4:0]  dither_shift,
   input  logic [3:0]  power_shift,
-  input  logic [3:0]  tile_count,
+  input  logic [15:0] tile_hash,
 
   input  logic [15:0] re,
   input  logic [15:0] im,
   input  logic        use_re,
   input  logic        use_im,
   input  logic [15:0] noise,
-  input  logic [11:0] bin,
+  input  logic [15:0] bin_hash,
 
   input  logic [31:0] entry,
 
@@ -24,8 +24,7 @@ module part_gain_lane (
   output logic [31:0] result
 );
 
-  localparam int          APPLY_STAGE       = 13;
-  localparam logic [15:0] DITHER_MULTIPLIER = 16'd40503;
+  localparam int APPLY_STAGE = 13;
 
   // ==========================================================================
   // Sample delay to the apply stages
@@ -66,7 +65,7 @@ module part_gain_lane (
   always_ff @(posedge clk) begin
     re_square <= 32'(re_in * re_in);
     im_square <= 32'(im_in * im_in);
-    hash      <= {tile_count, bin} * DITHER_MULTIPLIER;
+    hash      <= tile_hash + bin_hash;
     noise_old <= noise;
   end
 

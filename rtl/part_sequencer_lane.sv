@@ -36,13 +36,20 @@ module part_sequencer_lane (
   // Sums
   // ==========================================================================
 
+  // The splits halve with round half to even, so only a sum ending in binary
+  // 11 rounds up. The two low bits are summed apart and the round-up enters
+  // the adder as a carry.
   logic signed [17:0] sum_re;
   logic signed [17:0] sum_im;
+  logic        [1:0]  low_re;
+  logic        [1:0]  low_im;
   logic               halve;
 
   always_comb begin
     sum_re = 18'(a_re);
     sum_im = 18'(a_im);
+    low_re = 2'd0;
+    low_im = 2'd0;
     halve  = 1'b0;
     case (op)
       OP_FIRST: begin
@@ -54,13 +61,17 @@ module part_sequencer_lane (
         sum_im = 18'(b_im);
       end
       OP_EVEN: begin
-        sum_re = 18'(a_re) + 18'(b_re) + 18'sd1;
-        sum_im = 18'(a_im) - 18'(b_im) + 18'sd1;
+        low_re = a_re[1:0] + b_re[1:0];
+        low_im = a_im[1:0] - b_im[1:0];
+        sum_re = 18'(a_re) + 18'(b_re) + 18'(low_re == 2'd3);
+        sum_im = 18'(a_im) - 18'(b_im) + 18'(low_im == 2'd3);
         halve  = 1'b1;
       end
       OP_ODD: begin
-        sum_re = 18'(a_im) + 18'(b_im) + 18'sd1;
-        sum_im = 18'(b_re) - 18'(a_re) + 18'sd1;
+        low_re = a_im[1:0] + b_im[1:0];
+        low_im = b_re[1:0] - a_re[1:0];
+        sum_re = 18'(a_im) + 18'(b_im) + 18'(low_re == 2'd3);
+        sum_im = 18'(b_re) - 18'(a_re) + 18'(low_im == 2'd3);
         halve  = 1'b1;
       end
       OP_LOW: begin

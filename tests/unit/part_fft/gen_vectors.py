@@ -166,7 +166,7 @@ class ClipCount:
     def count_round_shift(self, value, shift):
         value = np.asarray(value, dtype=np.int64)
         result = self.round_shift(value, shift)
-        scaled = (value + (1 << (shift - 1))) >> shift if shift else value
+        scaled = model.round_shift_wide(value, shift)
         self.counts["butterfly " + self.mode] += int(np.count_nonzero(scaled != result))
         return result
 

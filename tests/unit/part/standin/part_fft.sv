@@ -61,8 +61,11 @@ module part_fft (
     return value;
   endfunction
 
+  // Halving rounds half to even, longer shifts add half
   function automatic longint round_shift(longint value, int shift);
-    if (shift > 0) begin
+    if (shift == 1) begin
+      value = (value + ((value >>> 1) & longint'(1))) >>> 1;
+    end else if (shift > 1) begin
       value = (value + (longint'(1) << (shift - 1))) >>> shift;
     end
     return sat16(value);
