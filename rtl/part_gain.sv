@@ -506,12 +506,10 @@ module part_gain (
         open_valid[k] <= 1'b0;
       end
     end else begin
-      if (wr_valid && !write_matched) begin
-        $error("part_gain: write of word %0d has no read in the last %0d cycles", wr_word, DISTANCE_LIMIT);
-      end
-      if (open_valid[DISTANCE_LIMIT-1] && !open_match[DISTANCE_LIMIT-1]) begin
-        $error("part_gain: word %0d not written within %0d cycles of its read", open_word[DISTANCE_LIMIT-1], DISTANCE_LIMIT);
-      end
+      assert (!(wr_valid && !write_matched))
+        else $error("part_gain: write of word %0d has no read in the last %0d cycles", wr_word, DISTANCE_LIMIT);
+      assert (!(open_valid[DISTANCE_LIMIT-1] && !open_match[DISTANCE_LIMIT-1]))
+        else $error("part_gain: word %0d not written within %0d cycles of its read", open_word[DISTANCE_LIMIT-1], DISTANCE_LIMIT);
       open_valid[0] <= rd_valid;
       open_word[0]  <= rd_word;
       for (int k = 1; k < DISTANCE_LIMIT; k++) begin
@@ -524,17 +522,14 @@ module part_gain (
   // Pass protocol and broadcast order
   always @(posedge clk) begin
     if (rst_n) begin
-      if (start && state != IDLE) begin
-        $error("part_gain: start during a pass");
-      end
+      assert (!(start && state != IDLE))
+        else $error("part_gain: start during a pass");
       if (state == RUN && step[1:0] == 2'd3 && step >= 11'd11 && step <= 11'd1031) begin
-        if (!prof_slot_start || prof_slot_addr != base_addr + 8'(step[10:2]) - 8'd2) begin
-          $error("part_gain: broadcast slot %0d seen where %0d was due", prof_slot_addr, base_addr + 8'(step[10:2]) - 8'd2);
-        end
+        assert (prof_slot_start && prof_slot_addr == base_addr + 8'(step[10:2]) - 8'd2)
+          else $error("part_gain: broadcast slot %0d seen where %0d was due", prof_slot_addr, base_addr + 8'(step[10:2]) - 8'd2);
       end
-      if (noise_read_issue && noise_write_issue) begin
-        $error("part_gain: noise read and write in one cycle");
-      end
+      assert (!(noise_read_issue && noise_write_issue))
+        else $error("part_gain: noise read and write in one cycle");
     end
   end
 
