@@ -104,9 +104,16 @@ module fkns_profile (
 
   assign selected_rdata = macro_rdata[pending_kind];
 
+  // Entry merge written as a decode, because a part-select with a variable
+  // base on the left-hand side was read wrongly by the mutation front end.
   always_comb begin
-    merged_word = selected_rdata;
-    merged_word[32*pending_entry[2:0] +: 32] = pending_wdata;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (pending_entry[2:0] == 3'(entry)) begin
+        merged_word[32*entry +: 32] = pending_wdata;
+      end else begin
+        merged_word[32*entry +: 32] = selected_rdata[32*entry +: 32];
+      end
+    end
   end
 
   assign merge_load = (state == READ_DATA) && pending_write;

@@ -273,11 +273,29 @@ module part_gain (
     end
   end
 
+  // The data select has a copy of pair_second for each 16-bit sample, so
+  // that it drives only its own slice of the lanes.
+  logic [3:0] data_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_second <= '0;
+    end else begin
+      data_second <= {4{request_valid[BUFFER_READ_LATENCY]}};
+    end
+  end
+
   assign pair_second  = request_valid[BUFFER_READ_LATENCY+1];
   assign pair_valid   = request_valid[BUFFER_READ_LATENCY] || pair_second;
   assign pair_extra   = pair_second ? request_extra[BUFFER_READ_LATENCY+1] : request_extra[BUFFER_READ_LATENCY];
   assign pair_word    = pair_second ? request_word[BUFFER_READ_LATENCY+1] : request_word[BUFFER_READ_LATENCY];
-  assign pair_data    = pair_second ? word_high : rd_data[63:0];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pair_data[16*i +: 16] = data_second[i] ? word_high[16*i +: 16] : rd_data[16*i +: 16];
+    end
+  end
+
   assign pair_word0   = pair_word == 9'd0;
   assign pair_special = pair_word0 && !pair_second;
 
@@ -420,10 +438,14 @@ module part_gain (
   assign noise_store       = pipe_valid[LANE_NOISE_STAGE] && !pipe_extra[LANE_NOISE_STAGE];
   assign noise_write_issue = noise_store && pipe_odd[LANE_NOISE_STAGE] && pipe_second[LANE_NOISE_STAGE];
 
+  // Field select written as a decode, because a part-select with a variable
+  // base on the left-hand side was read wrongly by the mutation front end.
   always_ff @(posedge clk) begin
-    if (noise_store) begin
-      noise_wdata[64*pipe_odd[LANE_NOISE_STAGE] + 32*pipe_second[LANE_NOISE_STAGE] +: 16]      <= lane_noise_new[0];
-      noise_wdata[64*pipe_odd[LANE_NOISE_STAGE] + 32*pipe_second[LANE_NOISE_STAGE] + 16 +: 16] <= lane_noise_new[1];
+    for (int field = 0; field < 4; field++) begin
+      if (noise_store && {pipe_odd[LANE_NOISE_STAGE], pipe_second[LANE_NOISE_STAGE]} == 2'(field)) begin
+        noise_wdata[32*field +: 16]      <= lane_noise_new[0];
+        noise_wdata[32*field + 16 +: 16] <= lane_noise_new[1];
+      end
     end
   end
 
