@@ -54,8 +54,11 @@ module fkns (
   // ==========================================================================
 
   logic       core_reset_sync;
-  logic [1:0] core_reset_pipe;
+  logic       core_reset_west;
   logic       core_rst_n;
+  logic       ingress_rst_n;
+  logic       egress_rst_n;
+  logic [3:0] strip_rst_n;
   logic       apb_rst_n;
   logic       bridge_rst_n;
 
@@ -65,11 +68,20 @@ module fkns (
     .q   (core_reset_sync)
   );
 
+  // The second stage is copied once per region: the west column, the
+  // ingress, the egress and each partition's quarter of the strips. Only
+  // the runs to these copies cross the die, and every region leaves reset
+  // in the same cycle.
   always_ff @(posedge clk) begin
-    core_reset_pipe <= {core_reset_pipe[0], core_reset_sync};
+    core_reset_west <= core_reset_sync;
   end
 
-  assign core_rst_n = core_reset_pipe[1];
+  always_ff @(posedge clk) begin
+    core_rst_n    <= core_reset_west;
+    ingress_rst_n <= core_reset_west;
+    egress_rst_n  <= core_reset_west;
+    strip_rst_n   <= {4{core_reset_west}};
+  end
 
   fkns_sync u_apb_reset_sync (
     .clk (pclk),
@@ -272,7 +284,7 @@ module fkns (
 
   fkns_ingress u_ingress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (ingress_rst_n),
     .scan_en         (scan_en),
     .enable          (enable),
     .test_active     (test_active),
@@ -302,7 +314,7 @@ module fkns (
 
   fkns_egress u_egress (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (egress_rst_n),
     .scan_en         (scan_en),
     .order_push      (order_push),
     .order_partition (order_partition),
@@ -356,7 +368,7 @@ module fkns (
     logic [CONTROL_DEPTH[p]-1:0] reset_pipe;
 
     always_ff @(posedge clk) begin
-      reset_pipe[0] <= core_rst_n;
+      reset_pipe[0] <= strip_rst_n[p];
       for (int s = 1; s < CONTROL_DEPTH[p]; s++) begin
         reset_pipe[s] <= reset_pipe[s-1];
       end
@@ -371,7 +383,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_load (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     ({ld_last, ld_tile, ld_kind, ld_slot, ld_data, ld_valid[p]}),
       .q     ({part_ld_last[p], part_ld_tile[p], part_ld_kind[p], part_ld_slot[p], part_ld_data[p], part_ld_valid[p]})
     );
@@ -382,7 +394,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_free (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     (part_ld_free[p]),
       .q     (ld_free[p])
     );
@@ -394,7 +406,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_unload (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     ({part_ul_last[p], part_ul_tile[p], part_ul_slot[p], part_ul_data[p], part_ul_valid[p]}),
       .q     ({ul_last[p], ul_tile[16*p +: 16], ul_slot[p], ul_data[64*p +: 64], ul_valid[p]})
     );
@@ -405,7 +417,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_credit (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     (ul_credit[p]),
       .q     (part_ul_credit[p])
     );
@@ -417,7 +429,7 @@ module fkns (
       .CONTROL_BITS (3)
     ) u_config (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     ({power_shift[8*p +: 8], noise_shift, noise_restart[2*p +: 2], part_bist_start[p]}),
       .q     ({part_power_shift[p], part_noise_shift[p], part_noise_restart[p], part_start[p]})
     );
@@ -429,7 +441,7 @@ module fkns (
       .CONTROL_BITS (3)
     ) u_status (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (strip_rst_n[p]),
       .d     ({part_fail[p], part_busy_raw[p], part_err_credit[p], part_done[p]}),
       .q     ({part_bist_fail[6*p +: 6], part_busy[p], part_error[p], part_bist_done[p]})
     );

@@ -64,50 +64,53 @@ module part_buffers (
 
   // Engine reads are never held back, so a pass's writes wait here for a
   // cycle in which their macro is free. Two entries cover every pass.
+  // Entries stay in place and two pointers move, so that the late pop
+  // decision reaches only the pointers and the count, not the data.
 
   logic [COUNT_W-1:0] queue_count;
   logic [8:0]         queue_word [QUEUE_DEPTH];
   logic [127:0]       queue_data [QUEUE_DEPTH];
+  logic [INDEX_W-1:0] queue_head;
+  logic [INDEX_W-1:0] queue_tail;
+  logic [8:0]         head_word;
   logic               queue_pop;
   logic               queue_push;
-  logic [COUNT_W-1:0] queue_slot;
   logic [1:0]         head_macro;
 
   assign queue_push     = engine_wr_valid;
-  assign head_macro     = {engine_buffer, queue_word[0][3]};
+  assign head_word      = queue_word[queue_head];
+  assign head_macro     = {engine_buffer, head_word[3]};
   assign engine_wr_idle = queue_count == '0;
-
-  always_comb begin
-    queue_slot = queue_count;
-    if (queue_pop) begin
-      queue_slot = queue_count - COUNT_W'(1);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else begin
       queue_count <= queue_count + COUNT_W'(queue_push) - COUNT_W'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= queue_head + INDEX_W'(1);
+      end
+      if (queue_push) begin
+        queue_tail <= queue_tail + INDEX_W'(1);
+      end
     end
   end
 
+  // A push into a full queue that pops in the same cycle takes the slot of
+  // the entry leaving. A push into a full queue that does not pop is the
+  // overflow that the assertion below rules out.
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-        queue_word[i] <= queue_word[i+1];
-        queue_data[i] <= queue_data[i+1];
-      end
-    end
-    if (queue_push && queue_slot < COUNT_W'(QUEUE_DEPTH)) begin
-      queue_word[queue_slot[INDEX_W-1:0]] <= engine_wr_word;
-      queue_data[queue_slot[INDEX_W-1:0]] <= engine_wr_data;
+    if (queue_push) begin
+      queue_word[queue_tail] <= engine_wr_word;
+      queue_data[queue_tail] <= engine_wr_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && queue_push) begin
-      assert (queue_slot < COUNT_W'(QUEUE_DEPTH))
+      assert (queue_count - COUNT_W'(queue_pop) < COUNT_W'(QUEUE_DEPTH))
         else $error("part_buffers: engine write queue overflow");
     end
   end
@@ -199,22 +202,26 @@ module part_buffers (
   assign engine_address  = {engine_rd_word[8:4], engine_rd_word[2:0]};
   assign gain_rd_address = {gain_rd_place[8:4], gain_rd_place[2:0]};
   assign gain_wr_address = {gain_wr_place[8:4], gain_wr_place[2:0]};
-  assign queue_address   = {queue_word[0][8:4], queue_word[0][2:0]};
+  assign queue_address   = {head_word[8:4], head_word[2:0]};
 
   logic [127:0] process_wr_data;
 
-  assign process_wr_data = gain_wr ? gain_wr_data : queue_data[0];
+  assign process_wr_data = gain_wr ? gain_wr_data : queue_data[queue_head];
 
+  // An address also loads while the queue head waits for its macro. With ce
+  // low the macro ignores it, and the late pop stays off the address enables.
   logic [MACROS-1:0] ce_next;
   logic [MACROS-1:0] we_next;
+  logic [MACROS-1:0] addr_load;
   logic [7:0]        addr_next [MACROS];
   logic [127:0]      wdata_next [2];
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       ce_next[m]   = other_hit[m] || queue_hit[m];
+      addr_load[m] = other_hit[m] || (queue_count != '0 && head_macro == m[1:0]);
       we_next[m]   = load_hit[m] || gain_wr_hit[m] || queue_hit[m];
-      addr_next[m] = engine_address;
+      addr_next[m] = queue_address;
       if (load_hit[m]) begin
         addr_next[m] = load_address;
       end else if (unload_hit[m]) begin
@@ -223,8 +230,8 @@ module part_buffers (
         addr_next[m] = gain_rd_address;
       end else if (gain_wr_hit[m]) begin
         addr_next[m] = gain_wr_address;
-      end else if (queue_hit[m]) begin
-        addr_next[m] = queue_address;
+      end else if (engine_hit[m] || engine_pair_hit[m]) begin
+        addr_next[m] = engine_address;
       end
     end
     for (int b = 0; b < 2; b++) begin
@@ -251,7 +258,7 @@ module part_buffers (
   always_ff @(posedge clk) begin
     macro_we <= we_next;
     for (int m = 0; m < MACROS; m++) begin
-      if (ce_next[m]) begin
+      if (addr_load[m]) begin
         macro_addr[m] <= addr_next[m];
       end
     end
@@ -291,40 +298,65 @@ module part_buffers (
   // Read data
   // ==========================================================================
 
-  // Read data is taken every cycle and is used only in the cycle that
-  // follows a read.
-  logic [127:0] read_data [MACROS];
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MACROS; m++) begin
-      read_data[m] <= macro_rdata[m];
-    end
-  end
-
-  // Bank and buffer of each read, delayed to the cycle its data is held.
-  // The engine passes and the gain pass never overlap, so they share one
-  // return path from the buffer in process.
-  logic [DELAY-1:0] process_bank_delay;
-  logic [DELAY-1:0] unload_bank_delay;
-  logic [DELAY-1:0] unload_buffer_delay;
+  // Bank and buffer of each read, delayed to the cycle before its data is
+  // held. The engine passes and the gain pass never overlap, so they share
+  // one return path from the buffer in process.
+  logic [DELAY-1:0] process_read_delay;
+  logic [DELAY-1:0] process_buffer_delay;
+  logic [DELAY-2:0] process_bank_delay;
+  logic [DELAY-2:0] unload_bank_delay;
+  logic [DELAY-2:0] unload_buffer_delay;
+  logic             process_read;
   logic             process_bank;
 
+  assign process_read = engine_rd_valid || gain_rd;
   assign process_bank = gain_rd ? gain_rd_place[3] : engine_rd_word[3];
 
   always_ff @(posedge clk) begin
-    process_bank_delay  <= {process_bank_delay[DELAY-2:0], process_bank};
-    unload_bank_delay   <= {unload_bank_delay[DELAY-2:0], unload_rd_word[3]};
-    unload_buffer_delay <= {unload_buffer_delay[DELAY-2:0], unload_rd_buffer};
+    if (!rst_n) begin
+      process_read_delay <= '0;
+    end else begin
+      process_read_delay <= {process_read_delay[DELAY-2:0], process_read};
+    end
   end
 
-  logic [127:0] process_bank0;
-  logic [127:0] process_bank1;
+  always_ff @(posedge clk) begin
+    process_buffer_delay <= {process_buffer_delay[DELAY-2:0], engine_buffer};
+    process_bank_delay   <= {process_bank_delay[DELAY-3:0], process_bank};
+    unload_bank_delay    <= {unload_bank_delay[DELAY-3:0], unload_rd_word[3]};
+    unload_buffer_delay  <= {unload_buffer_delay[DELAY-3:0], unload_rd_buffer};
+  end
 
-  assign process_bank0       = engine_buffer ? read_data[2] : read_data[0];
-  assign process_bank1       = engine_buffer ? read_data[3] : read_data[1];
-  assign engine_rd_data      = process_bank_delay[DELAY-1] ? process_bank1 : process_bank0;
-  assign engine_rd_data_pair = process_bank_delay[DELAY-1] ? process_bank0 : process_bank1;
-  assign gain_rd_data        = engine_rd_data;
-  assign unload_rd_data      = read_data[{unload_buffer_delay[DELAY-1], unload_bank_delay[DELAY-1]}];
+  // The engine buffer changes only once the pass has no read in flight, so
+  // the buffer of a read equals the one in process when its data is used.
+  always_ff @(posedge clk) begin
+    if (rst_n && process_read_delay[DELAY-1]) begin
+      assert (process_buffer_delay[DELAY-1] == engine_buffer)
+        else $error("part_buffers: engine buffer changed under a read");
+    end
+  end
+
+  // Read data is selected as it leaves the macros, which leaves the buffer
+  // and bank selects off the paths into the engine and the gain pass. It is
+  // taken every cycle and used only in the cycle that follows a read.
+  logic [1:0]   process_macro;
+  logic [1:0]   unload_macro;
+  logic [127:0] process_data;
+  logic [127:0] process_data_pair;
+  logic [127:0] unload_data;
+
+  assign process_macro = {process_buffer_delay[DELAY-2], process_bank_delay[DELAY-2]};
+  assign unload_macro  = {unload_buffer_delay[DELAY-2], unload_bank_delay[DELAY-2]};
+
+  always_ff @(posedge clk) begin
+    process_data      <= macro_rdata[process_macro];
+    process_data_pair <= macro_rdata[process_macro ^ 2'b01];
+    unload_data       <= macro_rdata[unload_macro];
+  end
+
+  assign engine_rd_data      = process_data;
+  assign engine_rd_data_pair = process_data_pair;
+  assign gain_rd_data        = process_data;
+  assign unload_rd_data      = unload_data;
 
 endmodule

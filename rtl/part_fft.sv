@@ -268,8 +268,8 @@ module part_fft (
   logic [5:0]  exponent2;
   logic [31:0] table1;
   logic [31:0] table2;
-  logic [31:0] twiddle1;
-  logic [31:0] twiddle2;
+  logic [31:0] twiddle1 [2];
+  logic [31:0] twiddle2 [2];
 
   // The tables need no frame bounds, so their counters just run on.
   always_ff @(posedge clk) begin
@@ -306,9 +306,12 @@ module part_fft (
     .twiddle  (table2)
   );
 
+  // One copy a lane, so that each copy drives only its own multipliers.
   always_ff @(posedge clk) begin
-    twiddle1 <= table1;
-    twiddle2 <= table2;
+    for (int lane = 0; lane < 2; lane++) begin
+      twiddle1[lane] <= table1;
+      twiddle2[lane] <= table2;
+    end
   end
 
   // ==========================================================================
@@ -355,8 +358,8 @@ module part_fft (
     .butterfly           (butterfly),
     .shift               (shift),
     .rotate              (rotate),
-    .twiddle1            (twiddle1),
-    .twiddle2            (twiddle2),
+    .twiddle1            (twiddle1[0]),
+    .twiddle2            (twiddle2[0]),
     .store_write         (store_write),
     .store_write_address (store_write_address),
     .store_swap          (store_swap),
@@ -371,8 +374,8 @@ module part_fft (
     .butterfly           (butterfly),
     .shift               (shift),
     .rotate              (rotate),
-    .twiddle1            (twiddle1),
-    .twiddle2            (twiddle2),
+    .twiddle1            (twiddle1[1]),
+    .twiddle2            (twiddle2[1]),
     .store_write         (store_write),
     .store_write_address (store_write_address),
     .store_swap          (store_swap),
