@@ -97,6 +97,19 @@ module fkns_ingress (
   assign {head_last, head_tile, head_fiber, head_data} = skid_entry[0];
 
   // ==========================================================================
+  // Fiber kinds
+  // ==========================================================================
+
+  // A copy of the register sits here, so that the per-fiber select stays next
+  // to the framing instead of in the west column. A write reaches it a cycle
+  // later, long before the bus transfer ends.
+  logic [7:0] kind_copy;
+
+  always_ff @(posedge clk) begin
+    kind_copy <= fiber_kind;
+  end
+
+  // ==========================================================================
   // Framing
   // ==========================================================================
 
@@ -213,7 +226,7 @@ module fkns_ingress (
     if (send_first) begin
       open_fiber <= head_fiber;
       open_tile  <= head_tile;
-      open_kind  <= fiber_kind[head_fiber];
+      open_kind  <= kind_copy[head_fiber];
     end
     order_partition <= open_fiber[2:1];
   end
@@ -264,17 +277,14 @@ module fkns_ingress (
   beat_control_t control [5];
   logic [63:0]   stage_data [3];
   beat_control_t send_control;
-  logic [9:0]    beat_index;
 
   always_comb begin
     send_control.partition = send_first ? head_fiber[2:1] : open_fiber[2:1];
     send_control.slot      = send_first ? head_fiber[0] : open_fiber[0];
-    send_control.kind      = send_first ? fiber_kind[head_fiber] : open_kind;
+    send_control.kind      = send_first ? kind_copy[head_fiber] : open_kind;
     send_control.tile      = send_first ? head_tile : open_tile;
     send_control.last      = send_last;
   end
-
-  assign beat_index = send_first ? 10'd0 : beat_count;
 
   always_ff @(posedge window_clk) begin
     if (!rst_n) begin
@@ -296,13 +306,16 @@ module fkns_ingress (
   end
 
   // stage 1, weights of the pulse and of the four channels
+  // The weights are looked up from the beat count, and the first beat of a
+  // tile selects those of beat 0 only at the end, which keeps the framing
+  // decision off the table.
   logic [15:0] pulse_weight;
   logic [15:0] channel_weight [4];
 
   always_ff @(posedge window_clk) begin
-    pulse_weight <= window_weight(beat_index[9:4]);
+    pulse_weight <= send_first ? window_weight(6'd0) : window_weight(beat_count[9:4]);
     for (int i = 0; i < 4; i++) begin
-      channel_weight[i] <= window_weight({beat_index[3:0], 2'(i)});
+      channel_weight[i] <= send_first ? window_weight(6'(i)) : window_weight({beat_count[3:0], 2'(i)});
     end
   end
 

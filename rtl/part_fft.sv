@@ -227,21 +227,66 @@ module part_fft (
   // Stage controls
   // ==========================================================================
 
-  // Forward shifts 0,1,1,1,1,1 and inverse shifts 1,0,0,0,0,0
-  logic [5:0] butterfly;
-  logic [5:0] shift;
-  logic [2:0] rotate;
+  // The controls of each lane are registered from the next state of the
+  // frame counters and frame flags, so that every register drives one lane's
+  // stage and its fanout is not on the butterfly paths.
+  logic [5:0] stage_start;
+  logic [5:0] stage_active;
+  logic [5:0] stage_position [6];
+  logic [5:0] next_active;
+  logic [5:0] next_position [6];
+  logic [5:0] next_inverse;
   logic       in_swap;
 
-  assign butterfly[0] = active_stage0 && position_stage0[5];
-  assign butterfly[1] = active_stage1 && position_stage1[4];
-  assign butterfly[2] = active_stage2 && position_stage2[3];
-  assign butterfly[3] = active_stage3 && position_stage3[2];
-  assign butterfly[4] = active_stage4 && position_stage4[1];
-  assign butterfly[5] = active_stage5 && position_stage5[0];
+  assign stage_start  = {start_stage5, start_stage4, start_stage3, start_stage2, start_stage1, start_stage0};
+  assign stage_active = {active_stage5, active_stage4, active_stage3, active_stage2, active_stage1, active_stage0};
 
-  assign shift  = {~inverse[5:1], inverse[0]};
-  assign rotate = {position_stage5[1], position_stage3[3], position_stage1[5]};
+  assign stage_position[0] = position_stage0;
+  assign stage_position[1] = position_stage1;
+  assign stage_position[2] = position_stage2;
+  assign stage_position[3] = position_stage3;
+  assign stage_position[4] = position_stage4;
+  assign stage_position[5] = position_stage5;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      if (!rst_n) begin
+        next_active[k]   = 1'b0;
+        next_position[k] = '0;
+      end else if (stage_start[k]) begin
+        next_active[k]   = 1'b1;
+        next_position[k] = '0;
+      end else if (stage_active[k]) begin
+        next_active[k]   = stage_position[k] != 6'd63;
+        next_position[k] = stage_position[k] + 6'd1;
+      end else begin
+        next_active[k]   = 1'b0;
+        next_position[k] = stage_position[k];
+      end
+    end
+  end
+
+  always_comb begin
+    next_inverse[0] = start_stage0 ? in_inverse : inverse[0];
+    for (int k = 1; k < 6; k++) begin
+      next_inverse[k] = stage_start[k] ? inverse[k-1] : inverse[k];
+    end
+  end
+
+  // Forward shifts 0,1,1,1,1,1 and inverse shifts 1,0,0,0,0,0
+  logic [5:0] butterfly [2];
+  logic [5:0] shift [2];
+  logic [2:0] rotate [2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 6; k++) begin
+        butterfly[lane][k] <= next_active[k] && next_position[k][5-k];
+      end
+      shift[lane]  <= {~next_inverse[5:1], next_inverse[0]};
+      rotate[lane] <= {next_position[5][1], next_position[3][3], next_position[1][5]};
+    end
+  end
 
   // Position 0 arrives before inverse[0] holds the frame's flag
   assign in_swap = in_first ? in_inverse : inverse[0];
@@ -355,9 +400,9 @@ module part_fft (
     .clk                 (clk),
     .in_data             (in_lane0),
     .in_swap             (in_swap),
-    .butterfly           (butterfly),
-    .shift               (shift),
-    .rotate              (rotate),
+    .butterfly           (butterfly[0]),
+    .shift               (shift[0]),
+    .rotate              (rotate[0]),
     .twiddle1            (twiddle1[0]),
     .twiddle2            (twiddle2[0]),
     .store_write         (store_write),
@@ -371,9 +416,9 @@ module part_fft (
     .clk                 (clk),
     .in_data             (in_lane1),
     .in_swap             (in_swap),
-    .butterfly           (butterfly),
-    .shift               (shift),
-    .rotate              (rotate),
+    .butterfly           (butterfly[1]),
+    .shift               (shift[1]),
+    .rotate              (rotate[1]),
     .twiddle1            (twiddle1[1]),
     .twiddle2            (twiddle2[1]),
     .store_write         (store_write),

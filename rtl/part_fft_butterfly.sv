@@ -3,14 +3,16 @@
 // ============================================================================
 
 module part_fft_butterfly #(
-  parameter int DELAY = 32
+  parameter int DELAY = 32,
+  parameter bit COPY  = 1'b0
 ) (
   input  logic        clk,
   input  logic [31:0] x,
   input  logic        butterfly,
   input  logic        rotate,
   input  logic        shift,
-  output logic [31:0] y
+  output logic [31:0] y,
+  output logic [31:0] y_copy
 );
 
   // Every tap after the first holds the complement of the one before. The
@@ -97,6 +99,16 @@ module part_fft_butterfly #(
   always_ff @(posedge clk) begin
     line[0] <= butterfly ? difference : x;
     y       <= butterfly ? sum : head;
+  end
+
+  // A stage that feeds a twiddle multiplier drives its sine products from a
+  // second register, which halves the load on each output bit.
+  if (COPY) begin : g_copy
+    always_ff @(posedge clk) begin
+      y_copy <= butterfly ? sum : head;
+    end
+  end else begin : g_single
+    assign y_copy = y;
   end
 
   for (genvar i = 1; i < DELAY; i++) begin : delay

@@ -37,34 +37,41 @@ module part_fft_lane (
 
   logic [31:0] y0;
   logic [31:0] y1;
+  logic [31:0] y1_copy;
   logic [31:0] x2;
   logic [31:0] y2;
   logic [31:0] y3;
+  logic [31:0] y3_copy;
   logic [31:0] x4;
   logic [31:0] y4;
   logic [31:0] y5;
 
+  // Only the stages ahead of the multipliers drive a copy of their output.
+  // verilator lint_off PINCONNECTEMPTY
   part_fft_butterfly #(.DELAY(32)) u_stage0 (
     .clk       (clk),
     .x         (x0),
     .butterfly (butterfly[0]),
     .rotate    (1'b0),
     .shift     (shift[0]),
-    .y         (y0)
+    .y         (y0),
+    .y_copy    ()
   );
 
-  part_fft_butterfly #(.DELAY(16)) u_stage1 (
+  part_fft_butterfly #(.DELAY(16), .COPY(1'b1)) u_stage1 (
     .clk       (clk),
     .x         (y0),
     .butterfly (butterfly[1]),
     .rotate    (rotate[0]),
     .shift     (shift[1]),
-    .y         (y1)
+    .y         (y1),
+    .y_copy    (y1_copy)
   );
 
   part_fft_multiply u_twiddle1 (
     .clk     (clk),
     .x       (y1),
+    .x_copy  (y1_copy),
     .twiddle (twiddle1),
     .y       (x2)
   );
@@ -75,21 +82,24 @@ module part_fft_lane (
     .butterfly (butterfly[2]),
     .rotate    (1'b0),
     .shift     (shift[2]),
-    .y         (y2)
+    .y         (y2),
+    .y_copy    ()
   );
 
-  part_fft_butterfly #(.DELAY(4)) u_stage3 (
+  part_fft_butterfly #(.DELAY(4), .COPY(1'b1)) u_stage3 (
     .clk       (clk),
     .x         (y2),
     .butterfly (butterfly[3]),
     .rotate    (rotate[1]),
     .shift     (shift[3]),
-    .y         (y3)
+    .y         (y3),
+    .y_copy    (y3_copy)
   );
 
   part_fft_multiply u_twiddle2 (
     .clk     (clk),
     .x       (y3),
+    .x_copy  (y3_copy),
     .twiddle (twiddle2),
     .y       (x4)
   );
@@ -100,7 +110,8 @@ module part_fft_lane (
     .butterfly (butterfly[4]),
     .rotate    (1'b0),
     .shift     (shift[4]),
-    .y         (y4)
+    .y         (y4),
+    .y_copy    ()
   );
 
   part_fft_butterfly #(.DELAY(1)) u_stage5 (
@@ -109,8 +120,10 @@ module part_fft_lane (
     .butterfly (butterfly[5]),
     .rotate    (rotate[2]),
     .shift     (shift[5]),
-    .y         (y5)
+    .y         (y5),
+    .y_copy    ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // ==========================================================================
   // Reorder store

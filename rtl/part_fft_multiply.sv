@@ -5,6 +5,7 @@
 module part_fft_multiply (
   input  logic        clk,
   input  logic [31:0] x,
+  input  logic [31:0] x_copy,
   input  logic [31:0] twiddle,
   output logic [31:0] y
 );
@@ -15,9 +16,12 @@ module part_fft_multiply (
 
   // Each twiddle part is split into a signed high byte and an unsigned low
   // byte, so the first cycle forms sums of two 16 x 8 products. The parts lie
-  // within +-16384, so the high sums fit 24 bits and the low sums 25.
+  // within +-16384, so the high sums fit 24 bits and the low sums 25. The
+  // cosine products take x and the sine products its copy.
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
+  logic signed [15:0] copy_re;
+  logic signed [15:0] copy_im;
   logic signed [7:0]  cos_high;
   logic signed [7:0]  sin_high;
   logic signed [8:0]  cos_low;
@@ -29,16 +33,18 @@ module part_fft_multiply (
 
   assign x_re     = x[15:0];
   assign x_im     = x[31:16];
+  assign copy_re  = x_copy[15:0];
+  assign copy_im  = x_copy[31:16];
   assign cos_high = twiddle[15:8];
   assign cos_low  = {1'b0, twiddle[7:0]};
   assign sin_high = twiddle[31:24];
   assign sin_low  = {1'b0, twiddle[23:16]};
 
   always_ff @(posedge clk) begin
-    re_high <= 24'(x_re * cos_high) - 24'(x_im * sin_high);
-    re_low  <= 25'(x_re * cos_low) - 25'(x_im * sin_low);
-    im_high <= 24'(x_re * sin_high) + 24'(x_im * cos_high);
-    im_low  <= 25'(x_re * sin_low) + 25'(x_im * cos_low);
+    re_high <= 24'(x_re * cos_high) - 24'(copy_im * sin_high);
+    re_low  <= 25'(x_re * cos_low) - 25'(copy_im * sin_low);
+    im_high <= 24'(copy_re * sin_high) + 24'(x_im * cos_high);
+    im_low  <= 25'(copy_re * sin_low) + 25'(x_im * cos_low);
   end
 
   // ==========================================================================

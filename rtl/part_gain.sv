@@ -362,16 +362,19 @@ module part_gain (
     logic [31:0] entry;
     logic [2:0]  noise_field;
 
-    // Entries 0 and 1 are two real bins each: re in place, im on the second read
+    // Entries 0 and 1 are two real bins each: re in place, im on the second
+    // read. The sample enables are registered from the selection a cycle
+    // ahead, which is the pair's own, to keep the word compare off the squares.
+    always_ff @(posedge clk) begin
+      use_re <= !ahead_extra;
+      use_im <= ahead_extra ? !ahead_second : !(ahead_word == 9'd0 && !ahead_second);
+    end
+
     always_comb begin
       if (pair_extra) begin
-        use_re = 1'b0;
-        use_im = !pair_second;
-        noise  = noise_extra_rdata[16*lane +: 16];
+        noise = noise_extra_rdata[16*lane +: 16];
       end else begin
-        use_re = 1'b1;
-        use_im = !pair_special;
-        noise  = noise_word[16*noise_field +: 16];
+        noise = noise_word[16*noise_field +: 16];
       end
     end
 
