@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------------------
+# tools.mk   Commands of synthesis, layout, simulation and equivalence
+# ------------------------------------------------------------------------------
+
+# The team's tools: gatesyn synthesizes, laypnr places and routes, Poppy
+# simulates and eqcheck proves equivalence. Everything else in the project
+# reaches them through the variables below.
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# $(call synthesize,TOP,OUT_DIR,SDC,FILE_LIST[,BLACKBOX[,BLACKBOX_LIB]])
+synthesize = THREADS=$(THREADS) gatesyn $(TOOLS_DIR)synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) \
+               > $(2)/synth.log 2>&1 \
+             || { tail -n 30 $(2)/synth.log; false; }
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+# $(call layout,BLOCK,SCRIPT,OUT_DIR,SDC[,LOG_NAME[,SETTINGS]])
+# A stage fails on an error, and on a constraint that names nothing, which the
+# timer only warns of.
+layout = BUILD_DIR=$(3) THREADS=$(THREADS) SDC=$(4) $(6) \
+           laypnr -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(3)/$(or $(5),$(2)).log 2>&1 \
+         && sh $(TOOLS_DIR)check_layout_log.sh $(3)/$(or $(5),$(2)).log \
+         || { tail -n 30 $(3)/$(or $(5),$(2)).log; false; }
+
+# ==============================================================================
+# Simulation
+# ==============================================================================
+
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 \
+           || { tail -n 30 $(5); false; }
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# $(call prove,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR)
+# The placed netlist against the RTL, in functional mode with scan_en low.
+prove = THREADS=$(THREADS) sh $(TOOLS_DIR)prove.sh $(1) $(2) $(3) $(4) $(5)
