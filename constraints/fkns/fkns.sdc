@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------------------
+# fkns.sdc   Top-level constraints shared by every mode
+# ------------------------------------------------------------------------------
+
+# Each mode file sets sdc_mode (func, shift, capture or free) and sdc_drivers
+# before it sources this file. Times are in ps and loads in fF.
+
+set_units -time ps -capacitance fF
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+if {$sdc_mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 941
+}
+set apb_period 10000
+
+create_clock -name clk  -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have one timing view for every corner, so they take the 10% derate
+# of a typical-only view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# ==============================================================================
+# Test modes
+# ==============================================================================
+
+switch $sdc_mode {
+  func {
+    # Functional mode: the scan muxes select functional data.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: test logic is idle.
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  shift {
+    # Shift mode: the scan muxes select the chains.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: test logic is active.
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  capture {
+    # Capture mode: functional data is captured at the functional period.
+    set_case_analysis 0 [get_ports scan_en]
+    # Capture mode: test logic is active.
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  free {
+  }
+  default {
+    error "unknown mode $sdc_mode"
+  }
+}
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+if {$sdc_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ==============================================================================
+# Port budgets, clk
+# ==============================================================================
+
+# Budgets count from the mean clock arrival at the top's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb  [at_mean_arrival pclk]
+
+# The tester's budget applies to every port while the core clock runs at the
+# shift period.
+if {$sdc_mode eq "shift"} {
+  set input_stream_budget  4500
+  set output_stream_budget 4500
+} else {
+  set input_stream_budget  380
+  set output_stream_budget 420
+}
+set west_budget 4500
+
+# input stream, south
+set stream_inputs [get_ports {in_valid in_data* in_fiber* in_tile* in_last}]
+set_input_delay  {*}$core -max $input_stream_budget $stream_inputs
+set_input_delay  {*}$core -min 0                    $stream_inputs
+set_output_delay {*}$core -max $input_stream_budget [get_ports in_ready]
+set_output_delay {*}$core -min 0                    [get_ports in_ready]
+
+# output stream, north
+set stream_outputs [get_ports {out_valid out_data* out_fiber* out_tile* out_last}]
+set_input_delay  {*}$core -max $output_stream_budget [get_ports out_ready]
+set_input_delay  {*}$core -min 0                     [get_ports out_ready]
+set_output_delay {*}$core -max $output_stream_budget $stream_outputs
+set_output_delay {*}$core -min 0                     $stream_outputs
+
+# scan chains of the partitions and of the top's clk domain, west
+# scan_out is held low outside shift mode, so it is timed there alone. The free
+# mode, which the layout uses to repair shift paths with the functional ones,
+# leaves the test ports untimed.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+if {$sdc_mode ne "free"} {
+  set_input_delay {*}$core -max $west_budget $core_scan_inputs
+  set_input_delay {*}$core -min 0            $core_scan_inputs
+}
+if {$sdc_mode eq "shift"} {
+  set_output_delay {*}$core -max $west_budget $core_scan_outputs
+  set_output_delay {*}$core -min 0            $core_scan_outputs
+}
+
+# In functional and capture mode scan_en holds every scan mux on its
+# functional input, so scan_in reaches only flops' scan inputs, the
+# partitions' chains included, and no state depends on it: a scan flop's next
+# state with SE low is its D input alone. The proof of a placed netlist
+# against the RTL, which holds scan_en low and in which scan_in reaches
+# nothing, shows it. The tester still drives scan_in within its 4.5 ns budget,
+# so these paths get six core periods.
+if {$sdc_mode in {func capture}} {
+  set all_scan_inputs [get_ports scan_in*]
+  # scan_in is read by no state while scan_en is low; six periods cover the budget.
+  set_multicycle_path -setup 6 -from $all_scan_inputs
+  # Hold stays at the launch edge of the six-period setup.
+  set_multicycle_path -hold 5 -from $all_scan_inputs
+}
+
+# scan enable and test mode, west
+if {$sdc_mode ne "free"} {
+  set_input_delay {*}$core -max $west_budget [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0            [get_ports {scan_en test_mode}]
+}
+
+# ==============================================================================
+# Port budgets, pclk
+# ==============================================================================
+
+# APB, west
+set apb_inputs  [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set_input_delay  {*}$apb -max $west_budget $apb_inputs
+set_input_delay  {*}$apb -min 0            $apb_inputs
+set_output_delay {*}$apb -max $west_budget $apb_outputs
+set_output_delay {*}$apb -min 0            $apb_outputs
+
+# scan chain of the top's pclk domain, west
+if {$sdc_mode ne "free"} {
+  set_input_delay {*}$apb -max $west_budget [get_ports {scan_in[19]}]
+  set_input_delay {*}$apb -min 0            [get_ports {scan_in[19]}]
+}
+if {$sdc_mode eq "shift"} {
+  set_output_delay {*}$apb -max $west_budget [get_ports {scan_out[19]}]
+  set_output_delay {*}$apb -min 0            [get_ports {scan_out[19]}]
+}
+
+# ==============================================================================
+# Asynchronous inputs
+# ==============================================================================
+
+# rst_n enters the core through a two-flop synchronizer. Its input delay is
+# only a start for the bound below, which limits its path to the first stage
+# to one core period, without a hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+# rst_n is asynchronous: the path to the synchronizer is bounded, not timed to clk.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer's first stage may sample rst_n in any cycle.
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn enters both domains through two-flop synchronizers, and is bounded
+# the same way.
+set_input_delay 0 -clock pclk [get_ports presetn]
+# presetn is asynchronous: its paths to the synchronizers are bounded, not timed to a clock.
+set_max_delay 941 -ignore_clock_latency -from [get_ports presetn]
+# The synchronizers' first stages may sample presetn in any cycle.
+set_false_path -hold -from [get_ports presetn]
+
+# ==============================================================================
+# Crossings between pclk and clk
+# ==============================================================================
+
+# The APB request crosses into clk through a two-flop synchronizer, and the
+# address and write data that it qualifies are held until the acknowledge
+# returns. Every path from pclk to clk is bounded to one core period, so the
+# held words have settled before the synchronized request is seen.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The synchronizer's first stage and the held words have no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The acknowledge crosses back into pclk through a two-flop synchronizer, and
+# the read data and error flag that it qualifies are held until the request
+# falls. Every path from clk to pclk is bounded to one core period for the same
+# reason.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The synchronizer's first stage and the held words have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

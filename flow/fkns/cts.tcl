@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# cts.tcl   Top-level clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+source flow/fkns/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+
+load_stage place $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Clock wires are estimated on M5, where the tree is routed, rather than by
+# the kit's mean of all layers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf  BUFx12f_ASAP7_75t_R \
+  -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew  30
+
+# The port budgets count from the mean arrival of the tree that now stands,
+# so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+# The partitions' views come from their placed database, so the top's hold
+# keeps the same 6 ps in hand as theirs.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+
+# The free mode leaves scan_en untimed, so its endpoints are not checked
+# here; each mode's own constraints are checked at sign-off.
+estimate_parasitics -placement
+check_supplies {VDD VSS} bumps
+
+write_timing_reports cts
+save_stage cts

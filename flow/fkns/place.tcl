@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------------
+# place.tcl   Top-level pins, global placement and scan chains
+# ------------------------------------------------------------------------------
+
+source flow/fkns/setup.tcl
+source flow/lib/outline.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+
+load_stage pdn $::env(SDC)
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
+set die      [$db_block getDieArea]
+set die_x0   [expr {double([$die xMin]) / $dbu}]
+set die_x1   [expr {double([$die xMax]) / $dbu}]
+set die_y1   [expr {double([$die yMax]) / $dbu}]
+set die_mid  [expr {($die_x0 + $die_x1) / 2}]
+set width    [expr {$die_x1 - $die_x0}]
+
+proc port_names {pattern} {
+  bit_order [lmap port [get_ports $pattern] { get_name $port }]
+}
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+# Clock at the centre of the south edge, with the input stream from the
+# acquisition front end around it, and the output stream to the event
+# classifier at the centre of the north edge. APB, resets and test enter on
+# the west edge, next to the west column.
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$die_mid - 0.5}] [expr {$die_mid + 0.5}]] \
+  -pin_names clk
+
+set_io_pin_constraint -group -order -region [format "bottom:%.3f-%.3f" [expr {$die_mid - 0.15 * $width}] [expr {$die_mid + 0.15 * $width}]] \
+  -pin_names [port_names {in_*}]
+set_io_pin_constraint -group -order -region [format "top:%.3f-%.3f" [expr {$die_mid - 0.15 * $width}] [expr {$die_mid + 0.15 * $width}]] \
+  -pin_names [port_names {out_*}]
+set_io_pin_constraint -group -order -region left:* \
+  -pin_names [concat pclk presetn [port_names {psel penable pwrite paddr* pwdata* prdata* pready pslverr}] \
+                     rst_n scan_en test_mode [port_names {scan_in* scan_out*}]]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# The top's own flops form three chains in clk and one in pclk. The
+# partitions' chains are joined in the RTL.
+set placement_density 0.65
+global_placement -timing_driven -density $placement_density -skip_io
+
+stitch_scan_chains clk  {16 17 18} 10.0
+stitch_scan_chains pclk {19}       10.0
+global_connect
+
+global_placement -incremental -timing_driven -density $placement_density -skip_io
+
+# A buffer at every port that switches, drivers sized and long nets buffered
+# for slew, capacitance and fanout, then legal rows.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Checks and reports
+# ==============================================================================
+
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies {VDD VSS} bumps
+
+write_timing_reports place
+save_stage place

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# fkns.toml   Sign-off configuration of the suppressor top level
+# ------------------------------------------------------------------------------
+
+include = "signoff/fkns.limits.toml"
+design  = "designs/fkns.json"
+
+[files]
+synth = "build/fkns/synth.v"
+def   = "build/fkns/final.def"
+gds   = "build/fkns/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fkns/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fkns/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fkns/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros and the hardened partition
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fkns_part"
+lef  = "build/fkns_part/fkns_part.lef"
+gds  = "build/fkns_part/final.gds"
+lib  = { slow = "build/fkns_part/fkns_part_SS.lib", typical = "build/fkns_part/fkns_part_TT.lib", fast = "build/fkns_part/fkns_part_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+reason = "asynchronous core reset from outside, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["presetn"]
+reason = "asynchronous APB reset from outside, synchronized into pclk and into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+reason = "APB request, a level that stays high until the acknowledge is seen, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge"]
+reason = "APB acknowledge, a level that stays high until the request falls, into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata"]
+reason = "held from the request's rise until the acknowledge returns, read in clk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.answer_rdata", "u_apb.answer_error"]
+reason = "held from the acknowledge's rise until the request falls, read in pclk behind the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------------------
+# fkns_part.toml   Sign-off configuration of the suppressor partition
+# ------------------------------------------------------------------------------
+
+include = "signoff/fkns_part.limits.toml"
+design  = "designs/fkns_part.json"
+
+[files]
+synth = "build/fkns_part/synth.v"
+def   = "build/fkns_part/final.def"
+gds   = "build/fkns_part/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fkns_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fkns_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fkns_part/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Each stage from the top's strip registers, or from the neighbouring
+# partition, is split evenly at the partition's pins: 470 ps outside and the
+# rest of the period inside. The test ports take the tester's 4.5 ns plus 0.5 ns
+# of the top's wiring in shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# The partition is tested where it stands, in the top's testbench, which
+# also holds the top's profile SRAMs.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every level has the tester's test_mode port; the partition's logic reads only scan_en"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
