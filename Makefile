@@ -144,7 +144,7 @@ check-floorplan: $(BUILD)/$(PART)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PART) $(BUILD)/$(PART)
 
 test:
-	.ci/run
+	bash scripts/checks.sh
 
 # Every level is built through routing and judged whole, the partition first,
 # since the top's run needs the partition's. The flow does not stream GDS yet,
