@@ -376,6 +376,9 @@ module fkns (
 
     assign part_rst_n[p] = reset_pipe[CONTROL_DEPTH[p]-1];
 
+    // The stream stages take the reset of the unit at their own end, which
+    // leaves reset in the same cycle as the strip quarters.
+
     // load stream
     fkns_strip #(
       .WIDTH        (84),
@@ -383,7 +386,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_load (
       .clk   (clk),
-      .rst_n (strip_rst_n[p]),
+      .rst_n (ingress_rst_n),
       .d     ({ld_last, ld_tile, ld_kind, ld_slot, ld_data, ld_valid[p]}),
       .q     ({part_ld_last[p], part_ld_tile[p], part_ld_kind[p], part_ld_slot[p], part_ld_data[p], part_ld_valid[p]})
     );
@@ -394,7 +397,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_free (
       .clk   (clk),
-      .rst_n (strip_rst_n[p]),
+      .rst_n (ingress_rst_n),
       .d     (part_ld_free[p]),
       .q     (ld_free[p])
     );
@@ -406,7 +409,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_unload (
       .clk   (clk),
-      .rst_n (strip_rst_n[p]),
+      .rst_n (egress_rst_n),
       .d     ({part_ul_last[p], part_ul_tile[p], part_ul_slot[p], part_ul_data[p], part_ul_valid[p]}),
       .q     ({ul_last[p], ul_tile[16*p +: 16], ul_slot[p], ul_data[64*p +: 64], ul_valid[p]})
     );
@@ -417,7 +420,7 @@ module fkns (
       .CONTROL_BITS (1)
     ) u_credit (
       .clk   (clk),
-      .rst_n (strip_rst_n[p]),
+      .rst_n (egress_rst_n),
       .d     (ul_credit[p]),
       .q     (part_ul_credit[p])
     );

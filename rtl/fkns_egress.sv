@@ -57,25 +57,42 @@ module fkns_egress #(
   assign head_valid = (order_count != 4'd0);
   assign head       = order_entry[order_read];
 
+  // The push arrives from the ingress across the die, so it is registered
+  // here first; a tile's beats reach the egress far later than its push.
+  logic       push_local;
+  logic [1:0] partition_local;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_local <= 1'b0;
+    end else begin
+      push_local <= order_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partition_local <= order_partition;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read  <= '0;
       order_count <= '0;
     end else begin
-      if (order_push) begin
+      if (push_local) begin
         order_write <= order_write + 3'd1;
       end
       if (order_pop) begin
         order_read <= order_read + 3'd1;
       end
-      order_count <= order_count + 4'(order_push) - 4'(order_pop);
+      order_count <= order_count + 4'(push_local) - 4'(order_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_entry[order_write] <= order_partition;
+    if (push_local) begin
+      order_entry[order_write] <= partition_local;
     end
   end
 
@@ -175,8 +192,9 @@ module fkns_egress #(
   logic [POINTER_W:0]   storage_count;
   logic                 load;
   logic [64:0]          storage_head;
+  logic                 skid_valid;
 
-  assign load         = (storage_count != '0) && (!out_valid || out_ready);
+  assign load         = (storage_count != '0) && !skid_valid;
   assign storage_pop  = load;
   assign storage_head = storage[storage_read];
   assign tag_pop      = load && storage_head[64];
@@ -223,34 +241,53 @@ module fkns_egress #(
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and skid
   // ==========================================================================
+
+  // The FIFO is read whenever the skid register is empty, so out_ready only
+  // decides whether the output register takes the next beat. A beat read
+  // while the output is held waits in the skid register.
+  logic        output_free;
+  logic [83:0] skid_beat;
+  logic [83:0] head_beat;
+  logic [83:0] next_beat;
+
+  assign output_free = !out_valid || out_ready;
+  assign head_beat   = {storage_head[64], tag_entry[tag_read], storage_head[63:0]};
+  assign next_beat   = skid_valid ? skid_beat : head_beat;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      skid_beat <= head_beat;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid     <= 1'b0;
       out_valid      <= 1'b0;
       out_last       <= 1'b0;
       tile_delivered <= 1'b0;
     end else begin
       tile_delivered <= out_valid && out_ready && out_last;
-      if (load) begin
-        out_valid <= 1'b1;
-        out_last  <= storage_head[64];
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
-        out_last  <= 1'b0;
+      if (output_free) begin
+        skid_valid <= 1'b0;
+        out_valid  <= skid_valid || load;
+        out_last   <= (skid_valid || load) && next_beat[83];
+      end else if (load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data  <= storage_head[63:0];
-      out_fiber <= tag_entry[tag_read][18:16];
-      out_tile  <= tag_entry[tag_read][15:0];
+    if (output_free) begin
+      out_data  <= next_beat[63:0];
+      out_fiber <= next_beat[82:80];
+      out_tile  <= next_beat[79:64];
     end
   end
 
-  assign busy = head_valid || (storage_count != '0) || out_valid;
+  assign busy = head_valid || (storage_count != '0) || skid_valid || out_valid;
 
 endmodule

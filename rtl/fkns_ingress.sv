@@ -46,16 +46,32 @@ module fkns_ingress (
   // Skid buffer
   // ==========================================================================
 
-  // Two entries, so that in_ready can come from a flop at full rate.
-  logic [83:0] skid_entry [2];
+  // Two entries, so that in_ready can come from a flop at full rate. Each
+  // beat enters with its partition decoded and with a flag that its tags
+  // differ from those of the beat accepted before it. Every accepted beat
+  // leaves in order, and a tile's tags are those of its beats, so while a
+  // tile is open or dropped its tags are those of the beat ahead of the
+  // head. The flag then stands for the compare with the open tile's tags.
+  logic [88:0] skid_entry [2];
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
-  logic [83:0] skid_in;
+  logic [88:0] skid_in;
+  logic [18:0] last_tags;
+  logic        in_tags_differ;
+  logic [3:0]  in_partition;
 
-  assign skid_in   = {in_last, in_tile, in_fiber, in_data};
-  assign skid_push = in_valid && in_ready;
+  assign skid_push      = in_valid && in_ready;
+  assign in_tags_differ = {in_fiber, in_tile} != last_tags;
+  assign in_partition   = 4'b0001 << in_fiber[2:1];
+  assign skid_in        = {in_tags_differ, in_partition, in_last, in_tile, in_fiber, in_data};
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      last_tags <= {in_fiber, in_tile};
+    end
+  end
 
   always_comb begin
     skid_count_next = skid_count;
@@ -92,9 +108,11 @@ module fkns_ingress (
   logic [2:0]  head_fiber;
   logic [15:0] head_tile;
   logic        head_last;
+  logic [3:0]  head_partition;
+  logic        head_tags_differ;
 
   assign head_valid = (skid_count != 2'd0);
-  assign {head_last, head_tile, head_fiber, head_data} = skid_entry[0];
+  assign {head_tags_differ, head_partition, head_last, head_tile, head_fiber, head_data} = skid_entry[0];
 
   // ==========================================================================
   // Fiber kinds
@@ -122,6 +140,7 @@ module fkns_ingress (
   logic [15:0] open_tile;
   logic        open_kind;
   logic [1:0]  credit [4];
+  logic [3:0]  credit_held;
 
   logic        tag_change;
   logic        has_credit;
@@ -131,8 +150,8 @@ module fkns_ingress (
   logic        beat_is_final;
   logic        take_credit;
 
-  assign tag_change    = (tile_open || discarding) && ((head_fiber != open_fiber) || (head_tile != open_tile));
-  assign has_credit    = (credit[head_fiber[2:1]] != 2'd0);
+  assign tag_change    = (tile_open || discarding) && head_tags_differ;
+  assign has_credit    = |(credit_held & head_partition);
   assign beat_is_final = (beat_count == LAST_BEAT);
 
   always_comb begin
@@ -232,14 +251,27 @@ module fkns_ingress (
   end
 
   // tile credits, two buffers per partition
+  logic [1:0] credit_next [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_next[p] = credit[p];
+      if (take_credit && head_partition[p]) begin
+        credit_next[p] = ld_free[p] ? credit[p] : credit[p] - 2'd1;
+      end else if (ld_free[p]) begin
+        credit_next[p] = credit[p] + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (!rst_n) begin
-        credit[p] <= 2'd2;
-      end else if (take_credit && (head_fiber[2:1] == 2'(p))) begin
-        credit[p] <= ld_free[p] ? credit[p] : credit[p] - 2'd1;
-      end else if (ld_free[p]) begin
-        credit[p] <= credit[p] + 2'd1;
+        credit[p]      <= 2'd2;
+        credit_held[p] <= 1'b1;
+      end else begin
+        credit[p]      <= credit_next[p];
+        credit_held[p] <= (credit_next[p] != 2'd0);
       end
     end
   end
@@ -248,15 +280,16 @@ module fkns_ingress (
   // Window pipeline
   // ==========================================================================
 
-  // Stage 1 takes the beat and its weights, stages 2 and 3 form the 2-D
-  // weight, stages 4 and 5 apply it. Each product's first stage multiplies
+  // The beat register takes the framing's decision, stage 1 the beat and
+  // its weights, stages 2 and 3 form the 2-D weight, stages 4 and 5 apply it. Each product's first stage multiplies
   // by three slices of the weight (bits 5:0, 11:6 and 15:12) and its second
   // stage adds the three partial products.
   logic       window_clk;
   logic [4:0] stage_valid;
   logic       window_enable;
+  logic       beat_valid;
 
-  assign window_enable = send || (|stage_valid) || !rst_n;
+  assign window_enable = beat_valid || (|stage_valid) || !rst_n;
 
   fkns_clock_gate u_window_gate (
     .clk       (clk),
@@ -277,26 +310,45 @@ module fkns_ingress (
   beat_control_t control [5];
   logic [63:0]   stage_data [3];
   beat_control_t send_control;
+  beat_control_t beat_control;
+  logic [63:0]   beat_data;
+  logic [9:0]    beat_index;
 
+  // Beats of an open tile carry its tags, so only the closing beats of a
+  // dropped tile take the open tile's.
   always_comb begin
-    send_control.partition = send_first ? head_fiber[2:1] : open_fiber[2:1];
-    send_control.slot      = send_first ? head_fiber[0] : open_fiber[0];
-    send_control.kind      = send_first ? kind_copy[head_fiber] : open_kind;
-    send_control.tile      = send_first ? head_tile : open_tile;
+    send_control.partition = abort_pending ? open_fiber[2:1] : head_fiber[2:1];
+    send_control.slot      = abort_pending ? open_fiber[0] : head_fiber[0];
+    send_control.kind      = tile_open || abort_pending ? open_kind : kind_copy[head_fiber];
+    send_control.tile      = abort_pending ? open_tile : head_tile;
     send_control.last      = send_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_control <= send_control;
+    beat_data    <= head_data;
+    beat_index   <= send_first ? 10'd0 : beat_count;
   end
 
   always_ff @(posedge window_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], send};
+      stage_valid <= {stage_valid[3:0], beat_valid};
     end
   end
 
   always_ff @(posedge window_clk) begin
-    control[0]    <= send_control;
-    stage_data[0] <= head_data;
+    control[0]    <= beat_control;
+    stage_data[0] <= beat_data;
     for (int s = 1; s < 5; s++) begin
       control[s] <= control[s-1];
     end
@@ -306,16 +358,13 @@ module fkns_ingress (
   end
 
   // stage 1, weights of the pulse and of the four channels
-  // The weights are looked up from the beat count, and the first beat of a
-  // tile selects those of beat 0 only at the end, which keeps the framing
-  // decision off the table.
   logic [15:0] pulse_weight;
   logic [15:0] channel_weight [4];
 
   always_ff @(posedge window_clk) begin
-    pulse_weight <= send_first ? window_weight(6'd0) : window_weight(beat_count[9:4]);
+    pulse_weight <= window_weight(beat_index[9:4]);
     for (int i = 0; i < 4; i++) begin
-      channel_weight[i] <= send_first ? window_weight(6'(i)) : window_weight({beat_count[3:0], 2'(i)});
+      channel_weight[i] <= window_weight({beat_index[3:0], 2'(i)});
     end
   end
 
@@ -393,7 +442,7 @@ module fkns_ingress (
     end
   end
 
-  assign busy = head_valid || tile_open || abort_pending || (|stage_valid) || (|ld_valid) || !credits_home;
+  assign busy = head_valid || tile_open || abort_pending || beat_valid || (|stage_valid) || (|ld_valid) || !credits_home;
 
   // ==========================================================================
   // Window weights
