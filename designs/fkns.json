@@ -90,7 +90,7 @@
       "+test=noise",
       "+test=gain_edges",
       "+test=mbist",
-      "+test=registers",
+      "+test=registers +stuck_macro=u_subsea:180,u_highway:37,u_part0.u_buffers.g_macro[2],u_part1.u_noise.g_macro[0] +stuck_bit=100",
       "+test=roundtrip"
     ],
     "timescale": "1ns/1ps"

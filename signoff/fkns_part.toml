@@ -82,3 +82,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Partition alone
+# ------------------------------------------------------------------------------
+
+# Load beats with no free buffer, and during the memory test, cannot be sent
+# from the top's ports, so this bench drives the partition directly.
+[[extra_bench]]
+top      = "fkns_part_tb"
+files    = ["tb/fkns_part_tb.sv"]
+plusargs = ["+test=refusals", "+test=refusals +stuck_macro=u_buffers.g_macro[1],u_noise.g_macro[0]:21 +stuck_bit=90"]

@@ -233,6 +233,14 @@ module fkns_tb;
     return low + int'(next_random() % (high - low + 1));
   endfunction
 
+  function automatic bit path_contains(input string path, input string fragment);
+    for (int i = 0; i + fragment.len() <= path.len(); i++) begin
+      if (path.substr(i, i + fragment.len() - 1) == fragment)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic report(input string text);
     errors++;
     if (errors <= 30)

@@ -693,7 +693,7 @@
   // mbist: memory test of every macro
   // ==========================================================================
 
-  task automatic wait_bist_done(input longint budget, input string what);
+  task automatic wait_bist_done(input longint budget, input logic [31:0] fail, input string what);
     logic [31:0] status;
     longint deadline;
     deadline = cycle + budget;
@@ -703,9 +703,53 @@
     end while (!status[STATUS_DONE] && cycle < deadline);
     if (!status[STATUS_DONE])
       report($sformatf("%s: memory test not done after %0d cycles", what, budget));
-    if (status[STATUS_RUNNING] || !status[STATUS_PASS])
+    if (status[STATUS_RUNNING] || status[STATUS_PASS] != (fail == 0))
       report($sformatf("%s: STATUS %h at the end of the memory test", what, status));
-    apb.check(BIST_FAIL_ADDR, 32'h0, 32'h03FF_FFFF, {what, ": BIST_FAIL"});
+    apb.check(BIST_FAIL_ADDR, fail, 32'h03FF_FFFF, {what, ": BIST_FAIL"});
+  endtask
+
+  // BIST_FAIL bits of the macros that the +stuck_macro faults reach, by the
+  // order of the interface's table
+  function automatic logic [31:0] macro_fails(input string fragment);
+    logic [31:0] fails;
+    fails    = '0;
+    fails[0] = path_contains("fkns_tb.dut.u_profile.u_subsea.u_macro", fragment);
+    fails[1] = path_contains("fkns_tb.dut.u_profile.u_highway.u_macro", fragment);
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 4; m++)
+        fails[2 + 6 * p + m] = path_contains(
+            $sformatf("fkns_tb.dut.u_part%0d.u_buffers.g_macro[%0d].u_sram.u_macro", p, m),
+            fragment);
+      for (int slot = 0; slot < 2; slot++)
+        fails[6 + 6 * p + slot] = path_contains(
+            $sformatf("fkns_tb.dut.u_part%0d.u_noise.g_macro[%0d].u_sram.u_macro", p, slot),
+            fragment);
+    end
+    return fails;
+  endfunction
+
+  task automatic stuck_macro_fails(output logic [31:0] fails);
+    string fragments;
+    string fragment;
+    int    first;
+    fails = '0;
+    if (!$value$plusargs("stuck_macro=%s", fragments))
+      return;
+    first = 0;
+    for (int last = 0; last <= fragments.len(); last++) begin
+      if (last == fragments.len() || fragments[last] == ",") begin
+        fragment = fragments.substr(first, last - 1);
+        for (int i = 0; i < fragment.len(); i++) begin
+          if (fragment[i] == ":")
+            fragment = fragment.substr(0, i - 1);
+        end
+        if (fragment.len() == 0 || macro_fails(fragment) == 0)
+          report($sformatf("stuck_macro %s: a part names no macro", fragments));
+        else
+          fails |= macro_fails(fragment);
+        first = last + 1;
+      end
+    end
   endtask
 
   task automatic test_mbist();
@@ -748,7 +792,7 @@
     apb.check(ERR_ADDR, 32'h1 << ERR_REFUSED, 32'h1F, "start while a test runs");
     apb.check(CTRL_ADDR, 32'h0, 32'h1, "CTRL after the refused enable");
     apb.check(STATUS_ADDR, 32'h1 << STATUS_RUNNING, 32'h6, "memory test still running");
-    wait_bist_done(budget, "first memory test");
+    wait_bist_done(budget, 32'h0, "first memory test");
     check_and_clear_errors(32'h1 << ERR_REFUSED, "first memory test");
     if (source.accepted != 1024)
       report("beats taken during the memory test");
@@ -762,7 +806,7 @@
     apb.check(STATUS_ADDR, 32'h0, 32'hF, "STATUS after a reset during the memory test");
     apb.write(BIST_CTRL_ADDR, 32'h1);
     apb.check(STATUS_ADDR, 32'h1 << STATUS_RUNNING, 32'h6, "memory test after the reset");
-    wait_bist_done(budget, "memory test after a reset");
+    wait_bist_done(budget, 32'h0, "memory test after a reset");
     check_and_clear_errors(32'h0, "mbist");
 
     // every estimate restarts after the test
@@ -783,11 +827,12 @@
   task automatic test_registers();
     logic [15:0] unmapped [0:9];
     logic [15:0] unaligned [0:5];
+    logic [31:0] fails;
 
     load_case("registers");
     power_on();
     wait_core_ready();
-    cycle_limit = cycle + 100000;
+    cycle_limit = cycle + 150000;
     sink.expect_tiles(0, int'(cfg[CFG_TILES]));
 
     // values after reset
@@ -874,4 +919,17 @@
     wait_status_idle(4000, "registers");
     apb.check(TILES_OUT_ADDR, cfg[CFG_TILES], 32'hFFFF, "TILES_OUT");
     expect_all_delivered("registers");
+
+    // memory test, failing only on the macro fault of the run if it has one
+    stuck_macro_fails(fails);
+    set_enable(1'b0);
+    apb.write(BIST_CTRL_ADDR, 32'h1);
+    apb.check(STATUS_ADDR, 32'h1 << STATUS_RUNNING, 32'hE, "memory test started");
+    wait_bist_done(20000, fails, "memory test");
+
+    // the result holds past the partition timeout of 8,191 cycles
+    wait_cycles(9000);
+    apb.check(STATUS_ADDR, (fails == 0 ? 32'hC : 32'h4), 32'hE, "STATUS long after the memory test");
+    apb.check(BIST_FAIL_ADDR, fails, 32'h03FF_FFFF, "BIST_FAIL long after the memory test");
+    check_and_clear_errors(32'h0, "memory test");
   endtask

@@ -4,6 +4,11 @@
 
 // Read data is defined only in the cycle after a read. A write or an idle
 // cycle leaves it unknown, so that no design can rely on it being held.
+//
+// A run can make one read data bit stuck at 0 in chosen instances, for the
+// memory test. +stuck_macro lists parts of instance paths (%m), separated
+// by commas, each with ":N" for its own bit or else bit +stuck_bit. Without
+// them the model is fault free.
 module fakeram7_256x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -14,13 +19,69 @@ module fakeram7_256x256 (
 );
 
   logic [255:0] array [0:255];
+  logic [255:0] stuck_mask;
+  string        stuck_macro;
+  int           stuck_bit;
+  int           entry_start;
+  string        instance_path;
+
+  // ==========================================================================
+  // Fault injection
+  // ==========================================================================
+
+  function automatic bit path_contains(input string path, input string fragment);
+    for (int i = 0; i + fragment.len() <= path.len(); i++) begin
+      if (path.substr(i, i + fragment.len() - 1) == fragment)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One entry is a path fragment, with ":N" for a bit other than +stuck_bit
+  task automatic apply_fault(input string entry, input int default_bit);
+    string fragment;
+    int    bit_index;
+    fragment  = entry;
+    bit_index = default_bit;
+    for (int i = 0; i < entry.len(); i++) begin
+      if (entry[i] == ":") begin
+        fragment  = entry.substr(0, i - 1);
+        bit_index = entry.substr(i + 1, entry.len() - 1).atoi();
+      end
+    end
+    if (fragment.len() > 0 && path_contains(instance_path, fragment) &&
+        bit_index >= 0 && bit_index < 256) begin
+      stuck_mask[bit_index] = 1'b1;
+      $display("%s: read data bit %0d stuck at 0", instance_path, bit_index);
+    end
+  endtask
+
+  initial begin
+    instance_path = $sformatf("%m");
+    stuck_mask    = '0;
+    stuck_bit     = -1;
+    if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      entry_start = 0;
+      for (int i = 0; i <= stuck_macro.len(); i++) begin
+        if (i == stuck_macro.len() || stuck_macro[i] == ",") begin
+          apply_fault(stuck_macro.substr(entry_start, i - 1), stuck_bit);
+          entry_start = i + 1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Array
+  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       array[addr_in] <= wd_in;
       rd_out         <= 'x;
     end else if (ce_in) begin
-      rd_out <= array[addr_in];
+      rd_out <= array[addr_in] & ~stuck_mask;
     end else begin
       rd_out <= 'x;
     end
