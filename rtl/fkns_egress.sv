@@ -51,11 +51,10 @@ module fkns_egress #(
   logic [2:0] order_read;
   logic [3:0] order_count;
   logic       order_pop;
+  logic       order_take;
   logic       head_valid;
   logic [1:0] head;
-
-  assign head_valid = (order_count != 4'd0);
-  assign head       = order_entry[order_read];
+  logic [3:0] head_select;
 
   // The push arrives from the ingress across the die, so it is registered
   // here first; a tile's beats reach the egress far later than its push.
@@ -83,10 +82,35 @@ module fkns_egress #(
       if (push_local) begin
         order_write <= order_write + 3'd1;
       end
-      if (order_pop) begin
+      if (order_take) begin
         order_read <= order_read + 3'd1;
       end
-      order_count <= order_count + 4'(push_local) - 4'(order_pop);
+      order_count <= order_count + 4'(push_local) - 4'(order_take);
+    end
+  end
+
+  // Head register. The head partition leaves the FIFO into a register, with
+  // its one-hot select, so that the credit and arrival logic starts at flops.
+  // The register refills a cycle after each tile's last beat, which costs a
+  // cycle per tile and no more.
+  assign order_take = !head_valid && (order_count != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      head_select <= 4'b0000;
+    end else if (order_pop) begin
+      head_valid  <= 1'b0;
+      head_select <= 4'b0000;
+    end else if (order_take) begin
+      head_valid  <= 1'b1;
+      head_select <= 4'b0001 << order_entry[order_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_take) begin
+      head <= order_entry[order_read];
     end
   end
 
@@ -114,10 +138,8 @@ module fkns_egress #(
   logic               storage_popped;
   logic               arrive;
   logic               arrive_last;
-  logic [3:0]         head_select;
   logic [3:0]         stray;
 
-  assign head_select = head_valid ? (4'b0001 << head) : 4'b0000;
   assign issue       = head_valid && (credits_given != ALL_BEATS) && (reserved != (POINTER_W+1)'(DEPTH));
   assign arrive      = |(ul_valid & head_select);
   assign arrive_last = arrive && (beats_arrived == LAST_BEAT);
@@ -288,6 +310,6 @@ module fkns_egress #(
     end
   end
 
-  assign busy = head_valid || (storage_count != '0) || skid_valid || out_valid;
+  assign busy = head_valid || (order_count != 4'd0) || (storage_count != '0) || skid_valid || out_valid;
 
 endmodule

@@ -92,13 +92,31 @@ module fkns_ingress (
     end
   end
 
+  // Entries are written in place at the write pointer whenever in_ready is
+  // high, valid or not, because a free entry may hold anything. in_valid then
+  // reaches only the pointers and the count, not the 89-bit entry enables.
+  logic skid_write_pointer;
+  logic skid_read_pointer;
+
   always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_entry[0] <= (skid_count == 2'd2) ? skid_entry[1] : skid_in;
-    end else if (skid_push && (skid_count == 2'd0)) begin
+    if (!rst_n) begin
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer  <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_write_pointer <= !skid_write_pointer;
+      end
+      if (skid_pop) begin
+        skid_read_pointer <= !skid_read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready && !skid_write_pointer) begin
       skid_entry[0] <= skid_in;
     end
-    if (skid_push && (skid_count_next == 2'd2)) begin
+    if (in_ready && skid_write_pointer) begin
       skid_entry[1] <= skid_in;
     end
   end
@@ -112,7 +130,7 @@ module fkns_ingress (
   logic        head_tags_differ;
 
   assign head_valid = (skid_count != 2'd0);
-  assign {head_tags_differ, head_partition, head_last, head_tile, head_fiber, head_data} = skid_entry[0];
+  assign {head_tags_differ, head_partition, head_last, head_tile, head_fiber, head_data} = skid_entry[skid_read_pointer];
 
   // ==========================================================================
   // Fiber kinds
