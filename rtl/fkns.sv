@@ -56,6 +56,9 @@ module fkns (
   logic       core_reset_sync;
   logic       core_reset_west;
   logic       core_rst_n;
+  logic       regs_rst_n;
+  logic       profile_rst_n;
+  logic       mbist_rst_n;
   logic       ingress_rst_n;
   logic       egress_rst_n;
   logic [3:0] strip_rst_n;
@@ -68,16 +71,19 @@ module fkns (
     .q   (core_reset_sync)
   );
 
-  // The second stage is copied once per region: the west column, the
-  // ingress, the egress and each partition's quarter of the strips. Only
-  // the runs to these copies cross the die, and every region leaves reset
-  // in the same cycle.
+  // The second stage is copied once per region: the bridge, the registers,
+  // the profile unit and the memory test in the west column, the ingress,
+  // the egress and each partition's quarter of the strips. Only the runs to
+  // these copies are long, and every region leaves reset in the same cycle.
   always_ff @(posedge clk) begin
     core_reset_west <= core_reset_sync;
   end
 
   always_ff @(posedge clk) begin
     core_rst_n    <= core_reset_west;
+    regs_rst_n    <= core_reset_west;
+    profile_rst_n <= core_reset_west;
+    mbist_rst_n   <= core_reset_west;
     ingress_rst_n <= core_reset_west;
     egress_rst_n  <= core_reset_west;
     strip_rst_n   <= {4{core_reset_west}};
@@ -161,7 +167,7 @@ module fkns (
 
   fkns_regs u_regs (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (regs_rst_n),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -219,7 +225,7 @@ module fkns (
 
   fkns_profile u_profile (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (profile_rst_n),
     .test_active   (test_active),
     .access_valid  (profile_valid),
     .access_write  (profile_write),
@@ -243,7 +249,7 @@ module fkns (
 
   fkns_mbist u_mbist (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (mbist_rst_n),
     .scan_en       (scan_en),
     .start         (bist_start),
     .test_active   (test_active),
@@ -463,7 +469,7 @@ module fkns (
     .CONTROL_BITS (1)
   ) u_profile_run (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (profile_rst_n),
     .d     ({prof_data, prof_addr, prof_kind, prof_valid}),
     .q     ({part_prof_data, part_prof_addr, part_prof_kind, part_prof_valid})
   );

@@ -109,11 +109,13 @@ module fkns_apb (
   // answers with an error, and an answer is held until the request falls.
   typedef enum logic [1:0] {
     CORE_IDLE,
+    CORE_ISSUE,
     CORE_BUSY,
     CORE_HOLD
   } core_state_t;
 
   core_state_t core_state;
+  logic        capture;
 
   fkns_sync u_request_sync (
     .clk (clk),
@@ -136,6 +138,15 @@ module fkns_apb (
             acknowledge  <= 1'b1;
             answer_error <= 1'b1;
           end else if (request_sync) begin
+            core_state <= CORE_ISSUE;
+          end
+        end
+        CORE_ISSUE: begin
+          if (!core_rst_n) begin
+            core_state   <= CORE_HOLD;
+            acknowledge  <= 1'b1;
+            answer_error <= 1'b1;
+          end else begin
             core_state   <= CORE_BUSY;
             access_valid <= 1'b1;
           end
@@ -165,14 +176,20 @@ module fkns_apb (
     end
   end
 
+  // The held words are taken into clk flops on the synchronized request, and
+  // the access starts a cycle later, so the crossing's bound covers only a
+  // wire and the registers decode the address in a cycle of its own.
+  assign capture = (core_state == CORE_IDLE) && request_sync;
+
   always_ff @(posedge clk) begin
+    if (capture) begin
+      access_write <= held_write;
+      access_addr  <= held_addr;
+      access_wdata <= held_wdata;
+    end
     if ((core_state == CORE_BUSY) && access_done) begin
       answer_rdata <= access_rdata;
     end
   end
-
-  assign access_write = held_write;
-  assign access_addr  = held_addr;
-  assign access_wdata = held_wdata;
 
 endmodule

@@ -284,14 +284,20 @@ module fkns_egress #(
     end
   end
 
+  // The delivery event goes to the counters across the die. A second flop
+  // holds the first one next to out_ready, which arrives late in the cycle.
+  logic delivered;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid     <= 1'b0;
       out_valid      <= 1'b0;
       out_last       <= 1'b0;
+      delivered      <= 1'b0;
       tile_delivered <= 1'b0;
     end else begin
-      tile_delivered <= out_valid && out_ready && out_last;
+      delivered      <= out_valid && out_ready && out_last;
+      tile_delivered <= delivered;
       if (output_free) begin
         skid_valid <= 1'b0;
         out_valid  <= skid_valid || load;
@@ -310,6 +316,11 @@ module fkns_egress #(
     end
   end
 
-  assign busy = head_valid || (order_count != 4'd0) || (storage_count != '0) || skid_valid || out_valid;
+  // Busy is registered here and again in the registers, which sit on the
+  // far side of the die. The flop copies state that is reset, so it needs
+  // no reset of its own and stays off the reset tree.
+  always_ff @(posedge clk) begin
+    busy <= head_valid || (order_count != 4'd0) || (storage_count != '0) || skid_valid || out_valid;
+  end
 
 endmodule

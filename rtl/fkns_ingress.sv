@@ -52,12 +52,13 @@ module fkns_ingress (
   // leaves in order, and a tile's tags are those of its beats, so while a
   // tile is open or dropped its tags are those of the beat ahead of the
   // head. The flag then stands for the compare with the open tile's tags.
-  logic [88:0] skid_entry [2];
+  logic [24:0] skid_entry [2];
+  logic [63:0] data_entry [2];
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
-  logic [88:0] skid_in;
+  logic [24:0] skid_in;
   logic [18:0] last_tags;
   logic        in_tags_differ;
   logic [3:0]  in_partition;
@@ -65,13 +66,7 @@ module fkns_ingress (
   assign skid_push      = in_valid && in_ready;
   assign in_tags_differ = {in_fiber, in_tile} != last_tags;
   assign in_partition   = 4'b0001 << in_fiber[2:1];
-  assign skid_in        = {in_tags_differ, in_partition, in_last, in_tile, in_fiber, in_data};
-
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      last_tags <= {in_fiber, in_tile};
-    end
-  end
+  assign skid_in        = {in_tags_differ, in_partition, in_last, in_tile, in_fiber};
 
   always_comb begin
     skid_count_next = skid_count;
@@ -92,32 +87,58 @@ module fkns_ingress (
     end
   end
 
-  // Entries are written in place at the write pointer whenever in_ready is
-  // high, valid or not, because a free entry may hold anything. in_valid then
-  // reaches only the pointers and the count, not the 89-bit entry enables.
-  logic skid_write_pointer;
-  logic skid_read_pointer;
+  // beat controls
+
+  // Entry 0 holds the head's controls and feeds the framing straight from
+  // its flops. It loads from the input while empty or popping, or from
+  // entry 1 when both are full, and entry 1 takes the input whenever one
+  // beat is held. Both load whether or not a beat arrives, because the count
+  // alone marks what they hold, so in_valid stays off their enables.
+  logic        head_load;
+  logic [24:0] head_next;
+  logic        second_load;
+
+  assign head_load   = skid_pop || (skid_count == 2'd0);
+  assign head_next   = skid_count[1] ? skid_entry[1] : skid_in;
+  assign second_load = in_ready && skid_count[0];
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      skid_entry[0] <= head_next;
+    end
+    if (second_load) begin
+      skid_entry[1] <= skid_in;
+    end
+  end
+
+  // beat data
+
+  // Only the beat register reads the data, so it stays in place and is
+  // selected by a read pointer, which keeps the pop off its 128 enables.
+  // An entry is written whenever in_ready is high, as above.
+  logic data_write_pointer;
+  logic data_read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_write_pointer <= 1'b0;
-      skid_read_pointer  <= 1'b0;
+      data_write_pointer <= 1'b0;
+      data_read_pointer  <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_write_pointer <= !skid_write_pointer;
+        data_write_pointer <= !data_write_pointer;
       end
       if (skid_pop) begin
-        skid_read_pointer <= !skid_read_pointer;
+        data_read_pointer <= !data_read_pointer;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_ready && !skid_write_pointer) begin
-      skid_entry[0] <= skid_in;
+    if (in_ready && !data_write_pointer) begin
+      data_entry[0] <= in_data;
     end
-    if (in_ready && skid_write_pointer) begin
-      skid_entry[1] <= skid_in;
+    if (in_ready && data_write_pointer) begin
+      data_entry[1] <= in_data;
     end
   end
 
@@ -130,19 +151,41 @@ module fkns_ingress (
   logic        head_tags_differ;
 
   assign head_valid = (skid_count != 2'd0);
-  assign {head_tags_differ, head_partition, head_last, head_tile, head_fiber, head_data} = skid_entry[skid_read_pointer];
+  assign {head_tags_differ, head_partition, head_last, head_tile, head_fiber} = skid_entry[0];
+  assign head_data  = data_entry[data_read_pointer];
+
+  // The beat accepted last is the head while it is alone, or the beat that
+  // left last once the buffer is empty. Taking the tags from there keeps
+  // in_valid off these 19 flops, and following the head while it is valid
+  // keeps the pop off them. With both entries full no beat is accepted.
+  logic [18:0] popped_tags;
+
+  always_ff @(posedge clk) begin
+    if (head_valid) begin
+      popped_tags <= {head_fiber, head_tile};
+    end
+  end
+
+  assign last_tags = skid_count[0] ? {head_fiber, head_tile} : popped_tags;
 
   // ==========================================================================
   // Fiber kinds
   // ==========================================================================
 
   // A copy of the register sits here, so that the per-fiber select stays next
-  // to the framing instead of in the west column. A write reaches it a cycle
-  // later, long before the bus transfer ends.
+  // to the framing instead of in the west column. The head's kind is looked
+  // up a cycle ahead, as the head loads, and refreshed while it waits, so a
+  // write reaches the framing two cycles later, long before the bus transfer
+  // ends.
   logic [7:0] kind_copy;
+  logic       head_kind;
+  logic       next_kind;
+
+  assign next_kind = skid_count[1] ? kind_copy[skid_entry[1][2:0]] : kind_copy[in_fiber];
 
   always_ff @(posedge clk) begin
     kind_copy <= fiber_kind;
+    head_kind <= head_load ? next_kind : kind_copy[head_fiber];
   end
 
   // ==========================================================================
@@ -263,7 +306,7 @@ module fkns_ingress (
     if (send_first) begin
       open_fiber <= head_fiber;
       open_tile  <= head_tile;
-      open_kind  <= kind_copy[head_fiber];
+      open_kind  <= head_kind;
     end
     order_partition <= open_fiber[2:1];
   end
@@ -337,7 +380,7 @@ module fkns_ingress (
   always_comb begin
     send_control.partition = abort_pending ? open_fiber[2:1] : head_fiber[2:1];
     send_control.slot      = abort_pending ? open_fiber[0] : head_fiber[0];
-    send_control.kind      = tile_open || abort_pending ? open_kind : kind_copy[head_fiber];
+    send_control.kind      = tile_open || abort_pending ? open_kind : head_kind;
     send_control.tile      = abort_pending ? open_tile : head_tile;
     send_control.last      = send_last;
   end
@@ -460,7 +503,10 @@ module fkns_ingress (
     end
   end
 
-  assign busy = head_valid || tile_open || abort_pending || beat_valid || (|stage_valid) || (|ld_valid) || !credits_home;
+  // registered as in the egress, without a reset
+  always_ff @(posedge clk) begin
+    busy <= head_valid || tile_open || abort_pending || beat_valid || (|stage_valid) || (|ld_valid) || !credits_home;
+  end
 
   // ==========================================================================
   // Window weights

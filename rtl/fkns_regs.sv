@@ -80,12 +80,28 @@ module fkns_regs (
   logic       index_mapped;
   logic       busy;
 
-  assign aligned      = (access_addr[1:0] == 2'b00);
-  assign low_page     = (access_addr[15:6] == '0);
-  assign profile_page = (access_addr[15:14] == 2'b10);
-  assign index        = access_addr[5:2];
-  assign index_mapped = (index != 4'hB) && (index != 4'hE) && (index != 4'hF);
-  assign busy         = ingress_busy || egress_busy || (|part_busy);
+  // The bridge holds the address from a cycle before access_valid until the
+  // access ends, so the decode is registered without a qualifier.
+  always_ff @(posedge clk) begin
+    aligned      <= (access_addr[1:0] == 2'b00);
+    low_page     <= (access_addr[15:6] == '0);
+    profile_page <= (access_addr[15:14] == 2'b10);
+    index        <= access_addr[5:2];
+    index_mapped <= (access_addr[5:2] != 4'hB) && (access_addr[5:2] != 4'hE) && (access_addr[5:2] != 4'hF);
+  end
+
+  // Busy comes from across the die and is registered on arrival, after the
+  // stream units' own flops, so STATUS.busy and the test refusal see it two
+  // cycles late. No tile can start while CTRL.enable is 0, which the refusal
+  // also needs, and the clearing write ends many cycles before a start can
+  // arrive.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= ingress_busy || egress_busy || (|part_busy);
+    end
+  end
 
   // ==========================================================================
   // Access
@@ -132,8 +148,15 @@ module fkns_regs (
   assign write_bist    = access_valid && do_register && access_write && (index == REG_BIST_CTRL) && access_wdata[0];
   assign bist_refused  = enable || busy || test_active;
 
+  // read word, registered as the decode
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_word <= read_value;
+  end
+
   always_comb begin
-    case (index)
+    case (access_addr[5:2])
       REG_ID:            read_value = ID_VALUE;
       REG_CTRL:          read_value = {31'd0, enable};
       REG_STATUS:        read_value = {28'd0, test_done && (fail_map == '0), test_done, test_active, busy};
@@ -179,7 +202,7 @@ module fkns_regs (
 
   always_ff @(posedge clk) begin
     if (access_valid && !profile_pending) begin
-      access_rdata  <= access_write ? '0 : read_value;
+      access_rdata  <= access_write ? '0 : read_word;
       profile_write <= access_write;
       profile_kind  <= access_addr[13];
       profile_entry <= access_addr[12:2];
@@ -231,8 +254,24 @@ module fkns_regs (
   // ==========================================================================
 
   logic [4:0] err_set;
+  logic       tile_good_seen;
+  logic       tile_dropped_seen;
+  logic       tile_delivered_seen;
 
   assign err_set = {error_protocol, write_bist && bist_refused, error_tag, error_long, error_short};
+
+  // tile events, taken into a flop on arrival like busy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_good_seen      <= 1'b0;
+      tile_dropped_seen   <= 1'b0;
+      tile_delivered_seen <= 1'b0;
+    end else begin
+      tile_good_seen      <= tile_good;
+      tile_dropped_seen   <= tile_dropped;
+      tile_delivered_seen <= tile_delivered;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,13 +285,13 @@ module fkns_regs (
       end else begin
         err <= err | err_set;
       end
-      if (tile_good) begin
+      if (tile_good_seen) begin
         tiles_in <= tiles_in + 16'd1;
       end
-      if (tile_delivered) begin
+      if (tile_delivered_seen) begin
         tiles_out <= tiles_out + 16'd1;
       end
-      if (tile_dropped) begin
+      if (tile_dropped_seen) begin
         tiles_dropped <= tiles_dropped + 16'd1;
       end
     end
