@@ -12,6 +12,9 @@ derates, 28 ps uncertainty, ideal clocks, no timing repair in the placement
 stage). Every round kept all twelve testbench runs and the unit tests passing.
 
 The following table gives the worst and total setup slack after placement.
+Rounds 4 and 5 were placed in ``build/lead`` with the flow scripts of the
+working tree at the time, which moved the profile pins (see the top route
+record).
 
 =====  ===========================================  ==============  ===============
 Round  Change                                       Partition WNS   Top WNS / TNS
@@ -26,6 +29,10 @@ Round  Change                                       Partition WNS   Top WNS / TN
 4      egress order push registered, ingress skid   -0.113 ns       -0.485 / -16.2 ns
        entries off in_valid, egress head register
        (commit 7723b61)
+5      busy registered at both ends, ingress head   -0.113 ns       -0.214 / -18.2 ns
+       register, APB request captured before
+       decode, reset copies in the west column
+       (commit 0023fa5)
 =====  ===========================================  ==============  ===============
 
 2. Causes and fixes
@@ -56,10 +63,20 @@ with the same RTL (round 2 measured -66 ps and a rerun of the same RTL
 -115 ps), because synthesis sizes every path to its own layout estimate with
 no margin, so the figures above are single runs.
 
+Round 5 took the egress busy signal off the register read multiplexer
+(-485 to +194 ps), the ingress read pointer off the framing (-461 to
++486 ps), and the APB held address out of the core clock's decode (-112 to
++42 ps), at the cost of one core cycle per bus access and two cycles of
+delay on STATUS.busy.
+
 3. Open
 =======
 
-The top's worst paths after round 4 are the egress busy signal into the
-register read multiplexer (-485 ps), the ingress read pointer into the framing
-(-461 ps), and the APB held address decoded in the core clock domain
-(-112 ps, a crossing bounded by one period).
+After round 5 the top misses by 214 ps. The worst paths are the ingress
+window arithmetic (the three-operand add of ``weight_sum``, -222 ps in one
+run), the last stage of the configuration run to ``u_part3`` (about -214 ps,
+mostly wire, with 147 ps of clock latency at the partition pin under ideal
+clocks), and ``out_ready`` into the egress output register, which moves by
+several nanoseconds of TNS between runs. The partition misses by 113 ps in the
+twiddle multipliers and the gain squares. Neither level is yet within the 5%
+of the period (47 ps) that the placement target asks.
