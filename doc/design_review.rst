@@ -8,8 +8,10 @@ Veranda-FKNS design review
 The architecture was reviewed before design work against the statement of work,
 by working concrete cases through it. Every finding below was shown with a
 failing case, and each was fixed in the architecture. A second review, of the
-architecture after those fixes, gave cases S1 to S3. No requirement was eased.
-The current rules are those of the Veranda-FKNS specification.
+architecture after those fixes, gave cases S1 to S3. Case V1 was found later,
+in the first mutation check of the RTL, and was fixed in the RTL. No
+requirement was eased. The current rules are those of the Veranda-FKNS
+specification.
 
 The findings, their fixes and their coverage are given in the following table.
 Serious findings break function, rate or a target. Minor ones break a detail
@@ -37,7 +39,8 @@ that has a local fix.
      - Model tests of the real sequences and of their own gains and noise
        values. Gain unit test, whose passes gain the four real bins of entries
        0 and 1 against the model, including the second read of tile word 0.
-       Planned: profile and gain_edges runs.
+       The profile and gain_edges runs, whose tiles are checked beat by beat
+       against the model.
    * - R2
      - At a tile edge of 32 a gain pass tied to a 256-word broadcast takes
        1,044 of 2,048 cycles, which gives about 1.8 samples per cycle.
@@ -47,8 +50,9 @@ that has a local fix.
      - Occupancy table for 64 in the Veranda-FKNS specification, section 5.4,
        with the engine latency of 139 cycles measured by the engine unit test
        and the occupancy of 5,770 cycles measured by the partition unit test.
-       Planned: throughput figure of the workload run at 64. The case at 32 is
-       not run, since 32 is not built.
+       The workload run measured 2,842 samples per 1,000 cycles over tiles 4
+       to 20 on the RTL of commit f0c9b30, above the two per cycle that the
+       rate needs. The case at 32 is not run, since 32 is not built.
    * - R3
      - With registered ports and strip stages in a valid and ready loop, 2 +
        2k beats are in flight when ready falls. With arrival order f0, f2, f1,
@@ -56,10 +60,10 @@ that has a local fix.
      - serious
      - The unload stream is credit-based. Beat credits go only to the
        partition at the head of the order, exactly one tile's worth.
-     - Egress unit test of the order and the beat credits. Planned:
-       backpressure run with ``out_ready`` low for long random intervals and
-       orders that leave one partition with two finished tiles, checked beat
-       by beat.
+     - Egress unit test of the order and the beat credits. The backpressure
+       run, which holds ``out_ready`` low until one group of tiles waits in
+       its buffers and the input stalls, then drops it for random intervals,
+       and checks every beat against the model.
    * - R4
      - The truncating update N + ((P - N) >> s) ignores every rise below
        2\ :sup:`s` and always falls by at least one. With s = 10 a bin that
@@ -69,7 +73,8 @@ that has a local fix.
        S3).
      - Model tests of the dead zone of this case, of convergence at shift 15
        (also at a low level) and of a step. Gain unit test of the noise update
-       against the model. Planned: noise run.
+       against the model. The noise run, checked beat by beat against the
+       model.
    * - R5
      - A core reset could end an APB read with OKAY and wrong data, or repeat a
        write, because the ``pclk`` side can see the acknowledge before it learns
@@ -79,9 +84,9 @@ that has a local fix.
        with an error while the core is in reset, and holds the acknowledge and
        read data until the request falls.
      - APB and register unit test, which steps a core reset through a
-       profile write and checks that an access ending OKAY took effect.
-       Planned: reset_core, reset_apb and reset_both runs that step the reset
-       edge through every ``clk`` cycle of a read and of a write.
+       profile write and checks that an access ending OKAY took effect. The
+       reset_core, reset_apb and reset_both runs, which step the reset edge
+       through every ``clk`` cycle of a read and of a write.
    * - R6
      - A synchronous reset does not reach a unit whose clock gate is closed.
        The gain unit's control flops stay unknown and write random words when
@@ -90,8 +95,10 @@ that has a local fix.
      - serious
      - Every clock gate is enabled while reset is asserted, and the minimum
        reset length covers the gate.
-     - Planned: four-state simulation from all unknown at the minimum reset
-       length, and a reset_core run with a reset while each gate is closed.
+     - The reset_core run, which applies a core reset of the minimum length
+       while every unit is idle and its clock stopped, then checks the next
+       tiles. Planned: four-state simulation from all unknown at the minimum
+       reset length.
    * - R7
      - Framing by beat count makes a reset at beat 500 the start of every
        later tile, mixing fibers for good.
@@ -99,7 +106,7 @@ that has a local fix.
      - Framing follows ``in_last``, and short and long tiles are dropped and
        counted (now as amended by S2).
      - Ingress unit test of short, long and tag-changed tiles, and the model
-       test of framing. Planned: framing run with a reset at a sweep of beat
+       test of framing. The framing run, with a core reset at a sweep of beat
        positions, one missing and one extra beat, and the reset_core run.
    * - R8
      - On a fiber's first tile N = P, and under steady noise about 22% of bins
@@ -110,7 +117,7 @@ that has a local fix.
        also covers P = 0.
      - Model tests of the divider range and of the gain edges. Gain unit
        test, whose passes place bins at N' = P, at the range limit, at P = 1
-       and at P = 0, against the model. Planned: gain_edges run.
+       and at P = 0, against the model. The gain_edges run.
    * - R9
      - Setting the enable during a memory test loads a tile into a buffer
        under test, and a profile write finds no free cycle.
@@ -119,18 +126,21 @@ that has a local fix.
        accesses end with ``PSLVERR``, and a test or a reset during one leaves
        the macros undefined.
      - Memory-test unit test of the fail map, of a partition that never
-       answers and of a test after a reset. Planned: mbist run with an enable
-       write, a profile write and a reset during the test, and the registers
-       run.
+       answers and of a test after a reset. The mbist run, with starts refused
+       while enabled and while a tile is in flight, the accesses refused during
+       a test, and a core reset during one. The registers run with stuck bits
+       in four macros, which checks the fail map. The partition-alone refusals
+       runs, which send a load beat during the memory test.
    * - R10
      - A synchronous reset on every flip-flop costs 4,000 to 6,000 cells per
        partition, because ASAP7 flops have no synchronous reset pin, on a reset
        net of over 4,000 loads.
      - serious
      - Reset control state only, and qualify datapath outputs by valid bits.
-     - Cell counts of the first synthesis (Veranda-FKNS specification,
-       section 2). Partition unit test in four-state runs. Planned: four-state
-       check of the control outputs of the top after reset.
+     - Cell counts of the first synthesis and of the synthesis of commit
+       f0c9b30 (Veranda-FKNS specification, section 2). Partition unit test
+       in four-state runs. Planned: four-state check of the control outputs
+       of the top after reset.
    * - R11
      - The unit cell estimates were low and left out hold buffers. A 16 x 16
        multiplier costs 750 to 900 cells in this kit, and about five hold
@@ -138,19 +148,19 @@ that has a local fix.
      - serious
      - Estimates raised to 30,300 and 17,500 cells, hold buffers reported on
        their own line, sizes corrected from the first synthesis.
-     - The first synthesis gave 71,921 cells per partition and 16,841 at the
-       top, about 304,500 for the block against the statement of work's
-       124,000 (Veranda-FKNS specification, sections 2.3 and 2.4, where the
-       size is an open item). Hold buffers after layout are not yet
+     - The synthesis of commit f0c9b30 gave 71,194 cells per partition and
+       18,191 at the top, 302,967 for the block against the statement of
+       work's 124,000 (Veranda-FKNS specification, sections 2.3 and 2.4, where
+       the size is an open item). Hold buffers after layout are not yet
        measured.
    * - R12
      - One cycle for max(floor, 1 - beta N / P) does not close at SS.
      - minor
      - Two cycles for the gain, 19 of the 20 cycles in all.
      - RTL assertion in ``part_gain`` (read to write at most 20 cycles),
-       active in the gain unit test and seen to fail there on a dropped write.
-       Planned: a lengthened pipeline that must fail the top-level
-       testbench.
+       active in the gain unit test and seen to fail there on a dropped write,
+       and active in every top-level run. Planned: a lengthened pipeline that
+       must fail the top-level testbench.
    * - R13
      - The captured profile word was overwritten before its bins reached the
        gain stage.
@@ -160,20 +170,21 @@ that has a local fix.
      - Gain unit test with profiles that differ word by word and passes that
        start at different sweep addresses, against the model, with an
        assertion on the broadcast order that was seen to fail on a skipped
-       slot. Planned: profile run.
+       slot. The profile run, which rewrites an entry during each tile's gain
+       pass.
    * - R14
      - With an even read-to-write distance, the write of word w in the gain
        pass falls on the read of word w + 9 in the same macro.
      - minor
      - Words alternate between the two macros, and the distance is odd (19).
-     - Planned: RTL assertion in ``part_buffers`` (no macro gets two accesses
-       in a cycle), active in every run.
+     - RTL assertion in ``part_buffers`` that no macro gets two accesses in a
+       cycle, active in every top-level run.
    * - R15
      - The inverse row-pair merge was placed after the inverse row pass, which
        would double that pass.
      - minor
      - The merge is on the output of the inverse column pass.
-     - Model tests of the round trip at unity gain. Planned: roundtrip run.
+     - Model tests of the round trip at unity gain. The roundtrip run.
    * - R16
      - A reset bypass and live scan outputs fail capture timing by about
        3.6 ns.
@@ -200,7 +211,7 @@ that has a local fix.
        and rounding of every pass is specified, and the gain for P = N' = 0 is
        defined (Q = 0, gain 1).
      - Model tests of the gain edges. Gain unit test with a power shift per
-       pass, against the model. Planned: gain_edges and noise runs.
+       pass, against the model. The gain_edges and noise runs.
    * - S2
      - After an upstream reset a tile mixed from two tiles was delivered as
        good and the next tile lost, because a tile without ``in_last`` by beat
@@ -210,7 +221,7 @@ that has a local fix.
        change before ``in_last`` drops the open tile and opens a new one at
        that beat.
      - Ingress unit test of long tiles and tag changes, including the padding
-       beat after 1,023 beats, and the model test of framing. Planned: framing
+       beat after 1,023 beats, and the model test of framing. The framing
        run.
    * - S3
      - A dither from a free-running LFSR made the output depend on arrival
@@ -219,9 +230,24 @@ that has a local fix.
      - The dither is a fixed function of the bin index and the tile count of
        the fiber slot, which restarts with the estimate.
      - Model tests that the dither is a function of bin and count and that
-       identical tiles give identical outputs. Planned: backpressure and noise
-       runs with identical tiles under different stalls, compared bit-exactly
-       with the model.
+       identical tiles give identical outputs. The backpressure run, under
+       random stalls, and the noise run, both checked bit for bit against the
+       model.
+   * - V1
+     - The mutation front end read a part-select with a variable base on the
+       left-hand side (``noise_wdata[64*odd + 32*second +: 16]`` in
+       ``part_gain`` and ``merged_word[32*entry +: 32]`` in ``fkns_profile``)
+       with a base of zero. Every noise word written back kept only its
+       lowest field, every profile write went to entry 0 of its word, and the
+       workload run failed on the RTL as read.
+     - serious
+     - Both assignments are written as decodes over the constant positions.
+       Synthesis may read such code the same way, so every part-select left
+       on a left-hand side has a loop index as its base.
+     - The workload run and all twelve runs on the RTL as read by the mutation
+       front end, and the mutation check (Mutation run on the RTL as read,
+       section 3). No netlist from before the fix was simulated, so whether
+       synthesis had misread the same lines is not known.
 
 2 Status of coverage
 ====================
@@ -233,11 +259,102 @@ four-state runs), and the ingress, egress, APB and register, memory-test and
 top unit tests. The 27 model tests pass. The engine and gain unit tests ran on
 the RTL with the rounding and dither of the Veranda-FKNS specification, section
 4. The partition unit test ran before those two rules were in the RTL and is to
-be run again. The unit tests check
-their own units against the reference model or against their own expected
-results, and they are not part of the top-level testbench.
+be run again. The unit tests check their own units against the reference model
+or against their own expected results, and they are not part of the top-level
+testbench.
 
-None of the top-level testbench runs named above has been reported as passing
-in this release. Every item marked planned names a test, assertion or check that
-is still to be written or run. The rows are updated with the run that covers
-them as the runs are made.
+The top-level testbench has twelve runs, and the partition-alone testbench has
+two, as given in the following table. On the RTL of commit f0c9b30 all twelve
+top-level runs and both partition runs pass (``bash tb/run.sh`` and
+``bash tb/run.sh --part``). The output tiles of every top-level run are
+checked beat by beat against cases computed by the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Contents
+   * - workload
+     - peak load and the sustained rate
+   * - reset_core
+     - core reset in traffic and while idle, and stepped through every
+       ``clk`` cycle of a read and of a write
+   * - reset_apb
+     - APB reset during traffic and stepped through a read and a write
+   * - reset_both
+     - both resets in traffic and stepped through a read and a write
+   * - framing
+     - short, long and tag-changed tiles, lost and extra beats, enable
+       cleared inside a tile, and a core reset at a sweep of beat positions
+   * - backpressure
+     - ``out_ready`` held low until the input stalls, then random stalls
+   * - profile
+     - profile load and read-back, and a rewrite during each gain pass
+   * - noise
+     - noise estimates, a step in level and a restart of one fiber
+   * - gain_edges
+     - bins at the edges of the gain rules
+   * - mbist
+     - refused starts, a full memory test with the accesses it refuses, a
+       core reset during a test, and the restart of every estimate after it
+   * - registers
+     - register map, access rules and error bits, and a memory test with
+       stuck bits in two profile SRAMs and two partition macros
+   * - roundtrip
+     - tiles at unity gain
+   * - refusals (partition alone)
+     - a load beat with no free buffer and one during the memory test, each
+       refused with one ``err_credit`` pulse, with and without stuck macro
+       bits
+
+The stuck bits are injected by the testbench's memory models and are not part
+of the design.
+
+The sign-off command's coverage and mutation checks pass at both levels on the
+RTL of commit 7723b61. The mutation check draws 30 mutants over all modules and
+20 more in control logic, and its results are given in the following table. No
+mutation check of the RTL of commit f0c9b30 is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - All modules
+     - Control logic
+     - Required
+   * - ``fkns``
+     - 27 of 30 caught
+     - 18 of 20 caught
+     - 85% and 70%
+   * - ``fkns_part``
+     - 26 of 30 caught
+     - 17 of 20 caught
+     - 85% and 70%
+
+The survivors at the top are of three kinds, and none shows a missing check
+at the block's ports:
+
+* The partition's refusal of load beats (``err_credit`` stuck at 0, and the
+  end of the partition's test window inverted). The top's ports cannot
+  provoke a refused beat, because tiles open only against credits and
+  ``in_ready`` is low during a test. The partition-alone refusals runs check
+  exactly these pulses.
+* The time-out mask of the partitions in the fail map. It is equivalent at
+  the ports, because every partition reports the end of its test within its
+  window of 8,191 cycles.
+* A change of the slot-start detection of the profile broadcast that only
+  delays each tile's output by one cycle. The specification does not fix the
+  output to the cycle.
+
+The survivors in the partition are a saturation compare of the first
+butterfly stage, a constant bit in the divider's saturation, the noise
+unit's tile start held on for fiber slot 0, the engine clock gate held open, and three
+reset conditions of the engine clock gate, the sequencer's feed and the
+buffer states.
+
+Findings whose coverage is still only planned are R10 (four-state check of the
+top after reset) and R16 (sign-off in capture mode). R6 and R12 also keep a
+planned item beside the runs that cover them, and R17 waits for a check of the
+channels between partitions.

@@ -239,6 +239,10 @@ in the order in which they closed at the input, with ``out_last`` on beat 1,024.
 ``out_fiber`` and ``out_tile`` repeat the tags of the input tile on every beat.
 Every output sample is the cleaned sample of the same pulse and channel.
 
+``out_ready`` reaches only the hold select of the output registers and one
+flip-flop that marks a delivered tile. A beat that the block reads while the
+output is held waits in a skid register behind the output registers.
+
 The block sustains two samples per cycle when tiles arrive in rotation over the
 fibers and ``out_ready`` stays high. ``out_ready`` held low stalls the output
 and, once the buffers are full, the input, without loss.
@@ -248,7 +252,9 @@ and, once the buffers are full, the input, without loss.
 
 The APB slave takes 32-bit accesses at byte addresses, without byte strobes.
 ``pready`` stays low in the access phase until the ``clk`` side has answered,
-which takes a few ``pclk`` cycles, and its count is not fixed. A profile access
+which takes a few ``pclk`` cycles, and its count is not fixed. The ``clk`` side
+copies the held address, write flag and write data into its own flip-flops when
+the request arrives and starts the access one ``clk`` cycle later. A profile access
 takes a few ``clk`` cycles more for the read-modify-write. ``pslverr`` is valid
 with ``pready``, and an access that ends with ``pslverr`` has no effect.
 ``prdata`` has no meaning in such an access. An access ends with ``pslverr`` in
@@ -373,7 +379,8 @@ The bits of ``STATUS`` are given in the following table.
    * - 0
      - busy
      - a tile is in flight in the ingress, the egress or any partition buffer,
-       or a tile credit has not yet returned to the ingress
+       or a tile credit has not yet returned to the ingress, as seen two
+       ``clk`` cycles earlier
    * - 1
      - bist running
      - a memory test runs
@@ -410,13 +417,17 @@ and cleared by writing 1 to it.
      - a memory test start was refused
    * - 4
      - partition protocol
-     - a partition received a load beat with no buffer to take it, or a beat
+     - a partition refused a load beat, because no buffer could take it or
+       its memory test was running, or a beat
        reached the egress from a partition that is not at the head of the
        order, or a beat's ``ul_last`` disagreed with the egress's count of
        the beats of its tile
 
 Every dropped tile adds one to ``TILES_DROPPED``, whatever the reason. A long
-tile whose discarded beats end in a tag change is counted once.
+tile whose discarded beats end in a tag change is counted once. ``TILES_IN`` and
+``TILES_DROPPED`` change two ``clk`` cycles after the framing closes the tile,
+and ``TILES_OUT`` three ``clk`` cycles after the last beat of the tile is taken
+at the output.
 
 The bits of ``BIST_FAIL`` are given in the following table. They are valid
 while ``STATUS`` bit 2 is set.
@@ -457,8 +468,8 @@ table.
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, already synchronized by the top, piped again
-       inside
+     - core reset, active low, already synchronized by the top, piped
+       through three more stages inside
    * - ``ld_valid``
      - in
      - 1
@@ -563,7 +574,8 @@ table.
    * - ``err_credit``
      - out
      - 1
-     - one-cycle pulse, a load beat arrived with no buffer to take it
+     - one-cycle pulse for each refused load beat, a beat that would open a
+       tile while the next buffer is not free or while the memory test runs
    * - ``busy``
      - out
      - 1
@@ -604,9 +616,13 @@ a closing beat with ``ld_last`` as beat 1,025. When a tag change ends a tile
 after 1,023 beats, the top sends a padding beat without ``ld_last`` first, so
 that the closing beat is again beat 1,025. The rules are given in the
 Veranda-FKNS specification, section 6.1. ``ld_free`` also pulses
-when the unload of a buffer ends. Each pulse returns one tile credit. A load beat
-that finds no buffer is a protocol error, reported by ``err_credit`` and
-``ERR`` bit 4.
+when the unload of a buffer ends. Each pulse returns one tile credit.
+
+A partition refuses a load beat that would open a tile when the next buffer in
+load order is not free, and from ``bist_start`` until its memory test ends.
+It pulses ``err_credit`` for each refused beat, and the top sets ``ERR`` bit 4.
+Both cases are protocol errors that the top's credits and ``in_ready`` rule
+out.
 
 6.2 Unload stream
 -----------------
@@ -658,7 +674,9 @@ a reset that meets a transfer is given in the following table.
      - Core reset (``rst_n``)
      - APB reset (``presetn``)
    * - input tile
-     - every accepted beat is discarded, and ``in_ready`` is low
+     - every accepted beat is discarded, and ``in_ready`` is low once the
+       reset has reached the ingress, four to five cycles after ``rst_n``
+       falls
      - no effect
    * - output tile
      - ``out_valid`` falls, and the tile ends without ``out_last``
@@ -734,8 +752,9 @@ the following table, or it is stated that the order is free.
      - A tile whose gain pass is running may use the old or the new value for
        each bin. Tiles whose gain pass starts after the write use the new value.
    * - ``FIBER_KIND`` written while a tile of that fiber is loading
-     - The tile may use either kind. Tiles that open after the write use the new
-       kind.
+     - The tile may use either kind. Tiles that open after the write has ended
+       use the new kind, because the write reaches the framing two ``clk``
+       cycles after it is made.
    * - ``NOISE_RESTART`` during a gain pass of that fiber slot
      - The running tile completes with the old estimate and writes it back. The
        restart takes effect at the slot's next tile, which uses N' = P and t = 0.
@@ -748,7 +767,9 @@ the following table, or it is stated that the order is free.
    * - ``BIST_CTRL`` start while ``CTRL.enable`` is 1, ``STATUS.busy`` is 1 or
        a test runs
      - The start is refused and sets ``ERR`` bit 3. No test runs, and the write
-       itself ends without error.
+       itself ends without error. The refusal sees busy with the same delay as
+       ``STATUS``, which can only refuse a start in the first cycles after the
+       block has become idle (Veranda-FKNS specification, section 11.2).
    * - memory test and stream traffic
      - A test starts only with the block idle and disabled. While it runs,
        ``in_ready`` is low and the broadcast stops at a slot boundary. The

@@ -96,122 +96,148 @@ reached only through the wrappers ``fkns_sram_256x128``, ``fkns_sram_256x256``,
 -------------
 
 The units of the top level are listed in the following table with their
-planned cell counts and the counts of the first synthesis of ``fkns``.
+planned cell counts, the counts of the first synthesis of ``fkns`` and those of
+the synthesis of commit f0c9b30.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 14 16
+   :widths: 20 41 12 13 14
 
    * - Unit
      - Function
      - Planned
      - First synthesis
+     - Synthesis of f0c9b30
    * - ``fkns_ingress``
-     - Skid buffer, framing and tag checks, window (eight multipliers),
-       steering, tile credits
+     - Input buffer, framing and tag checks, window (eight multipliers),
+       steering, tile credits (section 6.2)
      - 7,000
      - 7,201
+     - 8,037
    * - ``fkns_egress``
-     - Order FIFO of partition numbers, beat credits, output FIFO
+     - Order FIFO of partition numbers, beat credits, output FIFO and
+       skid register (section 6.4)
      - 2,000
      - 2,521
+     - 2,812
    * - ``fkns_profile``
      - Two profile SRAMs, APB read-modify-write, broadcast sequencer
      - 2,500
      - 2,680
+     - 2,665
    * - ``fkns_apb``
      - APB slave in ``pclk`` and four-phase handshake into ``clk``
      - 1,200
      - 334
+     - 501
    * - ``fkns_regs``
      - Control and status registers in ``clk``
      - 900
      - 705
+     - 782
    * - ``fkns_mbist``
      - March test of the profile SRAMs, sequencing of the partition tests,
        fail map
      - 1,600
      - 877
+     - 859
    * - ``fkns_strip``
      - Register stages on the long runs between the stream units and the
-       partitions (section 6.3)
+       partitions (section 6.5)
      - 2,000
+     - 915
      - 915
    * - profile run register
      - Register stage of the broadcast into ``u_part0``
      - (in the strips)
      - 532
+     - 532
    * - synchronizers, reset pipeline, clock gates, glue
      -
      - 300
      - 1,076
+     - 1,088
    * - total
      -
      - 17,500
      - 16,841
+     - 18,191
 
 2.2 Partition
 -------------
 
 The units of a partition are listed in the following table with their planned
-cell counts and the counts of the first synthesis of ``fkns_part``.
+cell counts, the counts of the first synthesis of ``fkns_part`` and those of the
+synthesis of commit f0c9b30.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 14 16
+   :widths: 20 41 12 13 14
 
    * - Unit
      - Function
      - Planned
      - First synthesis
+     - Synthesis of f0c9b30
    * - ``part_loader``
      - Load beats into 128-bit words of the loading buffer, return tile credits
      - 900
      - 194
+     - 188
    * - ``part_buffers``
      - Four tile-buffer SRAMs, port scheduling between loader, engine, gain
        unit and unloader
      - 900
      - 3,016
+     - 3,416
    * - ``part_fft``
      - Two-lane pipelined radix-2\ :sup:`2` engine for both directions, twiddle
        tables, output reorder
      - 14,000
      - 40,647
+     - 40,629
    * - ``part_sequencer``
      - Pass order, address generation, transposition, split and merge of
        packed sequences, buffer states
      - 1,500
      - 6,020
+     - 5,827
    * - ``part_gain``
      - Power, noise update, divide, gain and apply, two bins per cycle
      - 9,500
      - 16,472
+     - 16,083
    * - ``part_noise``
      - Two noise-spectrum SRAMs, one per fiber slot, two extra real-bin
        values per slot, first-tile flags and tile counts
      - 400
      - 572
+     - 513
    * - ``part_profile``
      - Broadcast feedthrough register and two capture registers
      - 1,100
      - 2,339
+     - 2,340
    * - ``part_unloader``
      - Words of the finished buffer to output beats
      - 700
      - 199
+     - 197
    * - ``part_mbist``
      - March test of the six SRAMs
      - 1,100
      - 902
+     - 896
    * - port registers, reset pipeline, clock gates
      -
      - 200
      - 1,560
+     - 1,105
    * - total
      -
      - 30,300
      - 71,921
+     - 71,194
 
 Hold buffers at the SRAM inputs, about five per input, are expected to add
 about 4,100 cells in a partition and 2,700 at the top. They are placed in
@@ -221,7 +247,7 @@ cut to meet an estimate.
 2.3 Block size
 --------------
 
-The size of the block from the first synthesis of each level is derived in the
+The size of the block from the synthesis of commit f0c9b30 is derived in the
 following table. The statement of work estimates about 124,000 cells for the
 block (27,000 per partition and 16,000 at the top).
 
@@ -232,18 +258,18 @@ block (27,000 per partition and 16,000 at the top).
    * - Item
      - Derivation
      - Cells
-   * - partition, first synthesis
+   * - partition, synthesis of f0c9b30
      - section 2.2
-     - 71,921
+     - 71,194
    * - four partitions
-     - 4 x 71,921
-     - 287,684
-   * - top without the partitions, first synthesis
+     - 4 x 71,194
+     - 284,776
+   * - top without the partitions, synthesis of f0c9b30
      - section 2.1
-     - 16,841
+     - 18,191
    * - block
-     - 287,684 + 16,841
-     - 304,525
+     - 284,776 + 18,191
+     - 302,967
    * - statement of work
      -
      - about 124,000
@@ -251,14 +277,16 @@ block (27,000 per partition and 16,000 at the top).
      -
      - not yet measured
 
-The block is about 2.5 times the estimate of the statement of work, and the
-planned size of section 2.2 is replaced by the synthesized one. Most of the
-difference is storage in flip-flops, which the estimate did not count:
+The block is about 2.4 times the estimate of the statement of work, and the
+planned size of section 2.2 is replaced by the synthesized one. The first
+synthesis gave 304,525 cells, and the RTL changes since then have moved the
+total by less than 1%. Most of the difference from the estimate is storage in
+flip-flops, which the estimate did not count:
 
 * The engine holds 4,032 flip-flops in the delay lines of its twelve
   butterfly stages (63 points of 32 bits per lane) and 4,096 in its two reorder
   stores (64 points of 32 bits per lane), and has four complex twiddle
-  multipliers. Its 40,647 cells are more than half of a partition.
+  multipliers. Its 40,629 cells are more than half of a partition.
 * The gain unit carries every sample through its pipeline to the apply stage,
   about 950 flip-flops over its two lanes, beside its squarers, divider and
   gain and apply multipliers.
@@ -266,8 +294,8 @@ difference is storage in flip-flops, which the estimate did not count:
   kit flip-flops offer only an inverted output, so many stored values need a
   polarity inverter.
 
-The threshold-voltage mix of the first synthesis is given in the following
-table. The statement of work allows at most 25% SLVT cells.
+The threshold-voltage mix of the synthesis of commit f0c9b30 is given in the
+following table. The statement of work allows at most 25% SLVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -278,13 +306,13 @@ table. The statement of work allows at most 25% SLVT cells.
      - RVT
      - SLVT
    * - ``fkns_part``
-     - 16,678 (23.2%)
-     - 54,224 (75.4%)
-     - 1,019 (1.4%)
+     - 14,182 (19.9%)
+     - 55,296 (77.7%)
+     - 1,716 (2.4%)
    * - ``fkns``, without the partitions
-     - 2,052 (12.2%)
-     - 14,415 (85.6%)
-     - 374 (2.2%)
+     - 1,286 (7.1%)
+     - 16,835 (92.5%)
+     - 70 (0.4%)
 
 2.4 Open items
 --------------
@@ -1136,7 +1164,36 @@ The ingress takes no beat from its two-entry input buffer while it sends a
 padding or closing beat, and ``in_ready`` falls when that buffer is full. The
 error flags and counters are described in Veranda-FKNS interface, section 4.
 
-6.2 Credits and order
+6.2 Ingress pipeline
+--------------------
+
+Each accepted beat enters the two-entry input buffer with its partition
+decoded one-hot and with a flag that its fiber and tile tags differ from those
+of the beat accepted before it. Beats leave the buffer in order, and every beat
+of an open or dropped tile carries that tile's tags, so the flag stands for the
+compare with the open tile's tags. The control bits of the head beat (tags,
+``in_last``, partition and flag) sit in a fixed register that feeds the framing
+directly. The register loads from the input or from the second entry whenever
+the buffer is empty or pops. The data of both entries stay in place, written at
+a write pointer and read at a read pointer, so a pop moves only the pointer.
+The entries load whether or not a beat arrives, because the fill count alone
+marks what they hold, which keeps ``in_valid`` off their enables.
+
+The ingress keeps a local copy of ``FIBER_KIND``, one ``clk`` cycle behind the
+register, and looks up the kind of a beat one cycle before that beat becomes
+the head. A write to ``FIBER_KIND`` therefore reaches the framing two cycles
+after the write, long before the bus transfer ends.
+
+A beat register between the framing and the window holds each beat that the
+framing sends, with its controls and its beat index in the tile. The window
+follows in five stages (section 4.1): stage 1 looks up the weights, stages 2
+and 3 form the 2-D weight, and stages 4 and 5 apply it. The weights come from
+the beat index alone, W[p] for pulse p = b / 16 and W[c] for channels
+c = 4 (b mod 16) + i, so padding and closing beats carry weights as well. A
+beat leaves the ingress on the load stream six cycles after the framing sends
+it.
+
+6.3 Credits and order
 ---------------------
 
 The streams between the top and the partitions carry no ready signal, so no
@@ -1159,16 +1216,41 @@ arrives for a tile.
 
 The credit round trip, from a credit leaving the egress to its beat arriving,
 is about ten cycles by the count of the register stages in the strips and the
-partition, below the 16 credits that the output FIFO allows. Each change of head tile costs about one
-such round trip, which is small against the 2,048 cycles of a tile at the
-sustained rate.
+partition, below the 16 credits that the output FIFO allows. Each change of
+head tile costs about one such round trip and one cycle to refill the head
+register (section 6.4), which is small against the 2,048 cycles of a tile at
+the sustained rate.
 
 The egress also checks the unload streams. A beat from a partition that is not
 at the head of the order, or a beat whose ``ul_last`` disagrees with the beat
-count of its tile, sets ``ERR`` bit 4, as does a load beat that finds no free
-buffer in a partition.
+count of its tile, sets ``ERR`` bit 4, as does a load beat that a partition
+refuses. A partition refuses a beat that would open a tile when the next buffer
+in load order is not free, or while its own memory test runs, and pulses
+``err_credit`` for each refused beat. At the top neither case can arise, because
+a tile opens only against a tile credit and ``in_ready`` is low while a test
+runs.
 
-6.3 Strip stages
+6.4 Egress
+----------
+
+The egress registers each order push where it arrives, one cycle after the
+ingress sends it, and then writes it into the order FIFO. A tile's beats reach
+the egress far later than its push. The head partition leaves the FIFO into a
+register, together with a one-hot select of the partition, so the credit and
+arrival logic starts at flip-flops. The register empties on the last beat of
+each tile and refills in the next cycle, which costs one cycle per tile.
+
+Beats leave the output FIFO through a skid register into the output
+registers. The FIFO is read whenever the skid register is empty. When the
+output registers are free (``out_valid`` low or ``out_ready`` high) they take
+the skid register's beat if it holds one and the FIFO head otherwise. When they
+hold, a beat read from the FIFO waits in the skid register. ``out_ready``
+therefore only selects between hold and load, and ``out_valid``,
+``out_data``, ``out_fiber``, ``out_tile`` and ``out_last`` stay unchanged until
+the beat is taken. The beat credits are counted against the 16 FIFO entries
+alone, so the skid and output registers are extra room.
+
+6.5 Strip stages
 ----------------
 
 The register stages between the top's units and the partitions are given in the
@@ -1202,7 +1284,23 @@ are deeper for the two partitions farther from the west column.
      -
 
 The broadcast enters only ``u_part0`` and reaches the other partitions through
-their own feedthrough registers.
+their own feedthrough registers. The stream stages are reset with the unit at
+their end in the top, the load stages and ``ld_free`` with the ingress and the
+unload stages and ``ul_credit`` with the egress. The control stages are reset
+with the partition's copy of the core reset (section 7.2).
+
+6.6 Status and events
+---------------------
+
+The ingress and the egress each register their busy signal, and the register
+unit registers it again together with the busy signals of the partitions. So
+``STATUS.busy`` and the refusal of a memory-test start see the state of the
+stream units two ``clk`` cycles late. The tile events that the counters
+``TILES_IN``, ``TILES_OUT`` and ``TILES_DROPPED`` count are also registered on
+arrival at the register unit. A counter changes two ``clk`` cycles after the
+framing closes a tile, or three cycles after the last beat of a tile is taken
+at the output. Why the late busy signal keeps the refusal rule sound is
+explained in section 11.2.
 
 7 Clocks, modes and resets
 ==========================
@@ -1249,7 +1347,11 @@ two static inputs, as given in the following table.
 The APB request and acknowledge cross between the clocks through two-flop
 synchronizers. The address, write data and read data that they qualify are held
 until the other side has answered, and every path between the two clocks is
-bounded to one core period. ``scan_out`` is forced low unless ``scan_en`` is
+bounded to one core period. The ``clk`` end copies the held address, write flag
+and write data into its own flip-flops in the cycle in which the synchronized
+request arrives, and starts the access one ``clk`` cycle later, so the bound
+covers only a wire and the register unit decodes the address in a cycle of its
+own. Each access takes one ``clk`` cycle for this copy. ``scan_out`` is forced low unless ``scan_en`` is
 high, so only shift mode times it.
 
 7.2 Resets
@@ -1268,8 +1370,45 @@ clock is otherwise stopped. There is no reset bypass for test. The synchronizer
 flops are on the scan chains, and the tester holds both resets inactive in
 shift and capture.
 
-The ingress and egress leave reset in the same cycle as the partitions or later,
-so that no load beat or credit reaches a partition that is still in reset.
+The core reset leaves its two-flop synchronizer through one more stage in the
+west column, and the stage after it is copied once per region: the APB
+handshake, the register unit, the profile unit and the memory test in the west
+column, the ingress, the egress, and each partition's quarter of the strips.
+Every copy leaves reset in the same cycle. The stream stages in the strips take
+the reset of the ingress or the egress, and the control stages take the
+partition's copy. The depth of each path after the synchronizer is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Reset of
+     - Stages after the synchronizer
+     - Depth
+   * - west column units, ingress, egress, stream stages
+     - west stage, regional copy
+     - 2
+   * - ``u_part0``, ``u_part1``
+     - west stage, strip copy, one control stage, three stages in the
+       partition
+     - 6
+   * - ``u_part2``, ``u_part3``
+     - west stage, strip copy, two control stages, three stages in the
+       partition
+     - 7
+
+The ingress and the egress therefore leave reset four or five cycles before the
+partitions. This order is safe. ``CTRL.enable`` resets to 0, so ``in_ready``
+stays low until software sets it, and by then every partition has left reset.
+The egress gives beat credits only against entries of its order FIFO, and the
+FIFO is empty after a reset. The partitions hold ``ld_free``, ``ul_valid`` and
+``err_credit`` low while they are in reset.
+
+A core reset reaches the ingress through the synchronizer and two stages, so
+``in_ready`` can still take beats in the first cycles after ``rst_n`` falls.
+Those beats are discarded with the rest of the tile. The busy flip-flops of the
+ingress and the egress have no reset, because they copy state that is reset.
 
 The outcome of each reset is given in the following table.
 
@@ -1347,10 +1486,10 @@ sums for the pipeline depths, which are set in the RTL.
      - Needs
      - Minimum
    * - ``rst_n``
-     - two-flop synchronizer (2), reset pipeline to the farthest partition
-       flop through the strip stages (at most 8), clock gates opened by the
-       reset (1), one reset edge behind every gate (1), macro command in flight
-       (2)
+     - two-flop synchronizer (2), reset pipeline to ``u_part2`` and
+       ``u_part3`` (7, section 7.2), the reset edge at the farthest flop (1),
+       clock gates opened by the reset (1), one reset edge behind every gate
+       (1), macro command in flight (2)
      - 14 ``clk``
      - 64 ``clk``
    * - ``rst_n``
@@ -1628,9 +1767,18 @@ run performs it, so sign-off simulates it on the final netlists.
 
 A start is refused, with ``ERR`` bit 3 set and no test, while ``CTRL.enable`` is
 1, while ``STATUS.busy`` is 1, or while a test runs. The write of a refused start
-ends without error. While a test runs, ``in_ready`` is low, writes to ``CTRL``
-and every profile read and write end with ``PSLVERR``, and the broadcast stops
-at the next slot boundary. A partition that has not reported the end of its
+ends without error. The refusal reads the same busy signal as ``STATUS``, which
+follows the stream units by two cycles (section 6.6). The rule still holds,
+because a start also needs ``CTRL.enable`` at 0. With enable at 0 ``in_ready``
+is low, no tile can enter, and busy can only fall. A beat taken in the cycle in
+which the enable falls raises busy within three cycles, long before the next
+bus access can reach the register unit. A late busy signal can therefore only
+refuse a start that would have been safe, never accept one while a tile is in
+flight. While a test runs, ``in_ready`` is low, writes to ``CTRL`` and every
+profile read and write end with ``PSLVERR``, and the broadcast stops at the
+next slot boundary. Each partition also refuses any load beat that would open
+a tile from its ``bist_start`` until its test ends, and pulses ``err_credit``
+for it. A partition that has not reported the end of its
 test within 8,191 cycles of the start is marked failed in all six of its bits,
 so that a broken partition cannot hold the test open. A test, or a reset during
 one, leaves the contents of every macro undefined, so
