@@ -1,17 +1,23 @@
 // ============================================================================
-// fkns_part_tb.sv    Partition testbench for load refusals and memory test
+// fkns_part_tb.sv    Partition testbench for refusals, memory test, reset
 // ============================================================================
 
 module fkns_part_tb;
 
-  localparam int TILE_BEATS    = 1024;
-  localparam int EGRESS_DEPTH  = 16;
-  localparam int RESET_CYCLES  = 16;
-  localparam int CYCLE_LIMIT   = 200000;
+  localparam int TILE_BEATS        = 1024;
+  localparam int EGRESS_DEPTH      = 16;
+  localparam int RESET_CYCLES      = 16;
+  localparam int CYCLE_LIMIT       = 200000;
+
+  // The core reset during traffic lasts the top's minimum of 64 cycles. It
+  // falls 500 cycles after the second of two tiles is loaded, which is about
+  // 1,500 cycles into the first, in its forward column pass.
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CORE_RESET_DELAY  = 500;
 
   // err_credit follows its beat by the input register, the loader and the
   // output register. The window leaves room for two more.
-  localparam int ERROR_WINDOW  = 6;
+  localparam int ERROR_WINDOW      = 6;
 
   // ==========================================================================
   // Clock, reset and the design
@@ -296,6 +302,24 @@ module fkns_part_tb;
   endtask
 
   // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  // The partition drops its tiles and beat credits, so the egress check
+  // forgets the expected tiles and starts counting credits afresh.
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(CORE_RESET_CYCLES);
+    @(negedge clk);
+    credits_given = 0;
+    beats_taken   = 0;
+    beat_in_tile  = 0;
+    expect_head   = expect_count;
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -405,6 +429,30 @@ module fkns_part_tb;
     if (bist_done !== 1'b1 || bist_fail !== fails)
       report($sformatf("bist_done %b bist_fail %b at the end, expected 1 and %b", bist_done,
                        bist_fail, fails));
+
+    // a core reset during a column pass, with the other buffer full
+    send_beats(16'h0107, 1'b0, TILE_BEATS, 1'b1);
+    send_beats(16'h0108, 1'b1, TILE_BEATS, 1'b1);
+    wait_cycles(CORE_RESET_DELAY);
+    if (busy !== 1'b1 || expect_head != expect_count)
+      report($sformatf("before the core reset: busy %b, %0d tiles unloaded", busy, expect_head));
+    core_reset();
+    wait_cycles(16);
+    if (busy !== 1'b0 || bist_done !== 1'b0)
+      report($sformatf("after the core reset: busy %b bist_done %b", busy, bist_done));
+
+    // both buffers take new tiles, which leave in order
+    errors_before = error_pulses;
+    frees_before  = free_pulses;
+    send_beats(16'h0109, 1'b1, TILE_BEATS, 1'b1);
+    send_beats(16'h010A, 1'b0, TILE_BEATS, 1'b1);
+    expect_tile(16'h0109, 1'b1);
+    expect_tile(16'h010A, 1'b0);
+    wait_unloaded(40000, "tiles after the core reset");
+    wait_cycles(40);
+    expect_pulses(errors_before, frees_before, 0, 2, "tiles after the core reset");
+    if (busy !== 1'b0)
+      report("busy high after the tiles that followed the core reset");
 
     finish_run();
   end

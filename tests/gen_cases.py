@@ -615,12 +615,43 @@ def edge_profile(rng):
     return profile
 
 
+def shallow_profile(rng):
+    """Passing entries with beta near 1/16 and no floor, so that Q = 65535 leaves a gain near 0."""
+    beta = rng.integers(240, 260, model.SLOTS)
+    return (1 << 31) | beta
+
+
+# Six tones (pulse and channel frequency, phase in radians) that lie on bins
+# of all four positions in a tile word. Each highway fiber of gain_edges takes
+# them at full amplitude and then at its own fractions.
+TONES = ((23, 26, 2.43), (9, 11, 6.01), (2, 8, 5.90), (16, 14, 4.88), (51, 5, 4.98),
+         (37, 23, 1.97))
+TONE_AMPLITUDE = 5333
+TONE_FRACTIONS = {
+    1: (0.231, 0.274, 0.113, 0.116, 0.136, 0.199),
+    2: (0.056, 0.192, 0.269, 0.286, 0.116, 0.254),
+    4: (0.132, 0.116, 0.169, 0.151, 0.290, 0.275),
+    7: (0.125, 0.276, 0.226, 0.200, 0.068, 0.069),
+}
+
+
+def tones_tile(fractions):
+    pulses = np.arange(64)[:, None]
+    channels = np.arange(64)[None, :]
+    total = sum(TONE_AMPLITUDE * fraction
+                * np.cos(2 * np.pi * (pulse * pulses / 64 + channel * channels / 64) + phase)
+                for (pulse, channel, phase), fraction in zip(TONES, fractions))
+    return np.clip(np.rint(total), -32768, 32767).astype(np.int64)
+
+
 def edge_counts(case, fiber, samples):
     """Counts of the special cases that one tile reaches, from the model's per-bin values."""
     config = case.suppressor.fiber_config(fiber)
     state = case.suppressor.states[fiber]
     slots = model.forward_tile(model.window_tile(samples))
-    power, noise, q, g = model.gain_bins(*slots, state, case.suppressor.profiles[config.kind], config)
+    profile = case.suppressor.profiles[config.kind]
+    power, noise, q, g = model.gain_bins(*slots, state, profile, config)
+    beta = np.asarray(profile)[model.bin_values(*slots)[2]] & 0xFFFF
     return {
         "first tile N = P": int(np.sum(state.first & (noise == power) & (power > 0))),
         "P = 0, N' > 0": int(np.sum((power == 0) & (noise > 0))),
@@ -630,6 +661,8 @@ def edge_counts(case, fiber, samples):
         "N' = 16 P - 1": int(np.sum((power > 0) & (noise == 16 * power - 1))),
         "N' = 16 P": int(np.sum((power > 0) & (noise == 16 * power))),
         "N' > 16 P, P > 0": int(np.sum((power > 0) & (noise > 16 * power))),
+        "N' > 16 P, P > 255, beta < 260": int(np.sum((power > 255) & (noise > 16 * power)
+                                                     & (beta < 260))),
         "gain 0 before floor": int(np.sum(g == 0)),
         "gain 1.0": int(np.sum(g == 32768)),
     }
@@ -638,8 +671,11 @@ def edge_counts(case, fiber, samples):
 def case_gain_edges():
     # fiber 0 at power shift 0 saturates P on strong bins; fiber 3 at 12 makes
     # P small, so that P = 1 and the range limit of the divider are reached.
+    # The highway fibers 1, 2, 4 and 7 run at 5.
     power_shift = (0 << 0) | (12 << 12) | (15 << 20)
-    case = Case("gain_edges", 109, noise_shift=1, power_shift=power_shift)
+    for fiber in TONE_FRACTIONS:
+        power_shift |= 5 << (4 * fiber)
+    case = Case("gain_edges", 109, fiber_kind=0x96, noise_shift=1, power_shift=power_shift)
     case.load_profile(model.SUBSEA, edge_profile(case.rng))
     totals = {}
     tag = 0x9000
@@ -661,6 +697,17 @@ def case_gain_edges():
     tile(3, noise_tile(case.rng, 300))
     tile(0, real_sequences_tile(case.rng, 200, 9000, 50))
     tile(5, np.zeros((64, 64), dtype=np.int64))
+
+    # The tones saturate P and so the first estimate, and then fall to a
+    # fraction of it. With N' over 16 P on a bin of several hundred LSB, the
+    # divider's digits run past 16 bits, and only its range check gives the
+    # quotient. The fractions were picked so that, for each position in a
+    # tile word, some output sample moves when that check is lost. The highway
+    # profile is drawn here so that the tiles above keep their samples.
+    case.load_profile(model.HIGHWAY, shallow_profile(case.rng))
+    for fiber, fractions in TONE_FRACTIONS.items():
+        tile(fiber, tones_tile((1.0,) * len(TONES)))
+        tile(fiber, tones_tile(fractions))
 
     for key, value in totals.items():
         case.notes.append(f"{key}: {value} bins")
