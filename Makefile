@@ -11,13 +11,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 PART := fkns_part
 TOP  := fkns
 
-# The partition's views for the top come from this stage of its layout.
-PART_VIEW_STAGE ?= place
+# The partition's views for the top come from its routed layout, whose LEF
+# and GDS the top's are built with.
+PART_VIEW_STAGE ?= route
 VIEW_CORNERS    := SS TT FF
 
 include tools/tools.mk
 
-.PHONY: all synth place top-place views prove early check-floorplan test signoff clean FORCE
+.PHONY: all synth place top-place views gds prove early check-floorplan test signoff clean FORCE
 all: place
 
 # ==============================================================================
@@ -133,6 +134,45 @@ $(BUILD)/$(PART)/prove.pass: $(BUILD)/$(PART)/prove.inputs
 prove: $(BUILD)/$(PART)/prove.pass
 
 # ==============================================================================
+# GDS
+# ==============================================================================
+
+# The flow's KLayout merge puts the kit's cell layouts into the routed DEF,
+# with the platform's layer map. The SRAMs have no layout of their own and stay
+# empty. The top takes the partition's GDS for each of its four copies. The
+# technology file names its LEFs relative to the DEF's folder.
+KIT_DIR     := $(FLOW_HOME)/platforms/asap7
+KIT_VTS     := R L SL
+KIT_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS     := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_EMPTY := fakeram.*
+
+# $(call gds_rules,LEVEL,EXTRA_LEFS,EXTRA_GDS)
+define gds_rules
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/route.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(2) $(KIT_GDS) $(3) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
+	@echo "gds: $(1)"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(1) > $(BUILD)/$(1)/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(MERGE_EMPTY)' klayout -zz \
+	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.new.gds \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/gds.log; rm -f $(BUILD)/$(1)/final.new.gds; false; }
+	@mv $(BUILD)/$(1)/final.new.gds $$@
+endef
+
+$(eval $(call gds_rules,$(PART),$(KIT_DIR)/lef/fakeram_256x128.lef,))
+$(eval $(call gds_rules,$(TOP),$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(BUILD)/$(PART)/$(PART).lef,$(BUILD)/$(PART)/final.gds))
+
+gds: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -146,10 +186,9 @@ check-floorplan: $(BUILD)/$(PART)/place.odb
 test:
 	bash scripts/checks.sh
 
-# Every level is built through routing and judged whole, the partition first,
-# since the top's run needs the partition's. The flow does not stream GDS yet,
-# so drc and lvs stay open (signoff/pending).
-signoff: $(BUILD)/$(PART)/route.odb $(BUILD)/$(TOP)/route.odb
+# Every level is built through routing and streamed, and judged whole, the
+# partition first, since the top's run needs the partition's.
+signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	signoff run signoff/$(PART).toml -j $(THREADS)
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 

@@ -8,3 +8,12 @@ partition-route-trial,fkns_part,place,-0.116,-16.21,0.000,0.099,,12303.2,partiti
 partition-route-trial,fkns_part,cts,0.000,0.00,0.000,,,12683.0,partition-route-trial.rst
 partition-route-trial,fkns_part,route,0.000,0.00,0.000,,0,12781.7,partition-route-trial.rst
 partition-route-trial,fkns_part,sign-off (extracted),0.037,,0.010,,,,partition-route-trial.rst
+top-route,fkns_part,place,-0.113,-11.55,0.000,,,12221.3,top-route.rst
+top-route,fkns_part,cts,0.000,0.00,0.000,,,12637.2,top-route.rst
+top-route,fkns_part,route,0.000,0.00,0.000,,0,12773.5,top-route.rst
+top-route,fkns,place,-0.455,-226.49,0.000,,,3281.2,top-route.rst
+top-route,fkns,cts,-0.028,-1.02,0.000,,,3588.5,top-route.rst
+top-route,fkns,route,-0.018,-0.73,0.000,0,0,3776.7,top-route.rst
+partition-signoff-parts,fkns_part,sign-off (extracted),0.032,,0.008,,,12774,partition-signoff-parts.rst
+top-route,fkns,route (final),-0.005,-0.01,0.000,0,0,3794.4,top-route.rst
+top-route,fkns,sign-off (extracted),-0.012,-0.21,0.009,,,,top-route.rst

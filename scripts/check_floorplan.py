@@ -244,10 +244,10 @@ def check_partition(build_dir, results):
         plain = unescape(name)
         if plain.startswith("prof_in_"):
             partner = placed["pins"].get(name.replace("prof_in_", "prof_out_"))
-            if partner is None or partner["y"] != pin["y"]:
+            if partner is None or partner["y"] != pin["y"] or partner["layers"] != pin["layers"]:
                 facing.append(plain)
     results.judge("profile pins", not facing,
-                  "each prof_in bit faces its prof_out bit" if not facing else f"{len(facing)} differ, first {facing[0]}")
+                  "each prof_in bit faces its prof_out bit on its layer" if not facing else f"{len(facing)} differ, first {facing[0]}")
 
     clock = placed["pins"].get("clk")
     centre = (die[0] + die[2]) / 2

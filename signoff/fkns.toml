@@ -45,6 +45,91 @@ gds  = "build/fkns_part/final.gds"
 lib  = { slow = "build/fkns_part/fkns_part_SS.lib", typical = "build/fkns_part/fkns_part_TT.lib", fast = "build/fkns_part/fkns_part_FF.lib" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The supply enters at the bumps, 20 um squares of M9 at 50 um pitch in a
+# checkerboard centred on the die, each fed at its centre.
+[power]
+# 18 x 4 bumps, written by scripts/bump_sources.py from the top's DEF
+sources.VDD = [
+  ["M9", 32.380, 39.345],
+  ["M9", 32.380, 139.345],
+  ["M9", 82.380, 89.345],
+  ["M9", 82.380, 189.345],
+  ["M9", 132.380, 39.345],
+  ["M9", 132.380, 139.345],
+  ["M9", 182.380, 89.345],
+  ["M9", 182.380, 189.345],
+  ["M9", 232.380, 39.345],
+  ["M9", 232.380, 139.345],
+  ["M9", 282.380, 89.345],
+  ["M9", 282.380, 189.345],
+  ["M9", 332.380, 39.345],
+  ["M9", 332.380, 139.345],
+  ["M9", 382.380, 89.345],
+  ["M9", 382.380, 189.345],
+  ["M9", 432.380, 39.345],
+  ["M9", 432.380, 139.345],
+  ["M9", 482.380, 89.345],
+  ["M9", 482.380, 189.345],
+  ["M9", 532.380, 39.345],
+  ["M9", 532.380, 139.345],
+  ["M9", 582.380, 89.345],
+  ["M9", 582.380, 189.345],
+  ["M9", 632.380, 39.345],
+  ["M9", 632.380, 139.345],
+  ["M9", 682.380, 89.345],
+  ["M9", 682.380, 189.345],
+  ["M9", 732.380, 39.345],
+  ["M9", 732.380, 139.345],
+  ["M9", 782.380, 89.345],
+  ["M9", 782.380, 189.345],
+  ["M9", 832.380, 39.345],
+  ["M9", 832.380, 139.345],
+  ["M9", 882.380, 89.345],
+  ["M9", 882.380, 189.345],
+]
+sources.VSS = [
+  ["M9", 32.380, 89.345],
+  ["M9", 32.380, 189.345],
+  ["M9", 82.380, 39.345],
+  ["M9", 82.380, 139.345],
+  ["M9", 132.380, 89.345],
+  ["M9", 132.380, 189.345],
+  ["M9", 182.380, 39.345],
+  ["M9", 182.380, 139.345],
+  ["M9", 232.380, 89.345],
+  ["M9", 232.380, 189.345],
+  ["M9", 282.380, 39.345],
+  ["M9", 282.380, 139.345],
+  ["M9", 332.380, 89.345],
+  ["M9", 332.380, 189.345],
+  ["M9", 382.380, 39.345],
+  ["M9", 382.380, 139.345],
+  ["M9", 432.380, 89.345],
+  ["M9", 432.380, 189.345],
+  ["M9", 482.380, 39.345],
+  ["M9", 482.380, 139.345],
+  ["M9", 532.380, 89.345],
+  ["M9", 532.380, 189.345],
+  ["M9", 582.380, 39.345],
+  ["M9", 582.380, 139.345],
+  ["M9", 632.380, 89.345],
+  ["M9", 632.380, 189.345],
+  ["M9", 682.380, 39.345],
+  ["M9", 682.380, 139.345],
+  ["M9", 732.380, 89.345],
+  ["M9", 732.380, 189.345],
+  ["M9", 782.380, 39.345],
+  ["M9", 782.380, 139.345],
+  ["M9", 832.380, 89.345],
+  ["M9", 832.380, 189.345],
+  ["M9", 882.380, 39.345],
+  ["M9", 882.380, 139.345],
+]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 

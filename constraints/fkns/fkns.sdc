@@ -114,17 +114,16 @@ set_output_delay {*}$core -min 0                     $stream_outputs
 # scan chains of the partitions and of the top's clk domain, west
 # scan_out is held low outside shift mode, so it is timed there alone. The free
 # mode, which the layout uses to repair shift paths with the functional ones,
-# leaves the test ports untimed.
+# times scan_in as functional mode does, so that the layout repairs hold on
+# the first link of each chain within its setup budget.
 set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-if {$sdc_mode ne "free"} {
-  set_input_delay {*}$core -max $west_budget $core_scan_inputs
-  set_input_delay {*}$core -min 0            $core_scan_inputs
-}
+set_input_delay {*}$core -max $west_budget $core_scan_inputs
+set_input_delay {*}$core -min 0            $core_scan_inputs
 if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max $west_budget $core_scan_outputs
   set_output_delay {*}$core -min 0            $core_scan_outputs
@@ -136,8 +135,8 @@ if {$sdc_mode eq "shift"} {
 # state with SE low is its D input alone. The proof of a placed netlist
 # against the RTL, which holds scan_en low and in which scan_in reaches
 # nothing, shows it. The tester still drives scan_in within its 4.5 ns budget,
-# so these paths get six core periods.
-if {$sdc_mode in {func capture}} {
+# so these paths get six core periods, in the layout's free mode too.
+if {$sdc_mode in {func capture free}} {
   set all_scan_inputs [get_ports scan_in*]
   # scan_in is read by no state while scan_en is low; six periods cover the budget.
   set_multicycle_path -setup 6 -from $all_scan_inputs
@@ -164,10 +163,8 @@ set_output_delay {*}$apb -max $west_budget $apb_outputs
 set_output_delay {*}$apb -min 0            $apb_outputs
 
 # scan chain of the top's pclk domain, west
-if {$sdc_mode ne "free"} {
-  set_input_delay {*}$apb -max $west_budget [get_ports {scan_in[19]}]
-  set_input_delay {*}$apb -min 0            [get_ports {scan_in[19]}]
-}
+set_input_delay {*}$apb -max $west_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -min 0            [get_ports {scan_in[19]}]
 if {$sdc_mode eq "shift"} {
   set_output_delay {*}$apb -max $west_budget [get_ports {scan_out[19]}]
   set_output_delay {*}$apb -min 0            [get_ports {scan_out[19]}]
@@ -181,16 +178,20 @@ if {$sdc_mode eq "shift"} {
 # only a start for the bound below, which limits its path to the first stage
 # to one core period, without a hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
+
 # rst_n is asynchronous: the path to the synchronizer is bounded, not timed to clk.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+
 # The synchronizer's first stage may sample rst_n in any cycle.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn enters both domains through two-flop synchronizers, and is bounded
 # the same way.
 set_input_delay 0 -clock pclk [get_ports presetn]
+
 # presetn is asynchronous: its paths to the synchronizers are bounded, not timed to a clock.
 set_max_delay 941 -ignore_clock_latency -from [get_ports presetn]
+
 # The synchronizers' first stages may sample presetn in any cycle.
 set_false_path -hold -from [get_ports presetn]
 
@@ -203,6 +204,7 @@ set_false_path -hold -from [get_ports presetn]
 # returns. Every path from pclk to clk is bounded to one core period, so the
 # held words have settled before the synchronized request is seen.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
 # The synchronizer's first stage and the held words have no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -211,5 +213,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # falls. Every path from clk to pclk is bounded to one core period for the same
 # reason.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
 # The synchronizer's first stage and the held words have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -57,10 +57,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # u_part0 to u_part3 stand west to east in R0, each a channel apart, with one
 # channel between the last and the east edge. The profile broadcast runs from
-# the west column through each in turn.
-set row_y [expr {$die_margin + $strip_height}]
+# the west column through each in turn. Each corner stands on the common
+# grid of the M4 to M7 tracks (0.192 um), so that the partitions' pins lie on
+# the top's tracks too.
+set track_grid 0.192
+set row_y  [snap_up [expr {$die_margin + $strip_height}] $track_grid]
 set part_x [expr {$die_margin + $column_width + $partition_channel}]
 foreach name $parts {
+  set part_x [snap_up $part_x $track_grid]
   place_macro -macro_name $name -location [list $part_x $row_y] -orientation R0 -exact
   [$db_block findInst $name] setPlacementStatus FIRM
   set part_x [expr {$part_x + $part_width + $partition_channel}]
@@ -91,6 +95,51 @@ lassign $profile_srams west east
 place_macro -macro_name $west -location [list $sram_x $sram_y] -orientation MY
 place_macro -macro_name $east -location [list [expr {$sram_x + $sram_width + $sram_channel}] $sram_y] -orientation R0
 foreach name $profile_srams { [$db_block findInst $name] setPlacementStatus FIRM }
+
+# ==============================================================================
+# Partition channels
+# ==============================================================================
+
+# The profile broadcast crosses each channel straight, one wire a pin, so the
+# channels hold no cells. Each gets a placement blockage over the partitions'
+# height, and the rows are taken out of it with their rails and the grid's
+# vias. The rows of the west column are cut short at its channel, so that
+# their end caps stay outside the blockage.
+set channel_x [expr {[[[$db_block findInst [lindex $parts 0]] getBBox] xMin] - round($partition_channel * $dbu)}]
+set channels {}
+foreach name $parts {
+  set box [[$db_block findInst $name] getBBox]
+  lappend channels [list $channel_x [$box yMin] [$box xMin] [$box yMax]]
+  set channel_x [$box xMax]
+}
+lappend channels [list $channel_x [$box yMin] [[$db_block getCoreArea] xMax] [$box yMax]]
+foreach channel $channels {
+  odb::dbBlockage_create $db_block {*}$channel
+}
+
+cut_rows -halo_width_x 1.0 -halo_width_y 2.0 -row_min_width 6.0
+set removed 0
+set shortened 0
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    if {[$box xMin] < $x0} {
+      set site  [$row getSite]
+      set sites [expr {($x0 - [$box xMin]) / [$site getWidth]}]
+      lassign [$row getOrigin] origin_x origin_y
+      odb::dbRow_create $db_block [$row getName] $site $origin_x $origin_y \
+        [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+      incr shortened
+    } else {
+      incr removed
+    }
+    odb::dbRow_destroy $row
+    break
+  }
+}
+puts "channels: [llength $channels] blocked, $removed row pieces removed, $shortened cut short"
 
 # ==============================================================================
 # Taps

@@ -34,11 +34,22 @@ add_bumps
 # partitions' M6 pins. M8 and M9 carry power alone: M9 straps run in the gaps
 # between the columns of bumps, and each bump's M9 square joins the M8 straps
 # of its net below it.
+# The M6 straps stand at the heights of the partitions' own, which start
+# 1.08 um above their core, so that the profile pins between them are clear
+# in the channels too.
+set part_y    0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set part_y [expr {double([lindex [$inst getLocation] 1]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+}
+set m6_offset [format %.3f [expr {fmod($part_y + 1.08, 4.32)}]]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88  -offset 1.44
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 4.8   -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch $bump_pitch \

@@ -64,6 +64,14 @@ global_placement -incremental -timing_driven -density $placement_density -skip_i
 # A buffer at every port that switches, drivers sized and long nets buffered
 # for slew, capacitance and fanout, then legal rows.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# The partitions' chains leave by scan_out 0 to 3, which functional mode holds
+# low, and port buffering passes over such a port, so each gets its buffer here.
+foreach chain {0 1 2 3} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+    -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+    -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -21,6 +21,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
+
+# Hold buffers of the profile nets stand outside the channels, at the end of
+# long wires from the partitions' pins, so slew is mended with some margin.
+repair_design -slew_margin 15
 detailed_placement
 global_route -congestion_iterations 50
 

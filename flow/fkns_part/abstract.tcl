@@ -7,9 +7,20 @@
 # the views carry the shift arcs, and set no driving cell.
 source flow/fkns_part/setup.tcl
 
+# Views of a database with its clock tree carry the tree's latency in every
+# arc, and the clock port's load is the root buffer's alone.
 set corner [lindex $corners 0]
-load_stage $::env(STAGE) $::env(SDC)
-estimate_parasitics -placement
+set stage  $::env(STAGE)
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+load_stage $stage $::env(SDC)
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "route"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${block}_$corner -cell_name $block \
   $build_dir/${block}_$corner.lib

@@ -30,19 +30,17 @@ proc port_names {pattern} {
 }
 
 # Profile broadcast in on the west edge and out on the east edge, bit for bit
-# at the same heights, so that neighbouring partitions abut. The bus is
-# centred on the logic below the SRAM row.
-set sram_bottom [expr {$die_y1}]
-foreach inst [$db_block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set sram_bottom [expr {min($sram_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
-  }
-}
-set core_y0    [expr {double([[$db_block getCoreArea] yMin]) / $dbu}]
-set profile_in [port_names prof_in_*]
+# at the same heights and on the same layer, so that neighbouring partitions
+# abut and the top's wires cross each channel straight. The bits alternate
+# between M4 and M6 and spread over the whole edge. M4 pins keep clear of the
+# rails, where the grid's vias stand, and M6 pins of the M6 straps, by the
+# 0.072 um that wide metal needs. The top's straps run beside them in the
+# channels.
+set die_y0 [expr {double([$die yMin]) / $dbu}]
+set profile_in  [port_names prof_in_*]
 set profile_out [lmap name $profile_in { string map {prof_in_ prof_out_} $name }]
-set profile_mid [snap_down [expr {($core_y0 + $sram_bottom) / 2}] 0.048]
-place_facing_pins $profile_in $profile_out M4 [expr {$profile_mid + 0.012}] 0.192
+place_facing_pins $profile_in $profile_out {M4 {M1 M2} M6 {M6}} \
+  [expr {$die_y0 + 1.0}] [expr {$die_y1 - 1.0}] 0.1
 
 # Clock at the centre of the south edge
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$die_mid - 0.5}] [expr {$die_mid + 0.5}]] \
