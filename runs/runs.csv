@@ -17,3 +17,11 @@ top-route,fkns,route,-0.018,-0.73,0.000,0,0,3776.7,top-route.rst
 partition-signoff-parts,fkns_part,sign-off (extracted),0.032,,0.008,,,12774,partition-signoff-parts.rst
 top-route,fkns,route (final),-0.005,-0.01,0.000,0,0,3794.4,top-route.rst
 top-route,fkns,sign-off (extracted),-0.012,-0.21,0.009,,,,top-route.rst
+rtl-timing-rounds (round 1),fkns_part,place,-0.090,-13.18,0.000,,,12145.8,rtl-timing-rounds.rst
+rtl-timing-rounds (round 1),fkns,place,-0.909,-244.02,0.000,,,3144.9,rtl-timing-rounds.rst
+rtl-timing-rounds (round 2),fkns_part,place,-0.066,-7.02,0.000,,,12190.9,rtl-timing-rounds.rst
+rtl-timing-rounds (round 2),fkns,place,-0.570,-100.00,0.000,,,3143.7,rtl-timing-rounds.rst
+rtl-timing-rounds (round 3),fkns,place,-1.649,-1623.00,0.000,,,,rtl-timing-rounds.rst
+rtl-timing-rounds (round 4),fkns_part,place,-0.113,-11.55,0.000,,,12221.3,rtl-timing-rounds.rst
+rtl-timing-rounds (round 4),fkns,place,-0.485,-16.18,0.000,,,3288.2,rtl-timing-rounds.rst
+rtl-timing-rounds (round 5),fkns,place,-0.214,-18.24,0.000,,,3331.1,rtl-timing-rounds.rst
