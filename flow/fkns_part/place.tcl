@@ -82,6 +82,14 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Setup repair on placed wires. The report before it keeps the figure of the
+# RTL as synthesized, and the stage's own report gives the repaired one.
+estimate_parasitics -placement
+write_timing_reports place_unrepaired
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
 # ==============================================================================
 # Checks and reports
 # ==============================================================================
