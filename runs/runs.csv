@@ -25,3 +25,7 @@ rtl-timing-rounds (round 3),fkns,place,-1.649,-1623.00,0.000,,,,rtl-timing-round
 rtl-timing-rounds (round 4),fkns_part,place,-0.113,-11.55,0.000,,,12221.3,rtl-timing-rounds.rst
 rtl-timing-rounds (round 4),fkns,place,-0.485,-16.18,0.000,,,3288.2,rtl-timing-rounds.rst
 rtl-timing-rounds (round 5),fkns,place,-0.214,-18.24,0.000,,,3331.1,rtl-timing-rounds.rst
+placement-repair,fkns_part,place (unrepaired),-0.113,-11.55,0.000,,,12221.3,placement-repair.rst
+placement-repair,fkns_part,place,0.000,0.00,0.000,,,12307.1,placement-repair.rst
+placement-repair,fkns,place (unrepaired),-0.134,-12.11,0.000,,,3311.7,placement-repair.rst
+placement-repair,fkns,place,0.000,0.00,0.000,,,3382.9,placement-repair.rst
