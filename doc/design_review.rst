@@ -312,9 +312,9 @@ The stuck bits are injected by the testbench's memory models and are not part
 of the design.
 
 The sign-off command's coverage and mutation checks pass at both levels on the
-RTL of commit 7723b61. The mutation check draws 30 mutants over all modules and
-20 more in control logic, and its results are given in the following table. No
-mutation check of the RTL of commit f0c9b30 is recorded.
+RTL of commit 7a935d2 (the checks of every landing on a fresh clone). The
+mutation check draws 30 mutants over all modules and 20 more in control logic,
+and its results are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -325,15 +325,15 @@ mutation check of the RTL of commit f0c9b30 is recorded.
      - Control logic
      - Required
    * - ``fkns``
-     - 27 of 30 caught
+     - 26 of 30 caught
      - 18 of 20 caught
      - 85% and 70%
    * - ``fkns_part``
-     - 26 of 30 caught
+     - 27 of 30 caught
      - 17 of 20 caught
      - 85% and 70%
 
-The survivors at the top are of three kinds, and none shows a missing check
+The survivors at the top are of four kinds, and none shows a missing check
 at the block's ports:
 
 * The partition's refusal of load beats (``err_credit`` stuck at 0, and the
@@ -347,12 +347,21 @@ at the block's ports:
 * A change of the slot-start detection of the profile broadcast that only
   delays each tile's output by one cycle. The specification does not fix the
   output to the cycle.
+* The core-reset test of the APB bridge's capture cycle held off. A request
+  captured as the core reset starts then takes one more core cycle before it
+  is answered with PSLVERR, because the next state answers the same way while
+  the core is in reset. The specification does not fix that latency.
 
 The survivors in the partition are a saturation compare of the first
-butterfly stage, a constant bit in the divider's saturation, the noise
-unit's tile start held on for fiber slot 0, the engine clock gate held open, and three
+butterfly stage of lane 1, which no test reaches yet (forward and inverse
+column passes are bounded below saturation there, so only an inverse row pass
+with a full-scale pair of opposite signs could show it), the noise unit's tile
+start held on for fiber slot 0, the engine clock gate held open, and three
 reset conditions of the engine clock gate, the sequencer's feed and the
-buffer states.
+buffer states. The last five are equivalent at the ports: passes never
+overlap, so the held tile start reads the same values; the open gate only
+costs power; and the three reset conditions are flushed within the first six
+cycles of the 64-cycle minimum reset.
 
 Findings whose coverage is still only planned are R10 (four-state check of the
 top after reset) and R16 (sign-off in capture mode). R6 and R12 also keep a
