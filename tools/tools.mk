@@ -34,6 +34,9 @@ layout = BUILD_DIR=$(3) THREADS=$(THREADS) SDC=$(4) $(6) \
 # ==============================================================================
 
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+# The benches give their delays in ns and leave the time scale to the simulator.
+simulate_timescale := --timescale 1ns/1ps
+
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 \
            || { tail -n 30 $(5); false; }
 
@@ -44,3 +47,14 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 \
 # $(call prove,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR)
 # The placed netlist against the RTL, in functional mode with scan_en low.
 prove = THREADS=$(THREADS) sh $(TOOLS_DIR)prove.sh $(1) $(2) $(3) $(4) $(5)
+
+# ==============================================================================
+# Flat timing
+# ==============================================================================
+
+# $(call time_flat,TOP_DIR,PART_DIR,MODE,CORNER,OUT_DIR[,SDC])
+time_flat = mkdir -p $(5) && \
+            FLAT_TOP=$(1) FLAT_PART=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
+            $(if $(6),FLAT_SDC=$(6)) \
+            laypnr -threads $(THREADS) -exit scripts/flat_timing.tcl > $(5)/flat.log 2>&1 \
+            || { tail -n 30 $(5)/flat.log; false; }
