@@ -531,10 +531,12 @@ module part_gain (
         open_valid[k] <= 1'b0;
       end
     end else begin
-      assert (!(wr_valid && !write_matched))
-        else $error("part_gain: write of word %0d has no read in the last %0d cycles", wr_word, DISTANCE_LIMIT);
-      assert (!(open_valid[DISTANCE_LIMIT-1] && !open_match[DISTANCE_LIMIT-1]))
-        else $error("part_gain: word %0d not written within %0d cycles of its read", open_word[DISTANCE_LIMIT-1], DISTANCE_LIMIT);
+      if (rst_n) begin
+        assert (!(wr_valid && !write_matched))
+          else $error("part_gain: write of word %0d has no read in the last %0d cycles", wr_word, DISTANCE_LIMIT);
+        assert (!(open_valid[DISTANCE_LIMIT-1] && !open_match[DISTANCE_LIMIT-1]))
+          else $error("part_gain: word %0d not written within %0d cycles of its read", open_word[DISTANCE_LIMIT-1], DISTANCE_LIMIT);
+      end
       open_valid[0] <= rd_valid;
       open_word[0]  <= rd_word;
       for (int k = 1; k < DISTANCE_LIMIT; k++) begin
