@@ -50,8 +50,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88  -offset 1.44
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 4.8   -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.96  -spacing 0.5   -pitch 4.8   -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch $bump_pitch \
   -offset [bump_gap_offset]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -16,8 +16,11 @@ load_stage $stage $::env(SDC)
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
-if {$stage eq "route"} {
+# The timer sees an extraction only once it is read back as SPEF.
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/abstract_$corner.spef
+  read_spef $build_dir/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

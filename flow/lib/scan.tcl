@@ -170,11 +170,28 @@ proc stitch_chain {members index scan_in scan_out enable_net gate_master buffer_
       $iterm disconnect
       set used 0
       foreach other [$driver getITerms] {
-        if {[$other isInputSignal] || [$other isOutputSignal]} {
-          if {[$other getNet] ne "NULL"} { set used 1 }
-        }
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
       }
-      if {!$used} { odb::dbInst_destroy $driver }
+      if {$used} continue
+
+      # A tie cell left with no load goes with the buffer it fed
+      set inputs {}
+      foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend inputs [$other getNet] }
+      }
+      odb::dbInst_destroy $driver
+      foreach net $inputs {
+        set loads 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} { incr loads }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+        foreach pin [$net getITerms] {
+          set tie [$pin getInst]
+          if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+        if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+      }
     }
   }
   lassign [[lindex $members end] getLocation] x y
