@@ -2,9 +2,10 @@
 # Makefile   Builds, layouts and checks of the noise suppressor
 # ------------------------------------------------------------------------------
 
-BUILD   ?= build
-THREADS ?= 4
-PYTHON  ?= python3
+BUILD       ?= build
+SIGNOFF_OUT ?= build/signoff
+THREADS     ?= 4
+PYTHON      ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -13,12 +14,12 @@ TOP  := fkns
 
 # The partition's views for the top come from its routed layout, whose LEF
 # and GDS the top's are built with.
-PART_VIEW_STAGE ?= route
+PART_VIEW_STAGE ?= eco
 VIEW_CORNERS    := SS TT FF
 
 include tools/tools.mk
 
-.PHONY: all synth place top-place views gds prove early check-floorplan test signoff clean FORCE
+.PHONY: all synth place top-place views gds prove early check-floorplan slvt ir-instances script-cases test signoff clean FORCE
 all: place
 
 # ==============================================================================
@@ -89,12 +90,14 @@ $(eval $(call stage_rules,$(PART),pdn,$(BUILD)/$(PART)/floorplan.odb))
 $(eval $(call stage_rules,$(PART),place,$(BUILD)/$(PART)/pdn.odb))
 $(eval $(call stage_rules,$(PART),cts,$(BUILD)/$(PART)/place.odb,free))
 $(eval $(call stage_rules,$(PART),route,$(BUILD)/$(PART)/cts.odb,free))
+$(eval $(call stage_rules,$(PART),eco,$(BUILD)/$(PART)/route.odb,free))
 
 $(eval $(call stage_rules,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v $(BUILD)/$(PART)/$(PART).lef $(addprefix $(BUILD)/$(PART)/$(PART)_,$(addsuffix .lib,$(VIEW_CORNERS)))))
 $(eval $(call stage_rules,$(TOP),pdn,$(BUILD)/$(TOP)/floorplan.odb))
 $(eval $(call stage_rules,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb))
 $(eval $(call stage_rules,$(TOP),cts,$(BUILD)/$(TOP)/place.odb,free))
 $(eval $(call stage_rules,$(TOP),route,$(BUILD)/$(TOP)/cts.odb,free))
+$(eval $(call stage_rules,$(TOP),eco,$(BUILD)/$(TOP)/route.odb,free))
 
 place: $(BUILD)/$(PART)/place.odb
 top-place: $(BUILD)/$(TOP)/place.odb
@@ -150,7 +153,7 @@ MERGE_EMPTY := fakeram.*
 
 # $(call gds_rules,LEVEL,EXTRA_LEFS,EXTRA_GDS)
 define gds_rules
-$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/route.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(2) $(KIT_GDS) $(3) FORCE
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/eco.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(2) $(KIT_GDS) $(3) FORCE
 	$$(write_stamp)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
@@ -183,14 +186,147 @@ early: $(BUILD)/$(PART)/place.odb $(BUILD)/$(TOP)/synth.v
 check-floorplan: $(BUILD)/$(PART)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PART) $(BUILD)/$(PART)
 
+# Threshold flavours of the final netlists, repair and tree buffers included
+slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
+	$(PYTHON) scripts/check_cells.py $(BUILD)/$(PART)/eco.v --max-slvt 25 > $(BUILD)/$(PART)/eco_cells.txt
+	$(PYTHON) scripts/check_cells.py $(BUILD)/$(TOP)/eco.v  --max-slvt 25 > $(BUILD)/$(TOP)/eco_cells.txt
+	@tail -n 4 $(BUILD)/$(PART)/eco_cells.txt $(BUILD)/$(TOP)/eco_cells.txt
+
+# Drop at each partition instance, from the last sign-off run of each level
+ir-instances:
+	$(PYTHON) scripts/ir_instances.py --part $(SIGNOFF_OUT)/$(PART) --top $(SIGNOFF_OUT)/$(TOP) \
+	  --def $(BUILD)/$(TOP)/final.def --lef $(BUILD)/$(PART)/$(PART).lef --out $(BUILD)/ir_instances.txt
+
+# Test cases of the scripts above, each seen to fail on a bad input
+script-cases:
+	bash tests/scripts/run.sh
+
+# ==============================================================================
+# Scan flush
+# ==============================================================================
+
+# Every chain is traced in the netlist from scan_in to scan_out, held to the
+# stitching lines of the placement logs, and flushed in simulation with a
+# random pattern. The broken copy has one chain cut in the middle, and its
+# target passes only when the flush fails on that chain alone. The top is
+# simulated with the partition netlist whose views it was built with.
+SCAN_DIR    := $(BUILD)/scan
+SCAN_STAGE  ?= eco
+SCAN_BROKEN := 2
+
+# $(call scan_flush,DIR,BENCH)
+scan_flush = $(call simulate,$(1)/files.f,$(2),1,+chains=$(1)/chains.txt,$(1)/flush.log) \
+             && $(PYTHON) scripts/scan_flush.py check --chains $(1)/chains.txt $(1)/flush.log
+
+.PHONY: scan scan-part scan-top scan-place scan-broken
+
+scan-place: $(BUILD)/$(PART)/place.odb
+	@echo "scan flush: placed $(PART)"
+	@$(PYTHON) scripts/scan_flush.py prepare --top $(PART) --bench $(PART)_scan_tb --dir $(SCAN_DIR)/place \
+	  --log $(PART)=$(BUILD)/$(PART)/place.log $(BUILD)/$(PART)/place.v
+	@$(call scan_flush,$(SCAN_DIR)/place,$(PART)_scan_tb)
+
+scan-broken: $(BUILD)/$(PART)/place.odb
+	@echo "scan flush: placed $(PART) with chain $(SCAN_BROKEN) cut, which must fail"
+	@$(PYTHON) scripts/scan_flush.py break --chain $(SCAN_BROKEN) --top $(PART) --bench $(PART)_scan_tb \
+	  --dir $(SCAN_DIR)/broken --log $(PART)=$(BUILD)/$(PART)/place.log $(BUILD)/$(PART)/place.v
+	@if $(call simulate,$(SCAN_DIR)/broken/files.f,$(PART)_scan_tb,1,+chains=$(SCAN_DIR)/broken/chains.txt,$(SCAN_DIR)/broken/flush.log) > /dev/null; then \
+	  echo "scan flush: passed with chain $(SCAN_BROKEN) cut"; exit 1; \
+	fi
+	@$(PYTHON) scripts/scan_flush.py check --chains $(SCAN_DIR)/broken/chains.txt --broken $(SCAN_BROKEN) $(SCAN_DIR)/broken/flush.log
+
+scan-part: $(BUILD)/$(PART)/$(SCAN_STAGE).odb
+	@echo "scan flush: $(PART) after $(SCAN_STAGE)"
+	@$(PYTHON) scripts/scan_flush.py prepare --top $(PART) --bench $(PART)_scan_tb --dir $(SCAN_DIR)/$(PART) \
+	  --log $(PART)=$(BUILD)/$(PART)/place.log $(BUILD)/$(PART)/$(SCAN_STAGE).v
+	@$(call scan_flush,$(SCAN_DIR)/$(PART),$(PART)_scan_tb)
+
+scan-top: $(BUILD)/$(TOP)/$(SCAN_STAGE).odb $(BUILD)/$(PART)/$(PART_VIEW_STAGE).odb
+	@echo "scan flush: $(TOP) after $(SCAN_STAGE), with $(PART) after $(PART_VIEW_STAGE)"
+	@$(PYTHON) scripts/scan_flush.py prepare --top $(TOP) --bench $(TOP)_scan_tb --dir $(SCAN_DIR)/$(TOP) \
+	  --log $(TOP)=$(BUILD)/$(TOP)/place.log --log $(PART)=$(BUILD)/$(PART)/place.log \
+	  $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(PART)/$(PART_VIEW_STAGE).v
+	@$(call scan_flush,$(SCAN_DIR)/$(TOP),$(TOP)_scan_tb)
+
+scan: scan-part scan-top
+
+# ==============================================================================
+# Flat timing across both levels
+# ==============================================================================
+
+# Both levels' final netlists and parasitics, from their sign-off runs, are
+# timed flat in every mode at the slow and fast corners.
+FLAT_TOP_DIR  ?= $(SIGNOFF_OUT)/$(TOP)
+FLAT_PART_DIR ?= $(SIGNOFF_OUT)/$(PART)
+FLAT_DIR      := $(BUILD)/flat
+FLAT_RUNS     := $(foreach mode,func shift capture,$(foreach corner,SS FF,$(mode)_$(corner)))
+FLAT_BAD      := $(FLAT_DIR)/negative
+
+.PHONY: flat-timing flat-timing-negative
+
+$(FLAT_DIR)/%/slacks.tsv: FORCE
+	@echo "flat timing: $*"
+	@$(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/$*)
+
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix /slacks.tsv,$(FLAT_RUNS)))
+	@$(PYTHON) scripts/flat_timing_summary.py $(FLAT_DIR) $(FLAT_RUNS)
+
+# Flat timing must fail on a partition whose clock net has no parasitics, and
+# on constraints whose core clock is cut to 700 ps, each for that reason.
+flat-timing-negative:
+	@rm -rf $(FLAT_BAD)
+	@$(PYTHON) tests/flat/bad_inputs.py $(FLAT_PART_DIR) constraints/$(TOP) $(FLAT_BAD)
+	@echo "flat timing, partition clock net without parasitics (must fail)"
+	@! ( $(call time_flat,$(FLAT_TOP_DIR),$(FLAT_BAD)/part,func,SS,$(FLAT_BAD)/unextracted) ) > /dev/null
+	@grep -q '^  u_part0/clk, inside$$' $(FLAT_BAD)/unextracted/flat.log
+	@echo "flat timing, core clock cut to 700 ps (must fail)"
+	@$(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),func,SS,$(FLAT_BAD)/func_SS,$(FLAT_BAD)/func.sdc)
+	@! $(PYTHON) scripts/flat_timing_summary.py $(FLAT_BAD) func_SS > /dev/null
+	@grep -q '^  func SS: setup slack -' $(FLAT_BAD)/summary.txt
+	@echo "flat timing failed on both bad inputs, as it must"
+
+# ==============================================================================
+# Four-state check of the top after reset
+# ==============================================================================
+
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_TOP := fkns_xcheck_tb
+
+.PHONY: xcheck xcheck-no-reset
+
+$(XCHECK_DIR)/files.f: designs/$(TOP).json FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call rtl_files,$(TOP)) $(wildcard tb/macros/*.sv) tests/xcheck/$(XCHECK_TOP).sv > $@
+
+xcheck: $(XCHECK_DIR)/files.f
+	@$(call simulate,$<,$(XCHECK_TOP),1,$(simulate_timescale),$(XCHECK_DIR)/xcheck.log)
+	@grep -v '^ ' $(XCHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# The same run without the core reset must fail on the bench's own checks
+xcheck-no-reset: $(XCHECK_DIR)/files.f
+	@if $(call simulate,$<,$(XCHECK_TOP),1,$(simulate_timescale) +core_reset_clk=0,$(XCHECK_DIR)/no_reset.log) > /dev/null; then \
+	  echo "xcheck-no-reset: the run without core reset passed"; exit 1; \
+	fi
+	@grep -m 3 '$(XCHECK_TOP).sv.*unknown' $(XCHECK_DIR)/no_reset.log
+
 test:
 	bash scripts/checks.sh
 
-# Every level is built through routing and streamed, and judged whole, the
-# partition first, since the top's run needs the partition's.
+# Every level is built through its ECO stage and streamed, and judged whole,
+# the partition first, since the top's run needs the partition's. The own
+# checks then run on the same layouts and sign-off results, and every one of
+# them runs even after a failure, which fails the target at the end.
+OWN_CHECKS := slvt scan flat-timing ir-instances check-floorplan xcheck
+
 signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
-	signoff run signoff/$(PART).toml -j $(THREADS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	@failed=""; \
+	signoff run signoff/$(PART).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(PART) || failed="$$failed $(PART)"; \
+	signoff run signoff/$(TOP).toml  -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)  || failed="$$failed $(TOP)"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/$(PART) $(BUILD)/$(TOP)

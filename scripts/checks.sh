@@ -40,6 +40,9 @@ step() {
 step signoff-top-bench  signoff run signoff/fkns.toml      --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns
 step signoff-part-bench signoff run signoff/fkns_part.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_part
 step model-tests        python3 -m pytest -q model
+step xcheck             make xcheck
+step xcheck-no-reset    make xcheck-no-reset
+step script-cases       make script-cases
 
 # ==============================================================================
 # Unit tests
@@ -57,6 +60,8 @@ step unit-top       bash tests/unit/top/run.sh
 step partition-place     make place
 step partition-prove     make prove
 step partition-floorplan make check-floorplan
+step scan-place          make scan-place
+step scan-broken         make scan-broken
 
 # ==============================================================================
 # Early sign-off of both levels

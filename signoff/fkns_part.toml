@@ -93,3 +93,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 top      = "fkns_part_tb"
 files    = ["tb/fkns_part_tb.sv"]
 plusargs = ["+test=refusals", "+test=refusals +stuck_macro=u_buffers.g_macro[1],u_noise.g_macro[0]:21 +stuck_bit=90"]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Two more stages in each gain lane take a bin's read-to-write distance to
+# 21 cycles, and the bound assertion in part_gain must stop the bench.
+[[fault]]
+name  = "gain_pipeline_long"
+patch = "tests/faults/gain_pipeline_long.patch"
+fails = "bench"

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# bad_inputs.py   Broken inputs that flat timing must refuse
+# ------------------------------------------------------------------------------
+"""bad_inputs.py PART_DIR CONSTRAINTS_DIR OUT_DIR
+
+Writes OUT_DIR/part, the partition's sign-off outputs with the clock net
+left out of parasitics/SS.spef, and OUT_DIR/func.sdc, the top's functional
+constraints with the core clock cut from 941 to 700 ps. Exits 1 if either
+change cannot be made."""
+
+import re
+import sys
+from pathlib import Path
+
+CLOCK_NET = "clk"
+PERIOD = "941"
+SHORT_PERIOD = "700"
+
+
+def drop_net(source, target, net):
+    """Copies a SPEF without the D_NET of one net."""
+    index = None
+    skipping = False
+    dropped = False
+    with source.open() as spef, target.open("w") as copy:
+        for line in spef:
+            fields = line.split()
+            if index is None and len(fields) == 2 and fields[1] == net and re.fullmatch(r"\*\d+", fields[0]):
+                index = fields[0]
+            if fields[:1] == ["*D_NET"] and len(fields) > 1 and fields[1] in (index, net):
+                skipping = True
+                dropped = True
+            if not skipping:
+                copy.write(line)
+            elif fields[:1] == ["*END"]:
+                skipping = False
+    return dropped
+
+
+def main():
+    if len(sys.argv) != 4:
+        print(__doc__)
+        return 2
+    part_dir, constraints, out = (Path(argument) for argument in sys.argv[1:])
+    out = out.resolve()
+
+    # Partition with its clock net unextracted
+    (out / "part" / "layout").mkdir(parents=True, exist_ok=True)
+    (out / "part" / "parasitics").mkdir(parents=True, exist_ok=True)
+    netlist = out / "part" / "layout" / "final.v"
+    netlist.unlink(missing_ok=True)
+    netlist.symlink_to((part_dir / "layout" / "final.v").resolve())
+    if not drop_net(part_dir / "parasitics" / "SS.spef", out / "part" / "parasitics" / "SS.spef", CLOCK_NET):
+        print(f"bad_inputs: no net {CLOCK_NET} in {part_dir}/parasitics/SS.spef")
+        return 1
+
+    # Core clock cut
+    shared = constraints / f"{constraints.name}.sdc"
+    text, count = re.subn(rf"^(\s*set core_period) {PERIOD}$", rf"\1 {SHORT_PERIOD}",
+                          shared.read_text(), flags=re.MULTILINE)
+    if count != 1:
+        print(f"bad_inputs: {shared} sets the core period {count} times to {PERIOD}")
+        return 1
+    (out / shared.name).write_text(text)
+    mode_file = constraints / "func.sdc"
+    text, count = re.subn(rf"^source {re.escape(str(shared))}$", f"source {out / shared.name}",
+                          mode_file.read_text(), flags=re.MULTILINE)
+    if count != 1:
+        print(f"bad_inputs: {mode_file} does not source {shared}")
+        return 1
+    (out / "func.sdc").write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

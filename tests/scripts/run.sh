@@ -1,0 +1,186 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# run.sh   Cases of the per-instance IR and SLVT share scripts
+# ------------------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/../.."
+export PYTHONDONTWRITEBYTECODE=1
+fixtures=tests/cases/scripts
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failed=0
+
+# expect NAME EXIT_CODE PATTERN COMMAND...
+expect() {
+  local name=$1 code=$2 pattern=$3
+  shift 3
+  "$@" > "$work/$name.log" 2>&1
+  local got=$?
+  if [ "$got" -ne "$code" ]; then
+    report FAIL "$name" "exit $got, expected $code"
+  elif [ -n "$pattern" ] && ! grep -q -E -- "$pattern" "$work/$name.log"; then
+    report FAIL "$name" "no line matches '$pattern'"
+  else
+    report PASS "$name"
+  fi
+}
+
+# holds NAME FILE PATTERN
+holds() {
+  if grep -q -E -- "$3" "$2" 2>/dev/null; then report PASS "$1"; else report FAIL "$1" "no line matches '$3' in $2"; fi
+}
+
+report() {
+  if [ "$1" = PASS ]; then
+    echo "PASS  $2"
+  else
+    echo "FAIL  $2: $3"
+    [ -f "$work/$2.log" ] && tail -n 5 "$work/$2.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+copy() {
+  cp -r "$fixtures/ir" "$work/$1"
+  echo "$work/$1"
+}
+
+ir() {
+  local runs=$1
+  shift
+  python3 scripts/ir_instances.py --part "$runs/part" --top "$runs/top" --def "$runs/fkns.def" \
+    --lef "$runs/fkns_part.lef" "$@"
+}
+
+# ==============================================================================
+# IR per instance, within the limit
+# ==============================================================================
+
+runs=$(copy plain)
+expect ir-plain 0 "^PASS: worst 1.429 % at u_part3 VSS" ir "$runs" --out "$work/plain.txt"
+ir "$runs" > "$work/plain.stdout" 2>&1
+if cmp -s "$work/plain.txt" "$work/plain.stdout"; then report PASS ir-table-file; else report FAIL ir-table-file "differs from the printed table"; fi
+
+# Partition worst drops at (15, 8) on VDD and (4, 2) on VSS in a 20 x 10 um
+# outline, moved by hand into each placement of the DEFs.
+holds ir-sum-u_part1        "$work/plain.txt" "^u_part1 +VDD +4.000 +1.500 +6.875 +1.091 "
+holds ir-worst-pin-u_part2  "$work/plain.txt" "^u_part2 +VDD .*\(51.000, 10.500\) +\(51.000, 7.000\) +pass"
+holds ir-top-row            "$work/plain.txt" "^fkns +VSS +6.000 +- +7.500 +1.190 +\(73.000, 10.000\) +- +pass"
+holds ir-place-N            "$work/plain.txt" "^u_part0 +VDD .*\(17.000, 13.000\) +pass"
+holds ir-place-FN           "$work/plain.txt" "^u_part1 +VDD .*\(29.000, 13.000\) +pass"
+holds ir-place-S            "$work/plain.txt" "^u_part2 +VSS .*\(62.000, 13.000\) +pass"
+holds ir-place-FS           "$work/plain.txt" "^u_part3 +VDD .*\(83.000, 7.000\) +pass"
+
+runs=$(copy turned)
+cp "$fixtures/ir/fkns_turned.def" "$runs/fkns.def"
+expect ir-turned 0 "^PASS" ir "$runs" --out "$work/turned.txt"
+holds ir-place-W            "$work/turned.txt" "^u_part0 +VDD .*\(4.000, 20.000\) +pass"
+holds ir-place-E            "$work/turned.txt" "^u_part1 +VDD .*\(32.000, 10.000\) +pass"
+holds ir-place-FW           "$work/turned.txt" "^u_part2 +VDD .*\(54.000, 20.000\) +pass"
+holds ir-place-FE           "$work/turned.txt" "^u_part3 +VSS .*\(76.000, 21.000\) +pass"
+
+# ==============================================================================
+# IR per instance, over the limit
+# ==============================================================================
+
+# 14 mV on u_part3 keeps the top's own row at 2.778 % and puts the sum over.
+runs=$(copy over-instance)
+sed -i 's/^u_part3,VDD,M1,73.0000,10.0000,0.626500$/u_part3,VDD,M1,73.0000,10.0000,0.616000/' "$runs/top/ir/VDD.voltage.csv"
+expect ir-over-instance 1 "^FAIL: over 3.0 % at u_part3 VDD$" ir "$runs" --out "$work/over.txt"
+holds ir-over-table "$work/over.txt" "^u_part3 +VDD +14.000 +1.500 +19.375 +3.075 .*FAIL$"
+holds ir-over-top-row "$work/over.txt" "^fkns +VDD +14.000 +- +17.500 +2.778 .*pass$"
+
+runs=$(copy over-top)
+sed -i 's/^_101_,VDD,M1,49.2000,26.3000,0.625000$/_101_,VDD,M1,49.2000,26.3000,0.600000/' "$runs/top/ir/VDD.voltage.csv"
+expect ir-over-top 1 "^FAIL: over 3.0 % at fkns VDD$" ir "$runs"
+
+# ==============================================================================
+# IR per instance, inputs that cannot be judged
+# ==============================================================================
+
+runs=$(copy no-rail)
+rm "$runs/top/ir/VSS.voltage.csv"
+expect ir-rail-missing 2 "VSS voltage file is missing" ir "$runs"
+
+runs=$(copy empty)
+: > "$runs/part/ir/VDD.voltage.csv"
+expect ir-empty-file 2 "VDD voltage file is empty" ir "$runs"
+
+runs=$(copy header-only)
+head -n 1 "$fixtures/ir/top/ir/VSS.voltage.csv" > "$runs/top/ir/VSS.voltage.csv"
+expect ir-no-rows 2 "no rows for VSS" ir "$runs"
+
+runs=$(copy header)
+sed -i '1s/X location/X/' "$runs/part/ir/VSS.voltage.csv"
+expect ir-bad-header 2 "header is" ir "$runs"
+
+runs=$(copy number)
+sed -i 's/^u_fft._1033_,VDD,M1,6.2000,4.3200,0.629100$/u_fft._1033_,VDD,M1,6.2000,4.3200,0.62q100/' "$runs/part/ir/VDD.voltage.csv"
+expect ir-bad-number 2 "VDD.voltage.csv:4: location or voltage is not a number" ir "$runs"
+
+runs=$(copy short)
+sed -i 's/^u_part1,VSS,M1,29.0000,10.0000,0.003300$/u_part1,VSS,29.0000,10.0000,0.003300/' "$runs/top/ir/VSS.voltage.csv"
+expect ir-short-row 2 "VSS.voltage.csv:5: 5 fields" ir "$runs"
+
+runs=$(copy nan)
+sed -i 's/^u_part0,VDD,M1,7.0000,10.0000,0.627000$/u_part0,VDD,M1,7.0000,10.0000,nan/' "$runs/top/ir/VDD.voltage.csv"
+expect ir-not-finite 2 "not finite" ir "$runs"
+
+runs=$(copy no-instance)
+sed -i '/^u_part3,VDD/d' "$runs/top/ir/VDD.voltage.csv"
+expect ir-instance-missing 2 "no rows for u_part3" ir "$runs"
+
+runs=$(copy terminal)
+sed -i 's/^u_part2,VSS,/u_part2,VDD,/' "$runs/top/ir/VSS.voltage.csv"
+expect ir-wrong-terminal 2 "terminal 'VDD' in the VSS file" ir "$runs"
+
+runs=$(copy no-volts)
+sed -i '/::so::volts/d' "$runs/top/ir/VDD.tcl"
+expect ir-no-supply 2 "no supply voltage" ir "$runs"
+
+runs=$(copy volts)
+sed -i 's/::so::volts "0.63"/::so::volts "0.7"/' "$runs/top/ir/VDD.tcl"
+expect ir-supplies-differ 2 "partition run is at 0.63 V and the top run at 0.7 V" ir "$runs"
+
+runs=$(copy swapped)
+cp "$runs/top/report.json" "$runs/part/report.json"
+expect ir-swapped-runs 2 "the run is of fkns, not of fkns_part" ir "$runs"
+
+runs=$(copy orientation)
+sed -i 's/( 24000 5000 ) FN ;/( 24000 5000 ) R90 ;/' "$runs/fkns.def"
+expect ir-bad-orientation 2 "orientation 'R90'" ir "$runs"
+
+runs=$(copy outside)
+sed -i 's/^u_part1,VDD,M1,29.0000,/u_part1,VDD,M1,49.0000,/' "$runs/top/ir/VDD.voltage.csv"
+expect ir-row-outside 2 "row for u_part1 at \(49.000, 10.000\) lies outside it" ir "$runs"
+
+runs=$(copy unplaced)
+sed -i -E 's/ fkns_part( |$)/ fkns_block\1/' "$runs/fkns.def"
+expect ir-no-partitions 2 "no instance of fkns_part" ir "$runs"
+
+runs=$(copy no-def)
+rm "$runs/fkns.def"
+echo stale > "$work/stale.txt"
+expect ir-def-missing 2 "top DEF is missing" ir "$runs" --out "$work/stale.txt"
+if [ -e "$work/stale.txt" ]; then report FAIL ir-stale-table "an earlier table is left"; else report PASS ir-stale-table; fi
+
+# ==============================================================================
+# SLVT share
+# ==============================================================================
+
+expect cells-over     1 "^FAIL: SLVT is 37.5 % of the cells, above 25 %" \
+  python3 scripts/check_cells.py "$fixtures/cells_over.v" --max-slvt 25
+expect cells-under    0 "^SLVT +1 +12.5 %" python3 scripts/check_cells.py "$fixtures/cells_under.v" --max-slvt 25
+
+# One more SLVT cell puts the share at exactly 25 %, which is allowed.
+sed 's/INVx2_ASAP7_75t_R u_fft._8_/INVx2_ASAP7_75t_SL u_fft._8_/' "$fixtures/cells_under.v" > "$work/cells_limit.v"
+expect cells-at-limit 0 "^SLVT +2 +25.0 %" python3 scripts/check_cells.py "$work/cells_limit.v" --max-slvt 25
+
+: > "$work/cells_empty.v"
+expect cells-empty    1 "no kit cells found" python3 scripts/check_cells.py "$work/cells_empty.v" --max-slvt 25
+expect cells-missing  1 "No such file" python3 scripts/check_cells.py "$work/cells_none.v" --max-slvt 25
+
+echo
+if [ "$failed" -eq 0 ]; then echo "all cases as expected"; else echo "$failed cases not as expected"; fi
+[ "$failed" -eq 0 ]
