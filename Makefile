@@ -19,7 +19,7 @@ VIEW_CORNERS    := SS TT FF
 
 include tools/tools.mk
 
-.PHONY: all synth place top-place views gds prove early check-floorplan slvt ir-instances script-cases test signoff clean FORCE
+.PHONY: all synth place top-place views gds prove early pictures check-floorplan check-top-floorplan slvt ir-instances script-cases test signoff clean FORCE
 all: place
 
 # ==============================================================================
@@ -176,6 +176,17 @@ $(eval $(call gds_rules,$(TOP),$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef
 gds: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 
 # ==============================================================================
+# Pictures
+# ==============================================================================
+
+# The routed levels as drawn for the README, from their final DEFs
+pictures: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
+	LAYOUT_DEF=$(BUILD)/$(PART)/final.def PICTURE=doc/images/$(PART)_routed.png PICTURE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(PART)/picture.log 2>&1
+	LAYOUT_DEF=$(BUILD)/$(TOP)/final.def PARTITION_LEF=$(BUILD)/$(PART)/$(PART).lef PICTURE=doc/images/$(TOP)_routed.png \
+	  PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(TOP)/picture.log 2>&1
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -185,6 +196,9 @@ early: $(BUILD)/$(PART)/place.odb $(BUILD)/$(TOP)/synth.v
 
 check-floorplan: $(BUILD)/$(PART)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PART) $(BUILD)/$(PART)
+
+check-top-floorplan: $(BUILD)/$(TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py $(TOP) $(BUILD)/$(TOP)
 
 # Threshold flavours of the final netlists, repair and tree buffers included
 slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
@@ -317,7 +331,7 @@ test:
 # the partition first, since the top's run needs the partition's. The own
 # checks then run on the same layouts and sign-off results, and every one of
 # them runs even after a failure, which fails the target at the end.
-OWN_CHECKS := slvt scan flat-timing ir-instances check-floorplan xcheck
+OWN_CHECKS := slvt scan flat-timing ir-instances check-floorplan check-top-floorplan xcheck
 
 signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	@failed=""; \

@@ -5,8 +5,9 @@
 """check_floorplan.py LEVEL BUILD_DIR
 
 Reads BUILD_DIR/floorplan.def and BUILD_DIR/place.def, the kit's LEF sizes
-and the flow's layer settings, and holds them to the floorplan and scan
-targets of the level. Prints one line for each target and exits 1 if any is
+(and, for the top, the partition's LEF beside its build folder) and the
+flow's layer settings, and holds them to the floorplan and scan targets of
+the level. Prints one line for each target and exits 1 if any is
 missed or cannot be judged."""
 
 import os
@@ -40,6 +41,26 @@ PARTITION = {
         ("east", r"^prof_out_.*$"),
     ],
     "flow_scripts": ["flow/fkns_part/place.tcl", "flow/fkns_part/pdn.tcl"],
+}
+
+# ==============================================================================
+# Targets of the top
+# ==============================================================================
+
+TOP = {
+    "aspect": (4.0, 0.02),
+    "partitions": 4,
+    "partition_master": "fkns_part",
+    "channel_um": 10.0,
+    "sram_count": 2,
+    "top_layer": "M7",
+    "clock_centre_um": 1.0,
+    "sides": [
+        ("south", r"^(clk|in_.*)$"),
+        ("north", r"^out_.*$"),
+        ("west", r"^(p.*|rst_n|presetn|scan_.*|test_mode)$"),
+    ],
+    "flow_scripts": ["flow/fkns/place.tcl", "flow/fkns/cts.tcl", "flow/fkns/route.tcl", "flow/fkns/eco.tcl"],
 }
 
 
@@ -277,6 +298,103 @@ def check_partition(build_dir, results):
 
 
 # ==============================================================================
+# Top checks
+# ==============================================================================
+
+def block_size(lef, name):
+    macro = None
+    for line in Path(lef).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro == name and len(words) >= 4 and words[0] == "SIZE":
+            return float(words[1]), float(words[3])
+    raise ValueError(f"{lef} gives no size for {name}")
+
+
+def check_top(build_dir, results):
+    targets = TOP
+    placed = read_def(build_dir / "place.def")
+    dbu = placed["dbu"]
+    die = placed["die"]
+
+    # outline
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    target, tolerance = targets["aspect"]
+    results.judge("outline", abs(width / height - target) <= tolerance * target,
+                  f"{width:.2f} by {height:.2f} um, {width / height:.3f} to 1, target {target:.0f} to 1")
+
+    # partitions: one row, one orientation, narrow channels
+    master = targets["partition_master"]
+    lef = build_dir.parent / master / f"{master}.lef"
+    part_width, part_height = block_size(lef, master)
+    parts = sorted(((unescape(n), c) for n, c in placed["components"].items() if c["master"] == master),
+                   key=lambda item: item[1]["x"])
+    results.judge("partition count", len(parts) == targets["partitions"],
+                  f"{len(parts)} instances of {master}, target {targets['partitions']}")
+    if not parts:
+        return
+    orients = {c["orient"] for _, c in parts}
+    rows = {c["y"] for _, c in parts}
+    results.judge("partition row", len(orients) == 1 and len(rows) == 1,
+                  f"{', '.join(n for n, _ in parts)} in one row, orientation {', '.join(sorted(orients))}")
+    channels = [(b["x"] - a["x"]) / dbu - part_width for (_, a), (_, b) in zip(parts, parts[1:])]
+    results.judge("partition channels", all(0 <= c <= targets["channel_um"] for c in channels),
+                  "widths " + ", ".join(f"{c:.2f}" for c in channels) + f" um, at most {targets['channel_um']:.0f} um")
+
+    # profile SRAMs in the west column
+    srams = [(unescape(n), c) for n, c in placed["components"].items() if c["master"].startswith("fakeram")]
+    west = all(c["x"] < parts[0][1]["x"] for _, c in srams)
+    results.judge("sram column", len(srams) == targets["sram_count"] and west,
+                  f"{len(srams)} SRAMs, {'all' if west else 'not all'} west of {parts[0][0]}")
+
+    # pin sides
+    misplaced = []
+    for name, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        plain = unescape(name)
+        side = next((edge for edge, pattern in targets["sides"] if re.match(pattern, plain)), None)
+        if side is None:
+            misplaced.append(f"{plain} has no side")
+            continue
+        if pin["x"] is None:
+            misplaced.append(f"{plain} unplaced")
+            continue
+        at = {"south": pin["y"] - die[1], "north": die[3] - pin["y"],
+              "west": pin["x"] - die[0], "east": die[2] - pin["x"]}[side]
+        if at > 1.0 * dbu:
+            misplaced.append(f"{plain} not on the {side} edge")
+    results.judge("pin sides", not misplaced,
+                  "every port on its interface's edge" if not misplaced else "; ".join(misplaced[:5]))
+
+    clock = placed["pins"].get("clk")
+    centre = (die[0] + die[2]) / 2
+    offset = abs(clock["x"] - centre) / dbu if clock and clock["x"] is not None else float("inf")
+    results.judge("clock pin", offset <= targets["clock_centre_um"],
+                  f"{offset:.2f} um from the centre of the south edge")
+
+    # routing layers: signals to M7, M8 and M9 for the grid alone
+    limit = LAYERS.index(targets["top_layer"])
+    high = sorted({layer for pin in placed["pins"].values() if not pin["special"]
+                   for layer in pin["layers"] if LAYERS.index(layer) > limit})
+    settings = []
+    for script in targets["flow_scripts"]:
+        for match in re.finditer(r"set_routing_layers\s+(.*)", Path(script).read_text()):
+            for low, high_layer in re.findall(r"(M\d)-(M\d)", match.group(1)):
+                settings.append((script, high_layer))
+    over = [f"{script} routes to {layer}" for script, layer in settings if LAYERS.index(layer) > limit]
+    grid = {"M8", "M9"} <= placed["special_layers"]
+    results.judge("routing layers", not high and settings and not over and grid,
+                  f"signal pins and set_routing_layers end at or below {targets['top_layer']}, M8 and M9 in the grid"
+                  if not high and settings and not over and grid
+                  else "; ".join(over + [f"{layer} pin" for layer in high] +
+                                 ([] if settings else ["no set_routing_layers found"]) +
+                                 ([] if grid else ["M8 or M9 missing from the grid"])))
+
+
+# ==============================================================================
 # Scan chains
 # ==============================================================================
 
@@ -377,6 +495,8 @@ def main():
     try:
         if level == "fkns_part":
             check_partition(build_dir, results)
+        elif level == "fkns":
+            check_top(build_dir, results)
         else:
             results.judge("level", False, f"no targets for {level}")
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:

@@ -181,6 +181,15 @@ expect cells-at-limit 0 "^SLVT +2 +25.0 %" python3 scripts/check_cells.py "$work
 expect cells-empty    1 "no kit cells found" python3 scripts/check_cells.py "$work/cells_empty.v" --max-slvt 25
 expect cells-missing  1 "No such file" python3 scripts/check_cells.py "$work/cells_none.v" --max-slvt 25
 
+# ==============================================================================
+# Top floorplan
+# ==============================================================================
+
+expect floorplan-top-good 0 "^every target met" \
+  python3 scripts/check_floorplan.py fkns "$fixtures/floorplan/good/fkns"
+expect floorplan-top-bad  1 "^FAIL  partition channels +widths 15.00" \
+  python3 scripts/check_floorplan.py fkns "$fixtures/floorplan/bad/fkns"
+
 echo
 if [ "$failed" -eq 0 ]; then echo "all cases as expected"; else echo "$failed cases not as expected"; fi
 [ "$failed" -eq 0 ]
