@@ -289,6 +289,14 @@ module fkns_tb;
   // Monitors
   // ==========================================================================
 
+  // The design's assertions judge nothing before the first reset has ended,
+  // since its state is arbitrary until then.
+  initial begin
+    $assertoff;
+    wait (relaxed === 1'b0);
+    $asserton;
+  end
+
   always @(posedge clk) begin
     rst_low_cycles  = rst_n ? 0 : rst_low_cycles + 1;
     if (rst_n)

@@ -50,6 +50,7 @@ module fkns_tb_sink (
 
   logic        stalled;
   logic [83:0] stalled_beat;
+  logic        reset_ended;
 
   longint      cycle;
   longint      tile_start_cycle [0:MAX_TILES-1];
@@ -57,6 +58,7 @@ module fkns_tb_sink (
 
   initial begin
     out_ready              = 1'b0;
+    reset_ended            = 1'b0;
     errors                 = 0;
     tile_count             = 0;
     block_count            = 0;
@@ -252,7 +254,11 @@ module fkns_tb_sink (
         report("output beat changed before it was taken");
     end
 
-    if (out_valid === 1'b1 && out_ready === 1'b1)
+    // Nothing is judged before the first reset has ended, since the
+    // design's state is arbitrary until then.
+    if (!relaxed)
+      reset_ended = 1'b1;
+    if (out_valid === 1'b1 && out_ready === 1'b1 && reset_ended)
       check_beat();
 
     stalled      = (out_valid === 1'b1 && out_ready !== 1'b1);

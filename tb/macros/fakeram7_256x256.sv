@@ -29,9 +29,27 @@ module fakeram7_256x256 (
   // Fault injection
   // ==========================================================================
 
+  // Netlists flattened for gate-level runs name an instance u_u_buffers
+  // where the RTL has u_buffers, so both sides are compared without "u_".
+  function automatic string without_unit_prefix(input string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (i + 1 < text.len() && text[i] == "u" && text[i+1] == "_")
+        i++;
+      else
+        result = {result, text.substr(i, i)};
+    end
+    return result;
+  endfunction
+
   function automatic bit path_contains(input string path, input string fragment);
-    for (int i = 0; i + fragment.len() <= path.len(); i++) begin
-      if (path.substr(i, i + fragment.len() - 1) == fragment)
+    string plain_path;
+    string plain_fragment;
+    plain_path     = without_unit_prefix(path);
+    plain_fragment = without_unit_prefix(fragment);
+    for (int i = 0; i + plain_fragment.len() <= plain_path.len(); i++) begin
+      if (plain_path.substr(i, i + plain_fragment.len() - 1) == plain_fragment)
         return 1'b1;
     end
     return 1'b0;
