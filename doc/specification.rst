@@ -1678,12 +1678,67 @@ times both levels flat.
 
 Supply enters from bumps at 50 um pitch in x and y, VDD and VSS in a
 checkerboard, with the array centred on the die. The four partitions therefore
-sit at four different offsets to the bumps. Each bump lands on a 20 um square of
-M9, and the feed points are where the M9 straps cross that square. The top's
-grid runs M9 and M8 straps, M7 straps that connect down to the partitions' M6
-supply pins, and M5, M6, M2 and M1 in its own standard-cell areas. A partition's
-grid runs M1 and M2 rails and M5 and M6 straps, with its supply pins on M6, and
-joins each macro's M4 supply pins from M5.
+sit at four different offsets to the bumps. Each bump is a 20 um square of M9
+over the M8 straps of its net, joined to them by V8 cuts. The kit's rules allow
+M9 no wider than 2 um, so the square is slotted into seven upright fingers of
+2 um with 1 um slots, which the bump joins. The top's grid runs M9
+and M8 straps, M7 straps that connect down to the partitions' M6 supply pins,
+and M5, M6, M2 and M1 in its own standard-cell areas. A partition's grid runs M1
+and M2 rails and M5 and M6 straps, with its supply pins on M6, and joins each
+macro's M4 supply pins from M5.
+
+VDD and VSS bumps alternate along every column, so no M9 strap can run through a
+column of bumps without touching a bump of the other net. The M9 straps
+therefore run in the gaps between the columns, one VDD and one VSS strap in
+each gap, and join the M8 straps where they cross. Sign-off feeds each bump at
+the middle of each of its seven fingers, where the bump contacts them, in
+place of the plan's feed points where M9 straps cross the bump square. The
+top's straps are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 42
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 
+     - 0.54
+     - rails of the top's own rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 2.88
+     - strips, west column and channels
+   * - M6
+     - 0.288
+     - 0.096
+     - 4.32
+     - strips, west column and channels, aligned with the partitions' straps
+   * - M7
+     - 0.608
+     - 0.5
+     - 3.2
+     - over the whole die, down to the partitions' M6 pins
+   * - M8
+     - 2.0
+     - 1.0
+     - 6.0
+     - over the whole die, joined to the bumps above
+   * - M9
+     - 1.6
+     - 3.4
+     - 50
+     - in the gaps between the columns of bumps
+
+M8's widest wire is 2.0 um and wires of 1 um and wider need 1 um of spacing, so
+the M8 straps cover a third of the area for each net, the most the rules allow.
+M7 may be at most 0.64 um wide, and no whole multiple of its 64 nm track, so
+its straps are 0.608 um wide and leave 1.48 um of every 3.2 um for signals.
 
 The static drop must be at most 3% of the 0.63 V supply per rail at 1.25 times
 the power of the peak workload, which is full-scale broadband noise on all eight

@@ -4,15 +4,18 @@
 # ------------------------------------------------------------------------------
 """bump_sources.py DEF
 
-Prints the [power] sources of the top for signoff/fkns.toml: one point on M9
-at the centre of every bump, as flow/lib/bumps.tcl lays them out from the
-DEF's die area."""
+Prints the [power] sources of the top for signoff/fkns.toml: for every bump,
+one point on M9 at the middle of each of its seven fingers, where the bump
+contacts them, as flow/lib/bumps.tcl lays them out from the DEF's die area."""
 
 import re
 import sys
 from pathlib import Path
 
 PITCH_UM = 50.0
+SIZE_UM = 20.0
+FINGER_UM = 2.0
+SLOT_UM = 1.0
 
 
 def main():
@@ -28,8 +31,13 @@ def main():
     for column in range(columns):
         for row in range(rows):
             net = "VSS" if (column + row) % 2 else "VDD"
-            points[net].append((first_x + column * PITCH_UM, first_y + row * PITCH_UM))
-    print(f"# {columns} x {rows} bumps, written by scripts/bump_sources.py from the top's DEF")
+            x = first_x + column * PITCH_UM
+            y = first_y + row * PITCH_UM
+            left = x - SIZE_UM / 2
+            while left + FINGER_UM <= x + SIZE_UM / 2 + 1e-6:
+                points[net].append((left + FINGER_UM / 2, y))
+                left += FINGER_UM + SLOT_UM
+    print(f"# {columns} x {rows} bumps of seven fingers, written by scripts/bump_sources.py from the top's DEF")
     for net, centres in points.items():
         print(f"sources.{net} = [")
         for x, y in centres:

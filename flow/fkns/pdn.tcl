@@ -31,7 +31,8 @@ add_bumps
 # M1 and M2 follow the rails of the top's own rows, and M5 and M6 straps serve
 # the strips, the west column and the channels; the partitions' obstructions
 # keep them out of the partitions. M7 straps run over everything and join the
-# partitions' M6 pins. M8 and M9 carry power alone: M9 straps run in the gaps
+# partitions' M6 pins. The deck allows M7 no wider than 0.64 um and no width
+# that is a whole multiple of 64 nm, so they are 0.608 um at 3.2 um pitch. M8 and M9 carry power alone: M9 straps run in the gaps
 # between the columns of bumps, and each bump's M9 square joins the M8 straps
 # of its net below it.
 # The M6 straps stand at the heights of the partitions' own, which start
@@ -50,7 +51,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.88  -offset 1.44
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.96  -spacing 0.5   -pitch 4.8   -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.5   -pitch 3.2   -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch $bump_pitch \
   -offset [bump_gap_offset]

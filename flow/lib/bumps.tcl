@@ -7,6 +7,13 @@
 set bump_pitch 50.0
 set bump_size  20.0
 
+# The deck allows M9 no wider than 2 um, so a bump's square is slotted into
+# seven upright fingers of 2 um with 1 um slots, which the bump itself joins.
+# Bars across the fingers would be legal, but the drop analysis then loses
+# the fingers' contact to the M8 straps below, so there are none.
+set bump_finger 2.0
+set bump_slot   1.0
+
 proc bump_centres {} {
   global bump_pitch
   set db_block [ord::get_db_block]
@@ -45,11 +52,13 @@ proc bump_gap_offset {} {
 }
 
 proc add_bumps {} {
-  global bump_size
+  global bump_size bump_finger bump_slot
   set db_block [ord::get_db_block]
-  set dbu   [$db_block getDbUnitsPerMicron]
-  set layer [[[ord::get_db] getTech] findLayer M9]
-  set half  [expr {round($bump_size / 2 * $dbu)}]
+  set dbu    [$db_block getDbUnitsPerMicron]
+  set layer  [[[ord::get_db] getTech] findLayer M9]
+  set half   [expr {round($bump_size / 2 * $dbu)}]
+  set finger [expr {round($bump_finger * $dbu)}]
+  set step   [expr {round(($bump_finger + $bump_slot) * $dbu)}]
   set count 0
   foreach {x y net_name} [bump_centres] {
     set net   [$db_block findNet $net_name]
@@ -59,10 +68,13 @@ proc add_bumps {} {
     } else {
       set wire [lindex $wires 0]
     }
-    set cx [expr {round($x * $dbu)}]
-    set cy [expr {round($y * $dbu)}]
-    odb::dbSBox_create $wire $layer [expr {$cx - $half}] [expr {$cy - $half}] \
-      [expr {$cx + $half}] [expr {$cy + $half}] STRIPE
+    set x0 [expr {round($x * $dbu) - $half}]
+    set y0 [expr {round($y * $dbu) - $half}]
+    set x1 [expr {$x0 + 2 * $half}]
+    set y1 [expr {$y0 + 2 * $half}]
+    for {set left $x0} {$left + $finger <= $x1} {incr left $step} {
+      odb::dbSBox_create $wire $layer $left $y0 [expr {$left + $finger}] $y1 STRIPE
+    }
     incr count
   }
   puts "bumps: $count squares of M9"
