@@ -97,8 +97,8 @@ that has a local fix.
        reset length covers the gate.
      - The reset_core run, which applies a core reset of the minimum length
        while every unit is idle and its clock stopped, then checks the next
-       tiles. Planned: four-state simulation from all unknown at the minimum
-       reset length.
+       tiles. The four-state check of the top (``make xcheck``), which
+       starts from all unknown and applies the minimum reset lengths.
    * - R7
      - Framing by beat count makes a reset at beat 500 the start of every
        later tile, mixing fibers for good.
@@ -139,8 +139,9 @@ that has a local fix.
      - Reset control state only, and qualify datapath outputs by valid bits.
      - Cell counts of the first synthesis and of the synthesis of commit
        f0c9b30 (Veranda-FKNS specification, section 2). Partition unit test
-       in four-state runs. Planned: four-state check of the control outputs
-       of the top after reset.
+       in four-state runs. The four-state check of the top
+       (``make xcheck``): every control output is known after the minimum
+       resets, and the same run without the core reset fails.
    * - R11
      - The unit cell estimates were low and left out hold buffers. A 16 x 16
        multiplier costs 750 to 900 cells in this kit, and about five hold
@@ -159,8 +160,9 @@ that has a local fix.
      - Two cycles for the gain, 19 of the 20 cycles in all.
      - RTL assertion in ``part_gain`` (read to write at most 20 cycles),
        active in the gain unit test and seen to fail there on a dropped write,
-       and active in every top-level run. Planned: a lengthened pipeline that
-       must fail the top-level testbench.
+       and active in every top-level run. The sign-off fault
+       ``gain_pipeline_long`` lengthens the gain lanes to 21 cycles, and the
+       assertion stops the top-level testbench.
    * - R13
      - The captured profile word was overwritten before its bins reached the
        gain stage.
@@ -191,14 +193,16 @@ that has a local fix.
      - minor
      - No reset bypass, the tester holds the resets inactive in test modes,
        and ``scan_out`` is forced low unless ``scan_en`` is high.
-     - Planned: early sign-off in capture mode in CI, and full sign-off.
+     - Early sign-off in capture mode in CI, and the whole sign-off runs of
+       both levels, which time capture mode at SS and FF.
    * - R17
      - A centre column for the profile SRAMs breaks the 10 um channel rule
        between partitions 1 and 2.
      - minor
      - The profile SRAMs and APB units move to a west column, the partitions
        stand side by side, and the broadcast runs the length of the block.
-     - Planned: the project's floorplan check.
+     - The top's floorplan check (``make check-top-floorplan``): channels
+       of 8.14 um.
    * - S1
      - Bin power scaled to 16 bits by a fixed shift rounds ordinary signals and
        noise to zero, and P = 0 forces the floor. After the forward scaling of
@@ -363,7 +367,9 @@ overlap, so the held tile start reads the same values; the open gate only
 costs power; and the three reset conditions are flushed within the first six
 cycles of the 64-cycle minimum reset.
 
-Findings whose coverage is still only planned are R10 (four-state check of the
-top after reset) and R16 (sign-off in capture mode). R6 and R12 also keep a
-planned item beside the runs that cover them, and R17 waits for a check of the
-channels between partitions.
+One weakness of the testbench was found by reasoning while the gain bound's
+fault patch was written. A gain pass that starts at profile address 1 reads
+tile word 0 last, and the second read of word 0 then follows its first gained
+write by one cycle only. None of the 124 gain passes of the sign-off runs
+starts there (the start addresses seen are 3 and above), so that case is
+covered by no run.

@@ -75,6 +75,7 @@ final grid, fingers fed, VSS           6.58       7.04       7.20       7.15
 =====================================  =========  =========  =========  =========
 
 The sign-off figures of the top's drop and the per-instance sums are
-recorded in ``runs/signoff.rst``. The probe is an estimate of the project's
-own and judges nothing: it leaves out the profile SRAMs' 3.5 mW each and
-gives each top cell a nominal 0.1 uW.
+recorded in ``runs/signoff.rst``. The probe was a scratch script around
+OpenROAD's analyze_power_grid, not kept in the repository, and judges
+nothing: it leaves out the profile SRAMs' 3.5 mW each and gives each top cell
+a nominal 0.1 uW.
