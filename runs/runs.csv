@@ -29,3 +29,11 @@ placement-repair,fkns_part,place (unrepaired),-0.113,-11.55,0.000,,,12221.3,plac
 placement-repair,fkns_part,place,0.000,0.00,0.000,,,12307.1,placement-repair.rst
 placement-repair,fkns,place (unrepaired),-0.134,-12.11,0.000,,,3311.7,placement-repair.rst
 placement-repair,fkns,place,0.000,0.00,0.000,,,3382.9,placement-repair.rst
+signoff-first,fkns_part,sign-off (extracted),,,,,,12699.8,signoff.rst
+signoff-eco,fkns_part,eco,0.000,0.00,0.000,,0,12734.5,signoff.rst
+signoff-final,fkns_part,sign-off (extracted),0.043,,0.009,,0,12734.5,signoff.rst
+signoff-top-timing,fkns,sign-off (extracted),0.026,,-0.005,,,3880.5,signoff.rst
+view-extraction,fkns,eco,0.000,0.00,0.000,,0,3827.9,view-extraction.rst
+signoff-top-pre,fkns,sign-off (extracted),0.027,,0.013,,423,3827.9,signoff.rst
+top-grid,fkns,eco,0.000,0.00,0.000,,0,3809.3,top-grid.rst
+flat-timing,fkns with fkns_part,flat (extracted),0.008,,0.009,,,,signoff.rst
