@@ -5,6 +5,7 @@
 BUILD       ?= build
 SIGNOFF_OUT ?= build/signoff
 THREADS     ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
 PYTHON      ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -327,6 +328,8 @@ xcheck-no-reset: $(XCHECK_DIR)/files.f
 test:
 	bash scripts/checks.sh
 
+# Layouts repeat exactly at a fixed THREADS; SIGNOFF_JOBS sets only how many
+# checks the sign-off command runs at once.
 # Every level is built through its ECO stage and streamed, and judged whole,
 # the partition first, since the top's run needs the partition's. The own
 # checks then run on the same layouts and sign-off results, and every one of
@@ -335,8 +338,8 @@ OWN_CHECKS := slvt scan flat-timing ir-instances check-floorplan check-top-floor
 
 signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 	@failed=""; \
-	signoff run signoff/$(PART).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(PART) || failed="$$failed $(PART)"; \
-	signoff run signoff/$(TOP).toml  -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)  || failed="$$failed $(TOP)"; \
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PART) || failed="$$failed $(PART)"; \
+	signoff run signoff/$(TOP).toml  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)  || failed="$$failed $(TOP)"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
