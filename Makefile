@@ -64,7 +64,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 endef
 
 $(eval $(call synth_rules,$(PART),,))
-$(eval $(call synth_rules,$(TOP),$(PART),$(wildcard $(BUILD)/$(PART)/$(PART)_SS.lib)))
+$(eval $(call synth_rules,$(TOP),$(PART),$(BUILD)/$(PART)/$(PART)_SS.lib))
 
 synth: $(BUILD)/$(PART)/synth.v $(BUILD)/$(TOP)/synth.v
 
