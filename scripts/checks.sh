@@ -67,7 +67,7 @@ step scan-broken         make scan-broken
 # Early sign-off of both levels
 # ==============================================================================
 
-step top-synth   make build/fkns/synth.v
+step top-synth   make views build/fkns/synth.v
 step part-early  signoff run signoff/fkns_part.toml --early build/fkns_part/place.def -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_part.early
 step top-early   signoff run signoff/fkns.toml      --early build/fkns/synth.v        -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns.early
 
