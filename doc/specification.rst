@@ -1654,8 +1654,8 @@ of section 2.
      - 4.0
      - first floorplan
 
-The hold buffers of the SRAM inputs are not yet in these figures, and the die
-area is fixed at RTL freeze from the synthesized area. The utilization of the
+The hold buffers of the SRAM inputs are not in these figures. At RTL freeze
+the die is fixed at 914.76 by 228.69 um. The utilization of the
 top is low because the outline follows the partitions.
 
 9 Clock structure
