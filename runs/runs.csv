@@ -37,3 +37,4 @@ view-extraction,fkns,eco,0.000,0.00,0.000,,0,3827.9,view-extraction.rst
 signoff-top-pre,fkns,sign-off (extracted),0.027,,0.013,,423,3827.9,signoff.rst
 top-grid,fkns,eco,0.000,0.00,0.000,,0,3809.3,top-grid.rst
 flat-timing,fkns with fkns_part,flat (extracted),0.008,,0.009,,,,signoff.rst
+make-signoff-clean,fkns_part and fkns,sign-off (extracted),0.009,,0.009,,0,,signoff.rst
