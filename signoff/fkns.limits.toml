@@ -98,7 +98,7 @@ min    = 2000
 # Outline
 # ------------------------------------------------------------------------------
 
-# 4:1 die, partitions at 53% starting utilization
+# 4:1 die, partitions at 53% starting utilization (outline at tile edge 32)
 [[goal]]
 figure = "die_area_um2"
-max    = 209200
+max    = 187100

@@ -50,7 +50,7 @@ uncertainty_ns = [0.008, 0.028]
 # Outline
 # ------------------------------------------------------------------------------
 
-# 53% starting utilization
+# 53% starting utilization (outline at tile edge 32)
 [[goal]]
 figure = "die_area_um2"
-max    = 38910
+max    = 34140
