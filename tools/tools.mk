@@ -58,3 +58,14 @@ time_flat = mkdir -p $(5) && \
             $(if $(6),FLAT_SDC=$(6)) \
             laypnr -threads $(THREADS) -exit scripts/flat_timing.tcl > $(5)/flat.log 2>&1 \
             || { tail -n 30 $(5)/flat.log; false; }
+
+# ==============================================================================
+# Clock tree report
+# ==============================================================================
+
+# $(call clock_report,LEVEL,CORNER,DATABASE,SPEF,PART_DIR,OUT_DIR)
+clock_report = mkdir -p $(6) && \
+               CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_DB=$(3) CLOCK_SPEF=$(4) CLOCK_PART_DIR=$(5) \
+               CLOCK_OUT=$(6) THREADS=$(THREADS) \
+               laypnr -threads $(THREADS) -exit scripts/clock_tree.tcl > $(6)/$(1)_$(2).log 2>&1 \
+               || { tail -n 30 $(6)/$(1)_$(2).log; false; }
