@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# run.sh   Cases of the per-instance IR and SLVT share scripts
+# run.sh   Cases of the own check scripts
 # ------------------------------------------------------------------------------
 
 set -u
@@ -281,6 +281,81 @@ expect floorplan-top-good 0 "^every target met" \
   python3 scripts/check_floorplan.py fkns "$fixtures/floorplan/good/fkns"
 expect floorplan-top-bad  1 "^FAIL  partition channels +widths 15.00" \
   python3 scripts/check_floorplan.py fkns "$fixtures/floorplan/bad/fkns"
+
+# ==============================================================================
+# Clock tree report
+# ==============================================================================
+
+# The report stops at its inputs, before the database is read, so a stand-in
+# database will do.
+clock_source="$work/clock-source"
+mkdir -p "$clock_source/fkns_part"
+echo "stand-in database" > "$clock_source/fkns_part/eco.odb"
+expect clock-spef-missing 2 "CLOCK TREE FAILED: parasitics .*/fkns_part/eco.spef is missing" \
+  make --no-print-directory -s THREADS=1 CLOCK_SOURCE="$clock_source" CLOCK_DIR="$work/clock" \
+  "$work/clock/fkns_part_SS.txt"
+if [ -e "$work/clock/fkns_part_SS.txt" ]; then report FAIL clock-no-report "a report is left"; else report PASS clock-no-report; fi
+
+mkdir -p "$work/clock-empty"
+expect clock-summary-missing 1 "fkns_part_SS.txt: clock tree report is missing" \
+  python3 scripts/clock_tree_summary.py "$work/clock-empty"
+
+for level in fkns_part fkns; do
+  mkdir -p "$work/clock-runs/$level"
+  printf '{"top": "%s", "figures": {"power_mw": 1.0}}\n' "$level" > "$work/clock-runs/$level/report.json"
+done
+expect clock-summary-figure 1 "fkns_part/report.json: no figure macro_power_mw" \
+  python3 scripts/clock_tree_summary.py "$work/clock-empty" --signoff "$work/clock-runs"
+
+# ==============================================================================
+# Hold buffer classes
+# ==============================================================================
+
+kit_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+hold_bench=tests/scripts/hold/bench.v
+
+hold() {
+  local netlist=$1
+  shift
+  python3 scripts/hold_classes.py "$netlist" --lef "$kit_lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+    "$kit_lef/fakeram_256x128.lef" "$@"
+}
+
+# One hold buffer of each class, with the clock tree drawn at the top of the
+# netlist. hold4 follows hold3, hold6 also feeds a gate, hold9 reaches its port
+# through two other buffers, and the gate after hold10 drives an SRAM pin.
+expect hold-bench 0 "^total +10 +0.61 +100.0%" hold "$hold_bench" --out "$work/hold.txt" --tsv "$work/hold.tsv"
+holds hold-end-scan          "$work/hold.txt" "^scan-in link +4 +0.25 +40.0%"
+holds hold-end-port          "$work/hold.txt" "^port +1 "
+holds hold-cause-port        "$work/hold.txt" "^port register +2 "
+holds hold-cause-logic       "$work/hold.txt" "^logic ahead of a data input +2 "
+holds hold-mixed             "$work/hold.txt" "^1 buffer ends on pins of more than one kind"
+holds hold-port-bus          "$work/hold.txt" "^port register +d_in +start +1$"
+holds hold-same-leaf         "$work/hold.tsv" $'^hold2\t.*\tscan-in link\tsame leaf\t3\tungated > ungated\t\t0\tr0/QN\tr1\\[0\\]\\$_DFF_P_/SI$'
+holds hold-series            "$work/hold.tsv" $'^hold4\t.*\tsibling leaves\t2\tungated > ungated\t\t1\tr1\\[0\\]\\$_DFF_P_/QN\tr2/SI$'
+holds hold-parted            "$work/hold.tsv" $'^hold5\t.*\tdata input, parted higher\tparted higher\t1\t'
+holds hold-gated-mixed       "$work/hold.tsv" $'^hold6\t.*\tscan-in link\tscan-in link\tparted higher\t3\tungated > u_gate\t\t0\tr3/QN\tr4/SI,u_logic.and/A$'
+holds hold-sram              "$work/hold.tsv" $'^hold8\t.*\tSRAM pin\tSRAM pin\t.*\tu_sram/addr_in\\[0\\]$'
+holds hold-through-buffers   "$work/hold.tsv" $'^hold9\t.*\tport\tport register\t.*\tr5/QN\tq_out$'
+holds hold-behind-logic      "$work/hold.tsv" $'^hold10\t.*\tlogic\tlogic ahead of a data input\t.*\tSRAM pin\t0\tu_inv/Y\tu_or/A$'
+
+# Netlists that cannot be classed, each leaving no table behind
+head -n 100 "$hold_bench" > "$work/hold_cut.v"
+expect hold-cut-short 2 "hold_cut.v:101: the netlist ends before endmodule" hold "$work/hold_cut.v" --out "$work/hold.txt"
+if [ -e "$work/hold.txt" ]; then report FAIL hold-stale-table "an earlier table is left"; else report PASS hold-stale-table; fi
+
+sed 's/^ HB2xp67_ASAP7_75t_R hold5 / HB9xp67_ASAP7_75t_R hold5 /' "$hold_bench" > "$work/hold_master.v"
+expect hold-unknown-master 2 "unknown master HB9xp67_ASAP7_75t_R of hold5" hold "$work/hold_master.v"
+
+sed 's/^ wire q_wire;$/ reg q_wire;/' "$hold_bench" > "$work/hold_reg.v"
+expect hold-unparsed 2 "hold_reg.v:32: unparsed statement at 'reg'" hold "$work/hold_reg.v"
+
+sed '/^ SDFHx1_ASAP7_75t_R r0 /,/QN/s/\.SE(scan_en)/.SE(held[10])/' "$hold_bench" > "$work/hold_enable.v"
+expect hold-undecided 2 "hold10 ends on flop SE, which has no class" hold "$work/hold_enable.v"
+
+: > "$work/hold_empty.v"
+expect hold-empty   2 "netlist is empty" hold "$work/hold_empty.v"
+expect hold-missing 2 "netlist is missing" hold "$work/hold_none.v"
 
 echo
 if [ "$failed" -eq 0 ]; then echo "all cases as expected"; else echo "$failed cases not as expected"; fi
