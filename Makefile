@@ -199,13 +199,14 @@ pictures: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb $(BUILD)/$(TOP)/final
 
 # Each level's views for chip integration, from its final database, in
 # HANDOFF_DIR/LEVEL: the merged GDS, the LEF, Liberty and SPEF at each corner,
-# the netlist without and with supplies, the constraints of each mode as the
-# timer writes them, and a manifest. The partition's LEF, Liberty and SPEF are
-# the views that the top is built with, and the top's are written the same
-# way, one corner a session. Before the manifest is written, a script checks
-# the files, the constraints' text and the GDS, and fresh timer sessions read
-# every view back, one for each corner and mode and one for the netlist with
-# supplies.
+# the netlist without and with supplies, the scan chain order, the
+# constraints of each mode as the timer writes them, and a manifest. The
+# partition's LEF, Liberty and SPEF are the views that the top is built with,
+# and the top's are written the same way, one corner a session. Before the
+# manifest is written, a script checks the files, the constraints' text, the
+# GDS and the chain order against the chains traced in the netlist, and fresh
+# timer sessions read every view back, one for each corner and mode and one
+# for the netlist with supplies.
 # HANDOFF_SOURCE can name another build folder, whose databases and partition
 # views are then taken as they stand.
 HANDOFF_SOURCE ?= $(BUILD)
@@ -216,7 +217,7 @@ HANDOFF_BAD    := $(HANDOFF_DIR)/negative
 .PHONY: handoff handoff-negative
 
 # $(call handoff_views,LEVEL)
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v \
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v _chains.tsv \
                   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
@@ -242,12 +243,14 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/logs/handoff.inputs $(HANDOF
 	@echo "hand-off: $(1) constraints of $$*"
 	@$$(call handoff_session,$(1),$(HANDOFF_DIR)/$(1),constraints_$$*,constraints/$(1)/$$*.sdc,HANDOFF_STEP=constraints HANDOFF_MODE=$$*)
 
-$(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/handoff_readback.py
+$(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/handoff_readback.py scripts/scan_flush.py \
+  $(foreach cell,$(3),$(HANDOFF_DIR)/$(cell)/$(cell).v)
 	@echo "hand-off: $(1) readback"
 	@rm -f $$@ $(HANDOFF_DIR)/$(1)/logs/readback_*.log
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	@$(PYTHON) scripts/handoff_readback.py check $(1) $(HANDOFF_DIR)/$(1) --corners $(VIEW_CORNERS) \
-	  --modes $(HANDOFF_MODES) --cells $(3) > $(HANDOFF_DIR)/$(1)/logs/readback_files.log 2>&1 \
+	  --modes $(HANDOFF_MODES) --cells $(3) --below $(foreach cell,$(3),$(HANDOFF_DIR)/$(cell)/$(cell).v) \
+	  > $(HANDOFF_DIR)/$(1)/logs/readback_files.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log; false; }
 	@cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log
 	@$$(call handoff_readback,$(1),$(HANDOFF_DIR)/$(1))
@@ -274,7 +277,7 @@ $(HANDOFF_DIR)/$(PART)/$(PART).lef: $(HANDOFF_SOURCE)/$(PART)/$(PART).lef
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(PART)/$(PART)_pg.v &: $(HANDOFF_DIR)/$(PART)/logs/handoff.inputs
+$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(PART)/$(PART)_pg.v $(HANDOFF_DIR)/$(PART)/$(PART)_chains.tsv &: $(HANDOFF_DIR)/$(PART)/logs/handoff.inputs
 	@echo "hand-off: $(PART) netlists"
 	@$(call handoff_session,$(PART),$(HANDOFF_DIR)/$(PART),netlists,constraints/$(PART)/func.sdc,HANDOFF_STEP=netlists)
 
@@ -285,7 +288,7 @@ $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.spef: $(HANDOF
 	@echo "hand-off: $(TOP) views at $*"
 	@$(call handoff_session,$(TOP),$(HANDOFF_DIR)/$(TOP),corner_$*,constraints/$(TOP)/$(TOP).sdc,HANDOFF_STEP=corner CORNERS=$*)
 
-$(addprefix $(HANDOFF_DIR)/$(TOP)/$(TOP),.lef .v _pg.v): $(HANDOFF_DIR)/$(TOP)/$(TOP)_SS.lib
+$(addprefix $(HANDOFF_DIR)/$(TOP)/$(TOP),.lef .v _pg.v _chains.tsv): $(HANDOFF_DIR)/$(TOP)/$(TOP)_SS.lib
 
 $(eval $(call handoff_rules,$(PART),,))
 $(eval $(call handoff_rules,$(TOP),$(addprefix $(HANDOFF_DIR)/$(PART)/$(PART),.lef $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS)))),$(PART)))
@@ -294,8 +297,8 @@ handoff: $(HANDOFF_DIR)/$(PART)/manifest.txt $(HANDOFF_DIR)/$(TOP)/manifest.txt
 
 # Each readback must fail on a spoiled copy of the partition's views, for the
 # reason given: the file script on a view that is missing, empty, cut short or
-# sourcing a file, and the timer sessions on a view cut short or edited so
-# that it no longer fits the others.
+# sourcing a file, or on a chain order with two rows exchanged, and the timer
+# sessions on a view cut short or edited so that it no longer fits the others.
 # $(call handoff_spoiled,CASE,FILE,HOW[,OPTIONS])
 handoff_spoiled = $(PYTHON) scripts/handoff_readback.py spoil $(HANDOFF_DIR)/$(PART) $(HANDOFF_BAD)/$(1)/$(PART) $(2) $(3) $(4)
 
@@ -348,6 +351,8 @@ handoff-negative: $(HANDOFF_DIR)/$(PART)/logs/readback.pass
 	@$(call handoff_timer_fail,sdc-clock,readback,shift,FAILED: $(PART)_shift.sdc defines clocks)
 	@$(call handoff_spoiled,supplies-net,$(PART)_pg.v,replace,--old '.VDD(VDD)' --new '.VDD(VSS)')
 	@$(call handoff_timer_fail,supplies-net,supplies,func,FAILED: supply pins not on the net)
+	@$(call handoff_spoiled,chains-swap,$(PART)_chains.tsv,swap,--share 0.1)
+	@$(call handoff_files_fail,chains-swap,rows differ from the netlist)
 	@echo "hand-off readback failed on every spoiled view, as it must"
 
 # ==============================================================================
@@ -369,6 +374,23 @@ slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
 	$(PYTHON) scripts/check_cells.py $(BUILD)/$(PART)/eco.v --max-slvt 25 > $(BUILD)/$(PART)/eco_cells.txt
 	$(PYTHON) scripts/check_cells.py $(BUILD)/$(TOP)/eco.v  --max-slvt 25 > $(BUILD)/$(TOP)/eco_cells.txt
 	@tail -n 4 $(BUILD)/$(PART)/eco_cells.txt $(BUILD)/$(TOP)/eco_cells.txt
+
+# Hold buffers of the final netlists by chain end and cause, from this build or
+# from the folder of another (HOLD_SOURCE)
+HOLD_SOURCE ?= $(BUILD)
+HOLD_DIR    := $(BUILD)/hold_classes
+
+# $(call hold_classes,LEVEL,LEFS)
+hold_classes = $(PYTHON) scripts/hold_classes.py $(HOLD_SOURCE)/$(1)/eco.v --lef $(KIT_LEFS) $(2) \
+  --stage cts=$(HOLD_SOURCE)/$(1)/cts.v --stage route=$(HOLD_SOURCE)/$(1)/route.v \
+  --out $(HOLD_DIR)/$(1).txt --tsv $(HOLD_DIR)/$(1).tsv
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	@$(call hold_classes,$(PART),$(KIT_DIR)/lef/fakeram_256x128.lef)
+	@echo
+	@$(call hold_classes,$(TOP),$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(HOLD_SOURCE)/$(PART)/$(PART).lef)
 
 # Drop at each partition instance, from the last sign-off run of each level and
 # a solve of the top's grid on the top run's database
@@ -392,7 +414,9 @@ script-cases:
 # ==============================================================================
 
 # Every chain is traced in the netlist from scan_in to scan_out, held to the
-# stitching lines of the placement logs, and flushed in simulation with a
+# stitching lines of the layout logs (the placement's for the placed netlist,
+# the clock tree's, where the chains are stitched again, for the final ones),
+# and flushed in simulation with a
 # random pattern. The broken copy has one chain cut in the middle, and its
 # target passes only when the flush fails on that chain alone. The top is
 # simulated with the partition netlist whose views it was built with.
@@ -424,13 +448,13 @@ scan-broken: $(BUILD)/$(PART)/place.odb
 scan-part: $(BUILD)/$(PART)/$(SCAN_STAGE).odb
 	@echo "scan flush: $(PART) after $(SCAN_STAGE)"
 	@$(PYTHON) scripts/scan_flush.py prepare --top $(PART) --bench $(PART)_scan_tb --dir $(SCAN_DIR)/$(PART) \
-	  --log $(PART)=$(BUILD)/$(PART)/place.log $(BUILD)/$(PART)/$(SCAN_STAGE).v
+	  --log $(PART)=$(BUILD)/$(PART)/cts.log $(BUILD)/$(PART)/$(SCAN_STAGE).v
 	@$(call scan_flush,$(SCAN_DIR)/$(PART),$(PART)_scan_tb)
 
 scan-top: $(BUILD)/$(TOP)/$(SCAN_STAGE).odb $(BUILD)/$(PART)/$(PART_VIEW_STAGE).odb
 	@echo "scan flush: $(TOP) after $(SCAN_STAGE), with $(PART) after $(PART_VIEW_STAGE)"
 	@$(PYTHON) scripts/scan_flush.py prepare --top $(TOP) --bench $(TOP)_scan_tb --dir $(SCAN_DIR)/$(TOP) \
-	  --log $(TOP)=$(BUILD)/$(TOP)/place.log --log $(PART)=$(BUILD)/$(PART)/place.log \
+	  --log $(TOP)=$(BUILD)/$(TOP)/cts.log --log $(PART)=$(BUILD)/$(PART)/cts.log \
 	  $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(PART)/$(PART_VIEW_STAGE).v
 	@$(call scan_flush,$(SCAN_DIR)/$(TOP),$(TOP)_scan_tb)
 
@@ -470,6 +494,38 @@ flat-timing-negative:
 	@! $(PYTHON) scripts/flat_timing_summary.py $(FLAT_BAD) func_SS > /dev/null
 	@grep -q '^  func SS: setup slack -' $(FLAT_BAD)/summary.txt
 	@echo "flat timing failed on both bad inputs, as it must"
+
+# ==============================================================================
+# Clock trees
+# ==============================================================================
+
+# Each level's final database is reported at every corner, one corner a
+# session, with its own extraction or, with CLOCK_PARASITICS=signoff, with that
+# of the sign-off run. The summary sets the insertion delays beside the
+# sign-off figures and adds the power groups of both levels' sign-off runs.
+# CLOCK_SIGNOFF= leaves both out.
+CLOCK_SOURCE     ?= $(BUILD)
+CLOCK_SIGNOFF    ?= $(SIGNOFF_OUT)
+CLOCK_PARASITICS ?= eco
+CLOCK_DIR        ?= $(BUILD)/clock_tree
+CLOCK_LEVELS     := $(PART) $(TOP)
+
+.PHONY: clock-tree
+
+# $(call clock_spef,LEVEL,CORNER)
+clock_spef = $(if $(filter signoff,$(CLOCK_PARASITICS)),$(CLOCK_SIGNOFF)/$(1)/parasitics/$(2).spef,$(CLOCK_SOURCE)/$(1)/eco.spef)
+
+# $(call clock_rules,LEVEL,CORNER)
+define clock_rules
+$(CLOCK_DIR)/$(1)_$(2).txt: FORCE
+	@echo "clock tree: $(1) $(2)"
+	@$$(call clock_report,$(1),$(2),$(CLOCK_SOURCE)/$(1)/eco.odb,$(call clock_spef,$(1),$(2)),$(CLOCK_SOURCE)/$(PART),$(CLOCK_DIR))
+endef
+
+$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call clock_rules,$(level),$(corner)))))
+
+clock-tree: $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_DIR)/$(level)_$(corner).txt))
+	@$(PYTHON) scripts/clock_tree_summary.py $(CLOCK_DIR) $(if $(CLOCK_SIGNOFF),--signoff $(CLOCK_SIGNOFF))
 
 # ==============================================================================
 # Four-state check of the top after reset

@@ -7,6 +7,7 @@
 source flow/fkns/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/bumps.tcl
+source flow/lib/scan.tcl
 source flow/lib/handoff.tcl
 
 # The supply enters at the bumps, so each bump becomes a pin of its net, made
@@ -70,6 +71,7 @@ switch $::env(HANDOFF_STEP) {
       add_bump_pins
       write_abstract_lef -bloat_occupied_layers $build_dir/$block.lef
       write_netlists $block
+      write_scan_chains $block
     }
   }
   constraints {

@@ -1,17 +1,19 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl   Partition netlists, constraints and view readback
+# handoff.tcl   Partition netlists, scan order, constraints and readback
 # ------------------------------------------------------------------------------
 
 # The partition's LEF, timing views and their parasitics are the ones that the
 # top is built with, and make copies them into the hand-off folder.
 source flow/fkns_part/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
 source flow/lib/handoff.tcl
 
 switch $::env(HANDOFF_STEP) {
   netlists {
     read_final_layout
     write_netlists $block
+    write_scan_chains $block
   }
   constraints {
     read_final_layout
