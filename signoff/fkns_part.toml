@@ -42,6 +42,63 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# Minimum input delays that carry the top's earliest launch at FF, as the
+# constraints give them with their reason; the rest keep 0.
+[[timing.port]]
+name      = "ld_valid"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.040, 0.470]
+
+[[timing.port]]
+name      = "ld_kind"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.005, 0.470]
+
+[[timing.port]]
+name      = "ld_slot"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.005, 0.470]
+
+[[timing.port]]
+name      = "ld_last"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.005, 0.470]
+
+[[timing.port]]
+name      = "ul_credit"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.035, 0.470]
+
+[[timing.port]]
+name      = "prof_in_data*"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.040, 0.470]
+
+[[timing.port]]
+name      = "prof_in_addr*"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.030, 0.470]
+
+[[timing.port]]
+name      = "prof_in_valid"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.020, 0.470]
+
+[[timing.port]]
+name      = "prof_in_kind"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.005, 0.470]
+
+[[timing.port]]
+name      = "cfg_power_shift*"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.015, 0.470]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "shift", "capture"]
+input_ns  = [0.005, 0.470]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func", "shift", "capture"]

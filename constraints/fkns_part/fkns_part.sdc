@@ -122,6 +122,28 @@ set_input_delay  {*}$core -min 0             $control_inputs
 set_output_delay {*}$core -max $stage_budget $control_outputs
 set_output_delay {*}$core -min 0             $control_outputs
 
+# Earliest launch from outside. A minimum of 0 makes the port registers hold
+# against the capture clock derated late over its whole latency, which took
+# about three hold buffers an input. Where the top's strip registers, or the
+# neighbouring partition, launch later than the mean arrival at FF by their
+# clock-to-output and wire, the minimum carries that launch, less 5 ps and in
+# steps of 5 ps. The figures are the earliest arrivals at each group's pins
+# over the four instances in flat timing of release 1.0 (run record "Hold
+# buffers after the clock tree"). The profile data reach the first partition
+# from the top's profile stage, which the top clocks about 45 ps late at FF
+# for this budget, and the other partitions from their neighbours, at least
+# 45 ps late. Flat timing across both levels, at every mode and corner,
+# checks every figure on the final layouts.
+set_input_delay {*}$core -min 40 [get_ports prof_in_data*]
+set_input_delay {*}$core -min 40 [get_ports ld_valid]
+set_input_delay {*}$core -min 5  [get_ports {ld_kind ld_slot ld_last}]
+set_input_delay {*}$core -min 35 [get_ports ul_credit]
+set_input_delay {*}$core -min 30 [get_ports prof_in_addr*]
+set_input_delay {*}$core -min 20 [get_ports prof_in_valid]
+set_input_delay {*}$core -min 5  [get_ports prof_in_kind]
+set_input_delay {*}$core -min 15 [get_ports cfg_power_shift*]
+set_input_delay {*}$core -min 5  [get_ports rst_n]
+
 # test, south
 # The chains are timed in shift mode alone, since scan_out is held low
 # otherwise. There the test ports take the tester's 4.5 ns at the top's pins

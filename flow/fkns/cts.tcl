@@ -5,6 +5,7 @@
 source flow/fkns/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/scan.tcl
 
 load_stage place $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -21,11 +22,56 @@ clock_tree_synthesis \
   -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew  30
 
+set db_block [ord::get_db_block]
+
+# The profile broadcast leaves the top for the first partition through one
+# register stage beside it, and its clock-to-output alone reaches the
+# partition's pins before the partition's registers can hold without
+# padding. That stage and the profile registers that feed it are clocked
+# three buffers later (about 45 ps at FF), so that the broadcast leaves
+# later and the partition's own budget carries the difference, as flat
+# timing shows. The path between the two groups keeps its skew, and the
+# profile registers capture from the SRAMs, whose clock-to-output is long.
+set late_groups {}
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match u_profile_run.* $name] && ![string match u_profile.prof_data* $name]} continue
+  dict lappend late_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set leaf_index 0
+dict for {leaf members} $late_groups {
+  set pins [lmap inst $members { get_pins "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK" }]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -buffer_name clock_profile_delay_${leaf_index}_$stage -net_name clock_profile_delay_net_${leaf_index}_$stage
+  }
+  incr leaf_index
+}
+puts "clock: [dict size $late_groups] leaves of the profile stage clocked three buffers later"
+
+global_connect
+detailed_placement
+
 # The port budgets count from the mean arrival of the tree that now stands,
 # so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Scan order
+# ==============================================================================
+
+# The chains are stitched again in the order of the built tree, before hold
+# repair, so that each link joins flops on one leaf or on sibling leaves and
+# needs no hold buffer. The new links are then buffered for slew.
+estimate_parasitics -placement
+restitch_scan_chains clk  {16 17 18}
+restitch_scan_chains pclk {19}
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # ==============================================================================
 # Repair

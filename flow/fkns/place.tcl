@@ -118,6 +118,14 @@ global_connect
 
 global_placement -incremental -timing_driven -density $placement_density -skip_io
 
+# Each chain's port buffer is moved to its pin on the west edge, so that the
+# chain's far end reaches it over an internal net that repair buffers.
+set core_x0 [[$db_block getCoreArea] xMin]
+foreach index {16 17 18 19} {
+  set pin_box [[$db_block findBTerm "scan_out\[$index\]"] getBBox]
+  [$db_block findInst scan_buffer_$index] setLocation $core_x0 [$pin_box yMin]
+}
+
 # A buffer at every port that switches, drivers sized and long nets buffered
 # for slew, capacitance and fanout, then legal rows.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R

@@ -5,6 +5,7 @@
 source flow/fkns_part/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/scan.tcl
 
 load_stage place $::env(SDC)
 set_routing_layers -signal M2-M6 -clock M2-M6
@@ -26,6 +27,19 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Scan order
+# ==============================================================================
+
+# The chains are stitched again in the order of the built tree, before hold
+# repair, so that each link joins flops on one leaf or on sibling leaves and
+# needs no hold buffer. The new links are then buffered for slew.
+estimate_parasitics -placement
+restitch_scan_chains clk {0 1 2 3}
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # ==============================================================================
 # Repair

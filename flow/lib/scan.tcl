@@ -224,3 +224,360 @@ proc stitch_scan_chains {clock ports band} {
     puts "scan: chain $index on $clock, [llength $members] flops"
   }
 }
+
+# ==============================================================================
+# Order after the clock tree
+# ==============================================================================
+
+# The built tree, from a clock port down through buffers, inverters and clock
+# gates. Each net keeps the scan flops it clocks directly and the nets below
+# it.
+proc tree_walk {net} {
+  set name [$net getName]
+  set ::tree_flops($name) {}
+  set ::tree_kids($name)  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "CLK"} {
+      lappend ::tree_flops($name) [$inst getName]
+      set ::flop_inst([$inst getName]) $inst
+      continue
+    }
+    set out ""
+    if {[string match ICG* $master] && $pin eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+    }
+    if {$out ne "" && $out ne "NULL"} {
+      lappend ::tree_kids($name) [$out getName]
+      tree_walk $out
+    }
+  }
+}
+
+proc point_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc flop_point {name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$::flop_inst($name) getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc pin_point {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Member flops under a net, for the chain in hand
+proc subtree_members {net} {
+  if {[info exists ::members_below($net)]} { return $::members_below($net) }
+  set members {}
+  foreach flop $::tree_flops($net) {
+    if {[info exists ::chain_member($flop)]} { lappend members $flop }
+  }
+  foreach kid $::tree_kids($net) { lappend members {*}[subtree_members $kid] }
+  set ::members_below($net) $members
+  return $members
+}
+
+proc centroid {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign $::flop_point($flop) fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
+  set count [llength $flops]
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Shortest open path from entry to exit through the points, exact for a few
+# points and by nearest neighbour and two-opt beyond that.
+proc path_order {points entry exit} {
+  set count [llength $points]
+  if {$count == 0} { return {} }
+  if {$count == 1} { return {0} }
+  set order {}
+  for {set index 0} {$index < $count} {incr index} { lappend order $index }
+  if {$count <= 6} {
+    set best {}
+    set best_length Inf
+    foreach permutation [permutations $order] {
+      set length [path_length $points $permutation $entry $exit]
+      if {$length < $best_length} {
+        set best_length $length
+        set best $permutation
+      }
+    }
+    return $best
+  }
+  set left  $order
+  set here  $entry
+  set order {}
+  while {[llength $left]} {
+    set nearest [lindex $left 0]
+    foreach index $left {
+      if {[point_distance $here [lindex $points $index]] < [point_distance $here [lindex $points $nearest]]} {
+        set nearest $index
+      }
+    }
+    lappend order $nearest
+    set left [lsearch -all -inline -not -exact $left $nearest]
+    set here [lindex $points $nearest]
+  }
+  set improved 1
+  while {$improved} {
+    set improved 0
+    set length [path_length $points $order $entry $exit]
+    for {set first 0} {$first < $count - 1} {incr first} {
+      for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+        set trial [concat [lrange $order 0 [expr {$first - 1}]] \
+                          [lreverse [lrange $order $first $last]] \
+                          [lrange $order [expr {$last + 1}] end]]
+        set trial_length [path_length $points $trial $entry $exit]
+        if {$trial_length < $length - 1e-6} {
+          set order $trial
+          set length $trial_length
+          set improved 1
+        }
+      }
+    }
+  }
+  return $order
+}
+
+proc path_length {points order entry exit} {
+  set length 0.0
+  set here $entry
+  foreach index $order {
+    set point [lindex $points $index]
+    set length [expr {$length + [point_distance $here $point]}]
+    set here $point
+  }
+  expr {$length + [point_distance $here $exit]}
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} { return [list $items] }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+# A leaf's flops by location, nearest first from where the chain arrives
+proc leaf_order {flops entry} {
+  set order {}
+  set here  $entry
+  while {[llength $flops]} {
+    set nearest [lindex $flops 0]
+    foreach flop $flops {
+      if {[point_distance $here $::flop_point($flop)] < [point_distance $here $::flop_point($nearest)]} {
+        set nearest $flop
+      }
+    }
+    lappend order $nearest
+    set flops [lsearch -all -inline -not -exact $flops $nearest]
+    set here $::flop_point($nearest)
+  }
+  return $order
+}
+
+# Depth-first order of a chain's members below a net. Leaves that hang from
+# the same net go latest-arriving first, so that each link between them is
+# launched no earlier than it is captured. Other branches go in the order of
+# the shortest path from entry to exit through their centroids.
+proc subtree_order {net entry exit} {
+  set items {}
+  set direct [lmap flop $::tree_flops($net) {
+    if {[info exists ::chain_member($flop)]} { set flop } else { continue }
+  }]
+  if {[llength $direct]} {
+    lappend items [list leaf $net $direct]
+  }
+  foreach kid $::tree_kids($net) {
+    set members [subtree_members $kid]
+    if {![llength $members]} continue
+    set pure 1
+    foreach grandchild $::tree_kids($kid) {
+      if {[llength [subtree_members $grandchild]]} { set pure 0 }
+    }
+    lappend items [list [expr {$pure ? "leaf" : "branch"}] $kid $members]
+  }
+
+  set all_leaves 1
+  foreach item $items {
+    if {[lindex $item 0] ne "leaf"} { set all_leaves 0 }
+  }
+  if {$all_leaves} {
+    set keyed [lmap item $items { list $::leaf_arrival([lindex $item 1]) $item }]
+    set items [lmap pair [lsort -real -decreasing -index 0 $keyed] { lindex $pair 1 }]
+  } else {
+    set points [lmap item $items { centroid [lindex $item 2] }]
+    set items  [lmap index [path_order $points $entry $exit] { lindex $items $index }]
+  }
+
+  set order {}
+  set here  $entry
+  foreach item $items position [lrange [concat $items [list {}]] 1 end] {
+    set next [expr {$position eq {} ? $exit : [centroid [lindex $position 2]]}]
+    lassign $item kind kid members
+    if {$kind eq "leaf"} {
+      set part [leaf_order $members $here]
+    } else {
+      set part [subtree_order $kid $here $next]
+    }
+    lappend order {*}$part
+    set here $::flop_point([lindex $part end])
+  }
+  return $order
+}
+
+# Chains take the leaves in sectors around their pins, so that each chain
+# holds flops both near its pins and far from them, and can start and end at
+# its pins.
+proc sector_chains {root ports} {
+  set db_block [ord::get_db_block]
+  set pins {}
+  foreach index $ports {
+    lappend pins [pin_point [$db_block findBTerm "scan_in\[$index\]"]] [pin_point [$db_block findBTerm "scan_out\[$index\]"]]
+  }
+  set centre [centroid_of_points $pins]
+
+  set leaves {}
+  foreach net [array names ::tree_flops] {
+    if {![llength $::tree_flops($net)]} continue
+    lassign [centroid $::tree_flops($net)] x y
+    set angle [expr {atan2($y - [lindex $centre 1], $x - [lindex $centre 0])}]
+    lappend leaves [list $angle $net]
+  }
+  set ordered {}
+  foreach leaf [lsort -real -index 0 $leaves] {
+    set net [lindex $leaf 1]
+    lappend ordered {*}[lsort -dictionary $::tree_flops($net)]
+  }
+  split_chains [lmap name $ordered { set ::flop_inst($name) }] [llength $ports]
+}
+
+proc centroid_of_points {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# The net that feeds the first flop of a chain: the scan_in port's net, or
+# the output of the port buffer that drives it
+proc chain_input_net {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Buffers left without a load once the old links are cut, removed back to
+# the nets that still have one
+proc remove_unloaded_buffers {} {
+  set db_block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$db_block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set loads 0
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads || [llength [$out getBTerms]]} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && ![llength [$out getITerms]]} { odb::dbNet_destroy $out }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Stitches the chains of one clock again on the built tree. Each chain keeps
+# its scan ports, its scan_out gate and the port buffer at its pin; its
+# flops are ordered by a depth-first walk of the tree from scan_in to
+# scan_out.
+proc restitch_scan_chains {clock ports} {
+  set db_block [ord::get_db_block]
+  array unset ::tree_flops
+  array unset ::tree_kids
+  array unset ::flop_inst
+  array unset ::flop_point
+  array unset ::leaf_arrival
+  set root [[$db_block findBTerm $clock] getNet]
+  tree_walk $root
+  foreach name [array names ::flop_inst] {
+    set ::flop_point($name) [flop_point $name]
+  }
+  foreach net [array names ::tree_flops] {
+    set flops $::tree_flops($net)
+    if {![llength $flops]} continue
+    set pin [get_pins "[string map {\[ \\\[ \] \\\]} [lindex $flops 0]]/CLK"]
+    set ::leaf_arrival($net) [get_property $pin arrival_max_rise]
+  }
+
+  set chains [sector_chains [$root getName] $ports]
+  set inputs {}
+  foreach index $ports {
+    lappend inputs [chain_input_net [$db_block findBTerm "scan_in\[$index\]"]]
+  }
+  foreach name [array names ::flop_inst] {
+    [$::flop_inst($name) findITerm SI] disconnect
+  }
+
+  foreach members $chains index $ports input $inputs {
+    array unset ::chain_member
+    array unset ::members_below
+    foreach inst $members { set ::chain_member([$inst getName]) 1 }
+    set entry [pin_point [$db_block findBTerm "scan_in\[$index\]"]]
+    set exit  [pin_point [$db_block findBTerm "scan_out\[$index\]"]]
+    set order [subtree_order [$root getName] $entry $exit]
+    if {[llength $order] != [llength $members]} {
+      error "scan: chain $index ordered [llength $order] of [llength $members] flops"
+    }
+    if {[string match *first_stage* [lindex $order end]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set previous $input
+    foreach name $order {
+      [$::flop_inst($name) findITerm SI] connect $previous
+      set previous [net_of $::flop_inst($name) QN]
+    }
+    set gate [$db_block findInst scan_gate_$index]
+    [$gate findITerm B] disconnect
+    [$gate findITerm B] connect $previous
+    lassign [$::flop_inst([lindex $order end]) getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "scan: chain $index on $clock, [llength $order] flops"
+  }
+  puts "scan: [remove_unloaded_buffers] buffers of the old links removed"
+}
