@@ -15,12 +15,14 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # ==============================================================================
 
 # Clock wires are estimated on M5, where the tree is routed, rather than by
-# the kit's mean of all layers.
+# the kit's mean of all layers. The leaves aim at a slew of 50 ps at the
+# registers, as in the partition.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf  BUFx12f_ASAP7_75t_R \
   -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew  30
+  -max_skew  30 \
+  -max_slew  50
 
 set db_block [ord::get_db_block]
 

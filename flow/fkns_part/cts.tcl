@@ -15,12 +15,15 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # ==============================================================================
 
 # Clock wires are estimated on M5, where the tree is routed, rather than by
-# the kit's mean of all layers.
+# the kit's mean of all layers. The leaves aim at a slew of 50 ps at the
+# registers rather than the libraries' 37.5 ps, which took 421 clock buffers
+# in place of release 1.0's 766. Sign-off holds clock slew to 60 ps at TT.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf  BUFx12f_ASAP7_75t_R \
   -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew  30
+  -max_skew  30 \
+  -max_slew  50
 
 # The port budgets count from the mean arrival of the tree that now stands,
 # so the constraints are read again.
