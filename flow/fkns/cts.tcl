@@ -26,6 +26,32 @@ clock_tree_synthesis \
 
 set db_block [ord::get_db_block]
 
+# Moves the clock pins of the named flops behind a chain of BUFx4 stages on
+# each of their leaves
+proc clock_later {patterns stages tag} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaf_index 0
+  dict for {leaf members} $groups {
+    set pins [lmap inst $members { get_pins "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK" }]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+        -buffer_name clock_${tag}_delay_${leaf_index}_$stage -net_name clock_${tag}_delay_net_${leaf_index}_$stage
+    }
+    incr leaf_index
+  }
+  puts "clock: [dict size $groups] leaves of $tag clocked $stages buffers later"
+}
+
 # The profile broadcast leaves the top for the first partition through one
 # register stage beside it, and its clock-to-output alone reaches the
 # partition's pins before the partition's registers can hold without
@@ -34,23 +60,14 @@ set db_block [ord::get_db_block]
 # later and the partition's own budget carries the difference, as flat
 # timing shows. The path between the two groups keeps its skew, and the
 # profile registers capture from the SRAMs, whose clock-to-output is long.
-set late_groups {}
-foreach inst [$db_block getInsts] {
-  set name [$inst getName]
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  if {![string match u_profile_run.* $name] && ![string match u_profile.prof_data* $name]} continue
-  dict lappend late_groups [[[$inst findITerm CLK] getNet] getName] $inst
-}
-set leaf_index 0
-dict for {leaf members} $late_groups {
-  set pins [lmap inst $members { get_pins "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK" }]
-  for {set stage 0} {$stage < 3} {incr stage} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
-      -buffer_name clock_profile_delay_${leaf_index}_$stage -net_name clock_profile_delay_net_${leaf_index}_$stage
-  }
-  incr leaf_index
-}
-puts "clock: [dict size $late_groups] leaves of the profile stage clocked three buffers later"
+clock_later {u_profile_run.* u_profile.prof_data*} 3 profile
+
+# The input stream's skid registers capture from the ports at the input
+# budget, and their clock comes about 30 ps before the mean arrival that the
+# budget counts from, while their own paths out keep 130 ps of setup and
+# their hold keeps 66 ps at FF. They are clocked one buffer later (about
+# 32 ps at SS), which flat timing of both levels needs.
+clock_later {u_ingress.skid_entry*} 1 skid
 
 global_connect
 detailed_placement
