@@ -34,7 +34,11 @@ read_spef $build_dir/route.spef
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 5
+# The top keeps 20 ps of setup in hand. Its port paths are timed against
+# the register nearest the mean arrival, which sign-off and flat timing pick
+# from their own extraction, and one pick read a path from out_ready 10 ps
+# shorter than this stage did.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
