@@ -26,9 +26,9 @@ clock_tree_synthesis \
 
 set db_block [ord::get_db_block]
 
-# Moves the clock pins of the named flops behind a chain of BUFx4 stages on
-# each of their leaves
-proc clock_later {patterns stages tag} {
+# Moves the clock pins of the named flops behind a chain of buffers on each
+# of their leaves
+proc clock_later {patterns stages cell tag} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -44,7 +44,7 @@ proc clock_later {patterns stages tag} {
   dict for {leaf members} $groups {
     set pins [lmap inst $members { get_pins "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK" }]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name clock_${tag}_delay_${leaf_index}_$stage -net_name clock_${tag}_delay_net_${leaf_index}_$stage
     }
     incr leaf_index
@@ -60,14 +60,15 @@ proc clock_later {patterns stages tag} {
 # later and the partition's own budget carries the difference, as flat
 # timing shows. The path between the two groups keeps its skew, and the
 # profile registers capture from the SRAMs, whose clock-to-output is long.
-clock_later {u_profile_run.* u_profile.prof_data*} 3 profile
+clock_later {u_profile_run.* u_profile.prof_data*} 3 BUFx4_ASAP7_75t_R profile
 
 # The input stream's skid registers capture from the ports at the input
-# budget, and their clock comes about 30 ps before the mean arrival that the
-# budget counts from, while their own paths out keep 130 ps of setup and
-# their hold keeps 66 ps at FF. They are clocked one buffer later (about
-# 32 ps at SS), which flat timing of both levels needs.
-clock_later {u_ingress.skid_entry*} 1 skid
+# budget, with 132 ps of setup on their own paths out and 66 ps of hold at
+# FF. Flat timing of both levels read their port paths 10 ps short against
+# the register that it takes for the mean arrival, so they are clocked one
+# BUFx2 later (about 20 ps at SS). A BUFx4 (about 35 ps) took them past
+# sign-off's limit of 47 ps from the mean for port registers.
+clock_later {u_ingress.skid_entry*} 1 BUFx2_ASAP7_75t_R skid
 
 global_connect
 detailed_placement
