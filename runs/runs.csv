@@ -52,3 +52,16 @@ edge32-signoff,fkns_part,sign-off (extracted),0.037,,0.012,,0,10060.1,edge32-sig
 edge32-signoff,fkns,sign-off (extracted),0.007,,0.013,,0,3763.9,edge32-signoff.rst
 edge32-flat-timing,fkns with fkns_part,flat (extracted),0.013,,0.012,,,,edge32-signoff.rst
 release-1.0,fkns_part and fkns,sign-off (extracted),0.007,,0.012,,0,,release-1.0.rst
+release-1.1-chains-on-tree,fkns_part,eco,0.000,0.00,0.000,,0,9906.7,release-1.1-layout.rst
+release-1.1-chains-on-tree,fkns,eco,0.000,0.00,0.000,,0,3611.6,release-1.1-layout.rst
+release-1.1-flop-threshold,fkns_part,eco,0.000,0.00,0.000,,0,9938.6,release-1.1-layout.rst
+release-1.1-port-budgets,fkns_part,eco,0.000,0.00,0.000,,0,9907.4,release-1.1-layout.rst
+release-1.1-port-budgets,fkns,eco,0.000,0.00,0.000,,0,3641.8,release-1.1-layout.rst
+release-1.1-separate-pin-tree,fkns,eco,0.000,0.00,0.000,,0,3753.7,release-1.1-layout.rst
+release-1.1-sram-clock-raised,fkns_part,eco,0.000,0.00,0.000,,0,9909.4,release-1.1-layout.rst
+release-1.1-sram-clock-raised,fkns,eco,0.000,0.00,0.000,,0,3728.5,release-1.1-layout.rst
+release-1.1-sram-latency-skew,fkns_part,eco,0.000,0.00,0.000,,0,10071.4,release-1.1-layout.rst
+release-1.1-sram-latency-skew,fkns,eco,0.000,0.00,0.000,,0,3705.5,release-1.1-layout.rst
+release-1.1-slew-50,fkns_part,eco,0.000,0.00,0.000,,0,9885.4,release-1.1-layout.rst
+release-1.1-slew-50,fkns,eco,0.000,0.00,0.000,,0,3688.7,release-1.1-layout.rst
+release-1.1-signoff,fkns_part,sign-off (extracted),0.030,,0.012,,0,9885.4,release-1.1.rst

@@ -4,34 +4,34 @@ fkns,bench_power_from_ns,41148
 fkns,bench_power_to_ns,66201
 fkns,bench_samples_per_kcycle,2461
 fkns,bench_tile_interval,1664
-fkns,cell_area_um2,3763.9
+fkns,cell_area_um2,3688.45
 fkns,core_area_um2,185924
 fkns,die_area_um2,187091
 fkns,excepted_endpoints,608
 fkns,exceptions,16
-fkns,hold_slack_ns,0.013242
+fkns,hold_slack_ns,0.014771
 fkns,max_delays_ns,0.941
 fkns,multicycles,11
 fkns,period_ns,0.941
 fkns,power_mw,208.888
-fkns,setup_slack_ns,0.006704
-fkns,synth_cells,18137
+fkns,setup_slack_ns,0.006792
+fkns,synth_cells,17974
 fkns,timed_endpoints,36203
-fkns,wire_length_um,340646
+fkns,wire_length_um,345711
 fkns_part,bench_cycles,76722
 fkns_part,bench_power_from_ns,41148
 fkns_part,bench_power_to_ns,66201
 fkns_part,bench_samples_per_kcycle,2461
 fkns_part,bench_tile_interval,1664
-fkns_part,cell_area_um2,10060.1
+fkns_part,cell_area_um2,9885.39
 fkns_part,core_area_um2,33733.2
 fkns_part,die_area_um2,34131.1
 fkns_part,excepted_endpoints,0
 fkns_part,exceptions,6
-fkns_part,hold_slack_ns,0.012037
+fkns_part,hold_slack_ns,0.011986
 fkns_part,period_ns,0.941
-fkns_part,power_mw,46.8901
-fkns_part,setup_slack_ns,0.037248
+fkns_part,power_mw,46.7533
+fkns_part,setup_slack_ns,0.029989
 fkns_part,synth_cells,57849
 fkns_part,timed_endpoints,78316
-fkns_part,wire_length_um,446688
+fkns_part,wire_length_um,447357
