@@ -308,7 +308,84 @@ following table.
      - Model noise tests at both tile edges with the guidance of each. The
        noise run at 32 uses the guidance at 32.
 
-3 Status of coverage
+3 Release 1.1
+=============
+
+The plan of release 1.1 (scan order after the clock tree, functional hold by
+class, the clock contract and the targets against release 1.0) was reviewed
+against the statement of work, the architecture and the project as released,
+by reading only: the scan, clock tree and placement scripts, the
+constraints, the specification and integration notes, the release build's
+logs and the kit's sequential timing tables. Three serious faults were shown,
+and the targets were made binding. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan bounded the top's insertion delay only from above, but the
+       chip balances its registers to it. A tree that came down from 785 ps
+       to 550 ps at SS would move the reference of every port budget 235 ps
+       earlier, so the chip's hold would fail while the block's own sign-off
+       passed.
+     - serious
+     - The top's insertion delay stays within 15 ps of release 1.0's at each
+       corner, each partition pin leads by the partition's own insertion
+       delay at each corner, and a saving in tree delay is kept as common
+       delay at the root (Veranda-FKNS specification, section 9).
+     - The insertion-delay table of the integration notes (section 2.1) at
+       SS, TT and FF against release 1.0's, from the sign-off runs of release
+       1.1; ``make clock-tree``.
+   * - H2
+     - The functional classes left out the largest cause, the port
+       registers: a minimum input delay of 0 against the mean arrival, with
+       the capture clock derated late over its whole latency. About 360
+       registered partition inputs at three buffers each match the
+       partition's 1,135 data-input and port buffers, and no tree change
+       reaches them.
+     - serious
+     - Port and cross-boundary classes are counted on their own. The
+       partition's minimum input delays carry the top's launch where flat
+       timing proves it (Veranda-FKNS specification, section 9), and the
+       top's budgets stay.
+     - ``make hold-classes`` on both levels before and after (run records
+       Hold buffer classes of release 1.0 and Hold buffers after the clock
+       tree); flat timing across both levels in every mode and corner.
+   * - H3
+     - Chains stitched again in tree order could end far from their pins and
+       bring back the slew failure at ``scan_out``. A depth-first quarter of
+       the tree can end about 180 um from the partition's scan pins, and the
+       stitching procedure deletes the port buffer and creates a gate of the
+       same name when run on a stitched database.
+     - serious
+     - Each chain takes the leaves in a sector around its own pins and is
+       walked from ``scan_in`` to ``scan_out``; the existing gate is
+       reconnected to the new last flop, the port buffer stays at its pin,
+       and the new links are buffered in the clock tree stage (Veranda-FKNS
+       specification, section 11.1).
+     - Sign-off's slew check at both levels, with the partition's new views
+       at the top; the scan flush of every chain of both final netlists; the
+       chain order view read back against the hand-off netlist.
+   * - H4
+     - The targets were too kind or unreachable: counts rounded up, a
+       partition total of 60% that let functional buffers grow, a count that
+       fewer but larger delay cells would pass, and a power target that a
+       change in how the SRAMs are counted could meet.
+     - minor
+     - Binding integers (543, 387, 2,029, 2,608), no growth in any other
+       class, a lower cell area of hold buffers, and logic power 1% below
+       release 1.0's, sign-off's power less its macro power (16.48 mW a
+       partition, 74.05 mW for the block).
+     - The release targets table of the README, from ``make hold-classes``
+       and the sign-off runs of release 1.1.
+
+4 Status of coverage
 ====================
 
 The design is built at a tile edge of 32, and every test below runs at 32.

@@ -12,8 +12,8 @@ synthesis against its own wire estimate, with no margin, and the clock tree
 stage's repair had already closed them after placement in every routed run.
 The placement stage of both levels now ends with setup repair on placed
 wires, after the report of the unrepaired design, which is kept as
-``place_unrepaired``. Both levels were placed in ``build/lead2`` from commit
-7a935d2 with this change (``make place`` and ``make top-place``).
+``place_unrepaired``. Both levels were placed in a separate build folder from
+commit 7a935d2 with this change (``make place`` and ``make top-place``).
 
 The following table gives setup at SS after placement.
 

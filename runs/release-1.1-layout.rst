@@ -54,7 +54,7 @@ stitched again on the tree         6             336              788
 =================================  ============  ===============  ===========
 
 On the full flow the scan-in class fell from 2,713 to 17 in the partition
-and from 1,938 to 29 at the top, and stands at 12 and 94 in the final
+and from 1,938 to 29 at the top, and stands at 12 and 92 in the final
 layouts (section 8). The scan flush passes on all 20 chains of both final
 netlists (``make scan``), and the chain order is a hand-off view.
 
@@ -104,7 +104,7 @@ the layouts below. The buffers that the profile data no longer need inside each
 partition partly return at the top, whose timing against the partition's
 views sees the higher hold requirement at ``prof_in_data`` without the
 credit for the common clock path that flat timing gives: the top's
-partition-port class holds 602 of them in the final layout.
+partition-port class holds 629 of them in the final layout.
 
 4. Clock trees
 ==============
@@ -208,16 +208,24 @@ and ``capture`` at SS::
 Flat timing refers the port budgets to the register nearest the mean
 arrival as it finds it with the real partitions in place, and it picked
 another register than the top's own run, whose slack on the same path was
-+7.9 ps. The skid registers of the input stream were clocked about 30 ps
-before that mean, with 132 ps of setup on their own paths out and 66 ps of
-hold at FF, so they are now clocked one buffer later (``flow/fkns/cts.tcl``).
-The next run of the top then missed 4.6 ps from ``out_ready`` to the egress's
-``out_data`` registers in sign-off, which the flow's own timing had met with
-5 ps to spare. The top's ECO stage now keeps 20 ps of setup in hand (the
-partition's keeps 5 ps); flat timing then passed in every mode and corner
-with setup +0.0095 ns and hold +0.012 ns, and sign-off passed. The margin and
-the later skid registers cost the top 392 hold buffers, most of them at the
-input and output stream ports (port registers 223 to 490) and on logic.
++7.9 ps. The skid registers of the input stream had 132 ps of setup on their own
+paths out and 66 ps of hold at FF, so they were clocked one BUFx4 later
+(``flow/fkns/cts.tcl``). The next run of the top then missed 4.6 ps from
+``out_ready`` to the egress's ``out_data`` registers in sign-off, which the
+flow's own timing had met with 5 ps to spare, and the top's ECO stage now
+keeps 20 ps of setup in hand (the partition's keeps 5 ps). Flat timing then
+passed, but sign-off's clock check found the skid registers, which are port
+registers, 51.4 ps after the mean arrival against its limit of 47.05 ps (5%
+of the period)::
+
+  fail port_skew/func/SS/clk: 0.051407 ns (at most 0.04705),
+    u_ingress.skid_entry[0][6]$_DFFE_PP_/CLK at 0.8601, mean 0.8086
+
+They are now one BUFx2 later (about 20 ps at SS), and sign-off's clock,
+slack and electrical checks and flat timing in every mode and corner pass
+(setup +0.0073 ns, hold +0.012 ns). The margin and the later skid registers
+cost the top 264 hold buffers, most of them at the input and output stream
+ports (port registers 223 to 465) and on logic.
 
 8. Final layouts
 ================
@@ -229,15 +237,15 @@ table (``make hold-classes``), with release 1.0's.
 Cause                            fkns_part   fkns_part   fkns        fkns
                                  1.0         1.1         1.0         1.1
 ===============================  ==========  ==========  ==========  ==========
-scan-in link                     2,713       12          1,938       94
-port register                    774         554         372         490
-partition port                   -           -           270         981
+scan-in link                     2,713       12          1,938       92
+port register                    774         554         372         465
+partition port                   -           -           270         816
 data input, parted higher        16          29          0           2
-logic ahead of a data input      443         421         1,355       1,090
-SRAM pin                         112         244         78          365
-total                            4,058       1,260       4,013       3,022
-cell area (um2)                  256.78      75.54       260.22      200.43
+logic ahead of a data input      443         421         1,355       1,147
+SRAM pin                         112         244         78          372
+total                            4,058       1,260       4,013       2,894
+cell area (um2)                  256.78      75.54       260.22      191.14
 ===============================  ==========  ==========  ==========  ==========
 
-In the block the hold buffers fall from 20,245 to 8,062. The sign-off
+In the block the hold buffers fall from 20,245 to 7,934. The sign-off
 figures of the final layouts are in ``runs/release-1.1.rst``.

@@ -12,8 +12,8 @@ derates, 28 ps uncertainty, ideal clocks, no timing repair in the placement
 stage). Every round kept all twelve testbench runs and the unit tests passing.
 
 The following table gives the worst and total setup slack after placement.
-Rounds 4 and 5 were placed in ``build/lead`` with the flow scripts of the
-working tree at the time, which moved the profile pins (see the top route
+Rounds 4 and 5 were placed in a separate build folder with the flow scripts of
+the working tree at the time, which moved the profile pins (see the top route
 record).
 
 =====  ===========================================  ==============  ===============

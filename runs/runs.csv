@@ -65,3 +65,6 @@ release-1.1-sram-latency-skew,fkns,eco,0.000,0.00,0.000,,0,3705.5,release-1.1-la
 release-1.1-slew-50,fkns_part,eco,0.000,0.00,0.000,,0,9885.4,release-1.1-layout.rst
 release-1.1-slew-50,fkns,eco,0.000,0.00,0.000,,0,3688.7,release-1.1-layout.rst
 release-1.1-signoff,fkns_part,sign-off (extracted),0.030,,0.012,,0,9885.4,release-1.1.rst
+release-1.1,fkns_part,sign-off (extracted),0.030,,0.012,,0,9885.4,release-1.1.rst
+release-1.1,fkns,sign-off (extracted),0.007,,0.015,,0,3688.4,release-1.1.rst
+release-1.1-flat-timing,fkns with fkns_part,flat (extracted),0.007,,0.012,,,,release-1.1.rst
