@@ -20,13 +20,25 @@ The block is built at a tile edge (``TILE_EDGE``) of 32, which the
 Veranda-FKNS specification, section 5.6, describes. The ports, registers,
 clocks, modes, resets, budgets and the supply scheme are the same at both
 edges, and only the beat counts of a tile differ at the ports (Veranda-FKNS
-interface, section 1.1). The figures of this document come from the layouts
-of both levels at 32, built from the content of commit e62a378, and from the
-sign-off runs on those layouts (Whole sign-off at tile edge 32, sections 1 and
-2). Release 1.0 is the content of commit 7814cb9: one ``make signoff`` under
-the release bars on a clean checkout of it rebuilt both levels byte for byte
-to the same netlists and DEFs and gave SIGNOFF PASS at both levels (Release
-1.0, section 1), with the same figures.
+interface, section 1.1). The figures of this document come from the release
+1.1 layouts of both levels at 32, built from commit 1f349e1 content, and from
+the sign-off runs on them (Release 1.1). Release 1.1 changes the layout and
+the partition's minimum input delays, which now carry the top's measured
+launch (section 2.2). The scan chains are stitched again on the built clock
+tree (section 6.1), and the clock trees of both levels aim at 50 ps of slew.
+The top clocks its profile stage three buffers and its input stream's skid
+registers one buffer later than its other registers (Veranda-FKNS
+specification, section 9).
+The RTL, the testbench, the outline and the constraints of ``fkns`` are those
+of release 1.0, but the top's pins stand at new positions (section 1.2).
+
+Release 1.0's figures are given beside the new ones where they changed. They
+come from the layouts of commit e62a378 content and the sign-off runs on them
+(Whole sign-off at tile edge 32, sections 1 and 2). Release 1.0 is the content
+of commit 7814cb9: one ``make signoff`` under the release bars on a clean
+checkout of it rebuilt both levels byte for byte to the same netlists and DEFs
+and gave SIGNOFF PASS at both levels (Release 1.0, section 1), with the same
+figures.
 
 1 Outline and pins
 ==================
@@ -43,12 +55,14 @@ section 8.1). The block routes signals on M1 to M7, and M8 and M9 carry power
 only. Its LEF obstructs M1 to M9 over the whole outline, so the chip routes
 nothing across the block.
 
-The outline is given in the following table, from the final layouts at 32
-(commit e62a378 content), whose sizes are derived in the Veranda-FKNS
-specification, section 8.3. The cells are counted without taps, fillers,
-decaps and macros, and agree with the specification, section 2.3. The counts
-of cells and registers are also those of the whole sign-off run of the
-partition and the sign-off runs of the top.
+The outline is given in the following table, from the release 1.1 layouts,
+whose sizes are derived in the Veranda-FKNS specification, section 8.3. The
+outline, the partitions and the SRAMs stand where they stood in release 1.0.
+The cells are counted without taps, fillers, decaps and macros. The counts of
+cells and registers are also those of the sign-off runs of both levels
+(Release 1.1). Release 1.0 had 65,795 cells per partition and 25,209 in the
+top, 288,389 in all, and the fewer cells of release 1.1 are mostly hold
+buffers (Veranda-FKNS specification, section 2.2).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -84,7 +98,7 @@ partition and the sign-off runs of the top.
        in R0
      - top, final DEF
    * - cells after layout
-     - 65,795 per partition, 25,209 in the top, 288,389 in all
+     - 62,750 per partition, 24,112 in the top, 275,112 in all
      - both, final netlists
    * - registers
      - 12,476 per partition, 4,955 in the top
@@ -98,10 +112,10 @@ stand on M5 on the south and north edges and on M4 on the west edge, and no pin
 stands on the east edge.
 
 The pin groups of ``fkns`` are placed as given in the following table, from
-the hand-off LEF of the final top at 32 (``make handoff`` on the layouts of
-commit e62a378 content, section 8.2), which agrees with the top's final DEF.
-Positions are pin centres along the edge, from the die's lower left corner,
-and every pin is 0.024 um wide and 0.084 um deep at the die edge.
+the hand-off LEF of the release 1.1 top (``make handoff`` on the release 1.1
+layouts, section 8.2), which agrees with the top's final DEF. Positions are
+pin centres along the edge, from the die's lower left corner, and every pin
+is 0.024 um wide and 0.084 um deep at the die edge.
 
 .. list-table:: Top-level pin positions
    :header-rows: 1
@@ -118,19 +132,26 @@ and every pin is 0.024 um wide and 0.084 um deep at the die edge.
    * - input stream
      - south
      - M5
-     - x = 474.78 to 482.94
+     - x = 480.83 to 488.99
    * - output stream
      - north
      - M5
-     - x = 444.25 to 452.41
+     - x = 444.54 to 452.70
    * - APB with ``pclk`` and ``presetn``
      - west
      - M4
-     - y = 44.60 to 52.86
+     - y = 45.56 to 53.82
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west
      - M4
-     - y = 52.96 to 56.99
+     - y = 53.92 to 57.95
+
+The top's pin placer sets each group within its region of the edge, and on
+the release 1.1 database it put three groups at new offsets. Each group has
+kept its order and pitch. Against release 1.0 the input stream stands
+6.048 um further east, the output stream 0.288 um further east and the west
+group 0.960 um further north. ``clk`` has not moved, and the partition's pins
+are those of release 1.0.
 
 The partition's own pins face its neighbors within the top: clock, reset, load
 stream, control, status and test on its south edge (M5), the unload stream on
@@ -219,68 +240,170 @@ the jitter of the clocks at the pins must stay within that uncertainty.
      - west
      - the APB slave and its synchronizers, and scan chain 19
 
-Each partition's pin gets an arrival earlier than the top's registers by the
-partition's own insertion delay, so that the registers of both levels are
-aligned (Veranda-FKNS specification, section 9). The chip therefore sees one
-insertion delay for ``clk``, that of the top's registers.
+Each partition's pin should receive the clock earlier than the top's
+registers by the partition's own insertion delay, so that the registers of
+both levels are aligned (Veranda-FKNS specification, section 9). The chip
+therefore sees one insertion delay for ``clk``, that of the top's registers.
 
 The insertion delays, as the mean clock arrival at the registers after the
-pin, are given in the following table. They are the figures of the whole
-sign-off run of the partition and of the top's run of every check but the
-level below, both on the content of commit e62a378 (Whole sign-off at tile
-edge 32, sections 1 and 2, from each run's report). The top's other run gave
-the same figures. The corners are SS at 0.63 V and 100 C, TT at 0.70 V and
-25 C, and FF at 0.77 V and 0 C.
+pin, are given in the following table. The release 1.1 figures are those of
+the sign-off runs of both levels (Release 1.1, from each run's report). The
+release 1.0 figures are those of the whole sign-off run of the partition and
+of the top's run of every check but the level below, on the content of commit
+e62a378 (Whole sign-off at tile edge 32, sections 1 and 2). The corners are
+SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
 
 .. list-table:: Insertion delays
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 10 18 18 18
 
    * - Clock, level
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - Corner
+     - Release 1.0 (ps)
+     - Release 1.1 (ps)
+     - Change (ps)
    * - ``clk``, registers of ``fkns``
+     - SS
      - 785.0
+     - 807.3
+     - +22.3
+   * - ``clk``, registers of ``fkns``
+     - TT
      - 566.1
+     - 579.9
+     - +13.8
+   * - ``clk``, registers of ``fkns``
+     - FF
      - 441.1
+     - 450.3
+     - +9.2
    * - ``pclk``, registers of ``fkns``
+     - SS
      - 94.1
+     - 89.9
+     - -4.2
+   * - ``pclk``, registers of ``fkns``
+     - TT
      - 65.4
+     - 62.3
+     - -3.1
+   * - ``pclk``, registers of ``fkns``
+     - FF
      - 50.0
+     - 47.6
+     - -2.5
    * - ``clk``, registers of ``fkns_part`` after its own pin
+     - SS
      - 322.7
+     - 285.4
+     - -37.2
+   * - ``clk``, registers of ``fkns_part`` after its own pin
+     - TT
      - 226.4
+     - 200.5
+     - -25.9
+   * - ``clk``, registers of ``fkns_part`` after its own pin
+     - FF
      - 173.4
+     - 153.6
+     - -19.8
 
-Further clock figures are given in the following table. The skew and slew
-come from the same sign-off runs, and the pulse widths and pin loads from the
-top's hand-off timing view at SS (``make handoff`` on the layouts of commit
-e62a378 content, section 8.2). The pulse widths span the range of input
-transitions in the view.
+The top's insertion delay of ``clk`` is held within 15 ps of release 1.0's at
+each corner (Veranda-FKNS specification, section 9). Release 1.1 meets this at
+TT and FF but not at SS, where the top's registers are clocked 22.3 ps later
+than in release 1.0. The 522 flops of the profile stage and of the profile
+data registers before it, clocked three buffers later, raise the mean by 8.3
+ps at SS, and the 50 skid registers by 0.5 ps. The other 4,293 flops average
+798.4 ps, 13.4 ps later than release 1.0's mean. These shares come from the
+per-register arrivals of the clock tree report below. The chip must balance
+its registers to the release 1.1 figures of the table (section 2.2).
+
+How far each partition pin leads the top's registers is given in the
+following table, from the clock tree report of the release 1.1 layouts with
+the parasitics of their sign-off runs (``make clock-tree
+CLOCK_PARASITICS=signoff``). Its mean arrivals agree with the sign-off figures
+above within 0.1 ps. The last column is that of release 1.0 (Clock trees of
+release 1.0, section 3).
+
+.. list-table:: Partition pins against the top's registers
+   :header-rows: 1
+   :widths: 10 20 20 20 15 15
+
+   * - Corner
+     - Pin arrival (ps)
+     - Lead of the pins on the top's registers (ps)
+     - Partition's insertion delay (ps)
+     - Partition's registers late by (ps)
+     - Late by in release 1.0 (ps)
+   * - SS
+     - 546.4 to 554.1
+     - 253.1 to 260.9
+     - 285.4
+     - 24.5 to 32.3
+     - 27.1 to 31.6
+   * - TT
+     - 395.9 to 400.2
+     - 179.7 to 184.1
+     - 200.5
+     - 16.5 to 20.8
+     - 17.5 to 21.8
+   * - FF
+     - 310.1 to 314.4
+     - 136.0 to 140.3
+     - 153.6
+     - 13.4 to 17.6
+     - 12.6 to 20.1
+
+The pins lead by 8 to 12% less than the partition's insertion delay, so the
+partitions' registers are clocked 13 to 32 ps after the top's, as in release
+1.0. Flat timing of both levels in the release run absorbs this (Release
+1.1). Its paths across the partitions' edges keep at least 135.9 ps of setup
+slack at SS and 41.3 ps of hold slack at FF in every mode.
+
+Further clock figures are given in the following table, beside those of
+release 1.0. The skew and slew come from the clock check of the same sign-off
+runs, and the pulse widths and pin loads from the top's hand-off timing view
+at SS (``make handoff`` in the release run, section 8.2). The pulse widths
+span the range of input transitions in the view.
 
 .. list-table:: Clock pins
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
    * - Figure
      - ``clk``
      - ``pclk``
+     - ``clk``, release 1.0
+     - ``pclk``, release 1.0
    * - shortest high phase at SS
+     - 202 to 205 ps
+     - 65 to 69 ps
      - 194 to 197 ps
      - 66 to 69 ps
    * - shortest low phase at SS
+     - 226 to 233 ps
+     - 66 to 74 ps
      - 220 to 227 ps
      - 67 to 74 ps
    * - pin load at SS
+     - 10.54 fF
+     - 7.34 fF
      - 9.59 fF
      - 7.46 fF
    * - skew at the top's port registers at SS, ``func``
+     - 45.0 ps
+     - 1.5 ps
      - 14.9 ps
      - 0.7 ps
    * - clock slew at TT, top and partition
+     - 34.7 ps and 36.4 ps
+     -
      - 30.0 ps and 32.1 ps
      -
+
+The skew at the top's port registers is held to 5% of the period, 47.05 ps,
+by sign-off. Its 45.0 ps at SS is set by the input stream's skid registers,
+which are port registers clocked one buffer later than the others.
 
 2.2 Budget reference
 --------------------
@@ -290,7 +413,9 @@ registers, not from the clock pin. The hand-off constraints name this reference
 as one register clock pin for each clock (``-reference_pin``), the one whose
 arrival is nearest the mean. The chip's registers that launch into the block or
 capture from it must therefore be balanced to the block's insertion delay of
-section 2.1 for the budgets to hold.
+section 2.1 for the budgets to hold. The partition's own minimum input delays
+stand for launches inside the block, by the top or a neighbouring partition,
+so they ask nothing of the chip (Veranda-FKNS specification, section 9).
 
 3 Resets
 ========
@@ -478,33 +603,85 @@ inverts at every stage.
      - ``pclk``
      - the ``pclk`` chain of the top
 
+The chains are first stitched by location after the first global placement.
+Once the clock tree is built, and before hold repair, the chains of each clock
+are stitched again in the order of a depth-first walk of the tree, so that
+consecutive flops share a leaf or hang from sibling leaves (Veranda-FKNS
+specification, section 11.1). The ports, the clock and the length of every
+chain are those of release 1.0, but the order of the flops within the chains
+is new, so test patterns must be generated from the release 1.1 netlists or
+chain order files.
+
 The chain lengths are given in the following table, from the scan flush of
-both final netlists at 32 (``make scan`` on the layouts of commit e62a378
-content, Whole sign-off at tile edge 32, section 3), which flushed all 20
-chains.
+both final netlists in the release run (``make scan``, Release 1.1), which
+flushed all 20 chains, and from the chain order files of the hand-off in the
+same run (section 8.2), whose rows agree with the flush for every chain.
 
 .. list-table:: Chain lengths
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 38 18 32 12
 
    * - Chains
      - Flops each
+     - Rows each in the chain order file
      - Count
    * - ``scan_in[15:0]`` through the partitions
      - 3,119
+     - 3,119 (``fkns_part_chains.tsv``, chains 0 to 3)
      - 16
    * - ``scan_in[16]`` in the top
      - 1,621
+     - 1,621 (``fkns_chains.tsv``)
      - 1
    * - ``scan_in[18:17]`` in the top
      - 1,622
+     - 1,622 (``fkns_chains.tsv``)
      - 2
    * - ``scan_in[19]`` in the top
      - 90
+     - 90 (``fkns_chains.tsv``)
      - 1
 
 The longest chain sets the shift length, which is 3,119 cycles of ``clk`` at
 10 ns, or 31.19 us.
+
+The order of the flops in each chain is handed off in ``LEVEL_chains.tsv``
+(section 8.1), with one row for every scan flop of the level itself. The
+partition's file holds its chains 0 to 3. The top's file holds chains 16 to
+19 only, because chains 0 to 15 contain no flop of the top. The flop at
+position n of chain i in ``u_partp`` is at position n of the top's chain
+4p+i. The first line of the file names the script that generated it, the
+second names the columns, and each row is tab-separated with the columns
+given in the following table.
+
+.. list-table:: Chain order file
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - index i of the level's ``scan_in[i]`` and ``scan_out[i]``
+   * - ``position``
+     - place of the flop in its chain, 0 for the flop that ``scan_in``
+       reaches first
+   * - ``instance``
+     - instance name of the flop in the level's netlist, without the escape
+       character of a Verilog escaped name
+   * - ``clock``
+     - port of the level that clocks the flop (``clk`` or ``pclk``)
+
+The file is written in a hand-off session from the final database. Each chain
+is traced from its ``scan_in`` port through the ``SI`` pin and the ``QN``
+output of every scan flop, past the buffers and inverters that repair put on
+the links, to the AND gate that drives ``scan_out``. A chain that reaches
+anything else, or more than one scan element from one link, stops the
+session. The readback traces the chains again in the hand-off netlist, with
+the partition's netlist below the top, and fails unless the file has the
+traced chains and lengths and every row equals the traced one in position,
+instance and clock. It also fails unless the chains of one clock differ in
+length by at most one flop. The ``pclk`` chain of the top holds all 90
+``pclk`` flops and is therefore shorter than the others.
 
 6.2 Memory test over APB
 ------------------------
@@ -625,38 +802,118 @@ the peak workload. The block's share of that limit is 1.9% for the top and
 0.5% for a partition at 1.0 times load (Veranda-FKNS specification, section
 10), so the chip's own drop up to the bumps is not counted in these figures.
 
-The power of the peak workload and the drop of each level are given in the
-following table, from the whole sign-off run of the partition and the top's
-run with the level below, both on the content of commit e62a378 (Whole
-sign-off at tile edge 32, sections 1 and 2). The top's run of every other
-check counted each partition at no power, because it was made without the
-level below, so its power and drop are not used here. Power is at SS in
-``func`` mode over the testbench's workload run. The SRAMs count at the
-specification's 2.0 mW per 256x128 and 3.5 mW per 256x256, 55 mW for all 26,
-so every figure of the table is an estimate (section 9).
+The power of the peak workload is given in the following table, from the
+sign-off runs of both levels in release 1.1 (Release 1.1) and, for release
+1.0, from the whole sign-off run of the partition and the top's run with the
+level below, both on the content of commit e62a378 (Whole sign-off at tile
+edge 32, sections 1 and 2). Power is at SS in ``func`` mode over the
+testbench's workload run. Each SRAM counts at the power that the kit's SRAM
+Liberty gives it, which is mostly the clock pin's energy at every edge, plus
+the specification's 2.0 mW per 256x128 and 3.5 mW per 256x256. That is about
+5.0 mW per 256x128 and 6.6 mW per 256x256 (Veranda-FKNS specification,
+section 10). The power and drop figures include it. The Liberty's energy and
+the specification's figure both stand for an access every cycle, so the
+figures are pessimistic by the Liberty's share, 18.2 mW of a partition's
+power and 79.1 mW of the block's in both releases, and they are estimates
+(section 9).
 
-.. list-table:: Power and drop
+The logic is sign-off's ``power_mw`` less its ``macro_power_mw``, and it is
+also the sum of the clock, sequential and combinational groups. The top's run
+counts each partition with the power of the partition's own run, so its
+``power_mw`` is the block's. The top's own row is that figure less four
+partitions, and its own logic is the top's ``power_mw`` less its
+``macro_power_mw``. The block's logic is four times the partition's and the
+top's own.
+
+.. list-table:: Power
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 12 12 12 12 12 12
 
-   * - Figure
-     - VDD
-     - VSS
-   * - power of ``fkns`` with its four partitions
-     - 208.9 mW
-     -
-   * - power of one ``fkns_part``
-     - 46.89 mW
-     -
-   * - drop of ``fkns_part`` alone, 1.0 times load
+   * - Level, release
+     - Total (mW)
+     - SRAMs (mW)
+     - Logic (mW)
+     - Clock (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+   * - ``fkns_part``, 1.0
+     - 46.89
+     - 30.23
+     - 16.66
+     - 3.14
+     - 8.01
+     - 5.51
+   * - ``fkns_part``, 1.1
+     - 46.75
+     - 30.23
+     - 16.52
+     - 3.01
+     - 8.03
+     - 5.48
+   * - top's own, 1.0
+     - 21.33
+     - 13.15
+     - 8.17
+     - 2.26
+     - 3.86
+     - 2.05
+   * - top's own, 1.1
+     - 21.39
+     - 13.16
+     - 8.23
+     - 2.31
+     - 3.87
+     - 2.05
+   * - ``fkns`` with its four partitions, 1.0
+     - 208.89
+     - 134.09
+     - 74.80
+     - 14.83
+     - 35.89
+     - 24.08
+   * - ``fkns`` with its four partitions, 1.1
+     - 208.40
+     - 134.09
+     - 74.31
+     - 14.35
+     - 36.00
+     - 23.97
+
+The block's logic is 0.48 mW (0.6%) lower than in release 1.0. Each
+partition's logic is 0.14 mW lower, 0.13 mW of it in the clock tree, and the
+top's own logic draws 0.06 mW more.
+
+The static drop of each level alone at 1.0 times load is given in the
+following table, from the drop check of the same runs. The top's drop is that
+of its grid with each partition drawing its current as one node.
+
+.. list-table:: Drop
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Level
+     - VDD, 1.0
+     - VDD, 1.1
+     - VSS, 1.0
+     - VSS, 1.1
+   * - ``fkns_part`` alone
      - 0.81 mV (0.129%)
+     - 1.03 mV (0.164%)
      - 0.91 mV (0.144%)
-   * - drop of ``fkns`` alone, 1.0 times load, worst at ``u_part3``
+     - 1.80 mV (0.286%)
+   * - ``fkns`` alone, worst at ``u_part3``
      - 7.77 mV (1.234%)
+     - 7.75 mV (1.230%)
      - 7.53 mV (1.195%)
+     - 7.50 mV (1.191%)
 
+Both levels stay within their shares. The partition's drop rose in release
+1.1, most on VSS, whose worst point now lies at the clock buffer
+``clkbuf_2_3_0_clk`` at (132.246, 106.92) um in the partition.
 The drop at each partition instance at 1.25 times load, with the drops of
 both levels added, is given in the Veranda-FKNS specification, section 10.
+Its worst is 1.318% of the supply, on VSS at ``u_part1``, against 1.145% in
+release 1.0 and the limit of 3%.
 
 8 Hand-off views
 ================
@@ -693,6 +950,9 @@ committed.
      - final netlist without taps, fillers and decaps
    * - ``LEVEL_pg.v``
      - final netlist with every cell and its ``VDD`` and ``VSS``
+   * - ``LEVEL_chains.tsv``
+     - order of the level's own scan flops in each chain, with the clock of
+       each flop (section 6.1)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - constraints of each mode as the timer writes them, with propagated
        clocks, the budgets against their reference pins, and the units in the
@@ -716,37 +976,39 @@ folder, for example::
 
    make handoff HANDOFF_SOURCE=/path/to/build HANDOFF_DIR=/path/to/handoff
 
-The target fails when a view is missing, empty or cannot be read back. A
-script checks that every file is present and not empty, that each constraint
-file sources no file, reads no environment and names no absolute path, and
-that KLayout reads each GDS and finds its top cell, with the partition placed
-in the top. Fresh timer sessions then read the views back, one for each corner
-and mode. Each reads the LEF, the timing view and SPEF of its corner, the
-netlist and the constraints of its mode, and fails unless the LEF holds one
+The target fails when a view is missing, empty or cannot be read back. A script
+checks that every file is present and not empty, that each constraint file
+sources no file, reads no environment and names no absolute path, and that
+KLayout reads each GDS and finds its top cell, with the partition placed in the
+top. It also checks the chain order against the chains traced in the netlist
+(section 6.1). Fresh timer sessions then read the views back, one for each
+corner and mode. Each reads the LEF, the timing view and SPEF of its corner,
+the netlist and the constraints of its mode, and fails unless the LEF holds one
 block with ``VDD``, ``VSS`` and obstructions, the timing view's pins and the
 LEF's signal pins equal the netlist's ports, every loaded net has parasitics,
 the clocks are those of the level, and no port or endpoint is left untimed. One
 more session links the netlist with supplies and fails unless every supply pin
 of every cell is on the net of its name. ``make handoff-negative`` spoils one
 view at a time in copies of the partition's views and passes only when each of
-the 18 spoiled copies fails for its reason. The copies have a missing timing
+the 19 spoiled copies fails for its reason. The copies have a missing timing
 view, an empty SPEF, constraint files that source another file or name an
-absolute path, a GDS with a renamed top cell, a GDS, timing view, LEF,
-netlist, SPEF, constraint file and netlist with supplies each cut short, a LEF
-without its power pin, a LEF and a timing view each with a renamed pin, a SPEF
-with one net left out, a constraint file with an extra clock, and a netlist
-with supplies whose VDD pins are joined to VSS.
+absolute path, a GDS with a renamed top cell, a GDS, timing view, LEF, netlist,
+SPEF, constraint file and netlist with supplies each cut short, a LEF without
+its power pin, a LEF and a timing view each with a renamed pin, a SPEF with one
+net left out, a constraint file with an extra clock, a netlist with supplies
+whose VDD pins are joined to VSS, and a chain order with two neighbouring rows
+exchanged.
 
-``make handoff THREADS=2`` on the final databases of both levels at 32 took
-71 s from an empty hand-off folder on two threads, and every readback passed.
-Its manifests name commit 7ffc7fc with a clean tree, whose layout inputs are
-those of commit e62a378. The worst slacks that its readback sessions saw are
-given in the following table, beside those of the sign-off runs of section
-2.1.
+``make handoff`` in the release run built both levels' views from the
+release 1.1 layouts, and every readback passed (Release 1.1). Its manifests
+name commit e6e2a49 with a clean tree, whose layout inputs are those of
+commit 1f349e1. The worst slacks that the readback sessions saw are given in
+the following table, beside those of the sign-off runs of section 2.1 and of
+the release 1.0 readback.
 
 .. list-table:: Readback slack
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 19 19 19 19
 
    * - Level, ``func`` mode
      - Setup at SS, readback
@@ -754,15 +1016,75 @@ given in the following table, beside those of the sign-off runs of section
      - Hold at FF, readback
      - Hold at FF, sign-off
    * - ``fkns_part``
+     - 8.6 ps
+     - 30.0 ps
+     - 13.0 ps
+     - 12.0 ps
+   * - ``fkns``
+     - 13.3 ps
+     - 6.8 ps
+     - 15.2 ps
+     - 14.8 ps
+   * - ``fkns_part``, release 1.0
      - 24.2 ps
      - 37.2 ps
      - 12.3 ps
      - 12.0 ps
-   * - ``fkns``
+   * - ``fkns``, release 1.0
      - 5.8 ps
      - 6.7 ps
      - 14.0 ps
      - 13.2 ps
+
+8.3 Parasitics for chip timing
+------------------------------
+
+The hand-off SPEF of each corner is the router's extraction of the final
+database, and the timing views were written with it. Sign-off extracts the
+same layout on its own with OpenROAD's extractor and the same rules file, and
+that extraction is not part of the hand-off. The chip should time each level
+with its hand-off SPEF together with the hand-off netlist and constraints, or
+with the timing views, and should not mix either with another extraction of
+the block. The views and the SPEF then hold one extraction, and the port
+budgets of the constraints refer to a register chosen under that extraction.
+In release 1.0 the setup slack at SS with these files was lower than
+sign-off's at both levels, so timing from them erred on the safe side of the
+sign-off figures. In release 1.1 this holds in the partition (8.6 against
+30.0 ps) but not at the top, where the readback finds 13.3 ps and sign-off
+6.8 ps (section 8.2). Sign-off's worst path at the top runs from the input
+``out_ready`` to the egress, and its budget counts from the reference
+register. The difference at the top has not been analysed (section 10).
+
+The worst setup slack at SS in ``func`` mode of the release 1.0 views is given
+in the following table (run record Hand-off readback against sign-off
+timing).
+
+.. list-table:: Setup slack by parasitics and timer
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Sign-off
+     - Hand-off files, OpenROAD's timer
+     - Hand-off files, readback
+   * - ``fkns_part``
+     - 37.2 ps
+     - 30.9 ps
+     - 24.2 ps
+   * - ``fkns``
+     - 6.7 ps
+     - 5.9 ps
+     - 5.8 ps
+
+In the partition of release 1.0 the router's extraction holds 9.2% more
+capacitance than sign-off's (78.29 against 71.72 pF), mostly on short nets,
+which costs the worst paths 6.3 ps. The readback's timer also times the inputs
+of a gate that one signal reaches as switching together, which sign-off's
+timer does not. That costs two gates of the twiddle multipliers 8.4 and 8.3
+ps, and the readback 6.7 ps more. At the top, the hand-off constraints refer
+the port budgets to another register than sign-off's, whose clock arrives 2.6
+ps later. That outweighs the 1.9 ps that the router's extraction gives the
+top's worst input path.
 
 9 Estimates
 ===========
@@ -773,8 +1095,8 @@ them and are estimates:
 
 * the setup and hold slack of every path into or out of an SRAM, at every
   corner,
-* the power and drop figures of section 7.2, whose SRAM share is the
-  specification's figure and not the views',
+* the power and drop figures of section 7.2, whose SRAM share adds the
+  specification's figure to the kit Liberty's power for the same accesses,
 * the DRC and LVS results of the GDS, which see the SRAMs as empty cells.
 
 10 Open items
@@ -782,13 +1104,17 @@ them and are estimates:
 
 The following items are open:
 
-* The SPEF and timing views come from the router's extraction, and sign-off
-  extracts on its own with OpenROAD's extractor and the same rules. The
-  readback saw the worst setup at SS 13.0 ps tighter in the partition and
-  0.9 ps tighter in the top than sign-off did (section 8.2). At a tile edge of
-  64 the same kind of difference was traced mostly to the extraction, with
-  the hand-off's parasitics the more pessimistic. The difference at 32 has not
-  been examined.
+* The top's insertion delay of ``clk`` at SS is 22.3 ps later than release
+  1.0's, beyond the 15 ps that the Veranda-FKNS specification, section 9,
+  allows (section 2.1). It is within 15 ps at TT and FF.
+* The router's extraction and sign-off's differ by 9.1% in the partition's
+  capacitance in release 1.1 (78.82 against 72.23 pF) and by 9.2% in release
+  1.0 (section 8.3). Neither has been checked against a third extraction, and
+  the hand-off does not contain sign-off's. Hold at FF and the other corners
+  and modes have not been compared between the two.
+* At the top of release 1.1 the hand-off files give 6.5 ps more setup slack
+  at SS than sign-off (section 8.3), so they do not err on the safe side
+  there. The cause has not been analysed.
 * The writer of the top's timing views notes that it leaves out exceptions
   given with ``-through`` or ``-to``. The top's constraints bound the paths
   between ``clk`` and ``pclk`` with such exceptions, so the views may be

@@ -248,10 +248,70 @@ and of the first synthesis at 32 (commit 30f9df9).
      - 71,194
      - 57,849
 
-Hold buffers at the SRAM inputs, about five per input, are expected to add
-about 4,100 cells in a partition and 2,700 at the top. They are placed in
-layout and are reported on their own line. The design is neither padded nor
-cut to meet an estimate.
+Hold buffers are placed in layout and are reported on their own line (section
+2.3). In release 1.0 the scan chains were stitched by location before the
+clock tree was built, and scan links between flip-flops on unrelated branches
+took two thirds of a partition's hold buffers and half of the top's. Most of
+the others delayed input ports and paths through logic, and few sat at the
+SRAM inputs. From release 1.1 the chains are stitched again on the built tree
+before hold repair (section 11.1), and the partition's minimum input delays
+carry the top's measured launch (section 9). The hold buffers of both
+releases are given by cause in the following table, from the run records
+Hold buffer classes of release 1.0 and Hold buffers after the clock tree. A
+chain from a port, or at the top from a partition pin, counts as a port
+register even where it ends on a scan link or a data input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cause
+     - ``fkns_part`` 1.0
+     - ``fkns_part`` 1.1
+     - ``fkns`` 1.0
+     - ``fkns`` 1.1
+   * - scan links
+     - 2,713
+     - 12
+     - 1,938
+     - 92
+   * - port registers
+     - 774
+     - 554
+     - 372
+     - 465
+   * - partition pins
+     -
+     -
+     - 270
+     - 816
+   * - flip-flop to flip-flop data inputs
+     - 16
+     - 29
+     - 0
+     - 2
+   * - chains that start or end at logic gates
+     - 443
+     - 421
+     - 1,355
+     - 1,147
+   * - SRAM inputs
+     - 112
+     - 244
+     - 78
+     - 372
+   * - hold buffers
+     - 4,058
+     - 1,260
+     - 4,013
+     - 2,894
+   * - cell area (um\ :sup:`2`)
+     - 256.78
+     - 75.54
+     - 260.22
+     - 191.14
+
+The design is neither padded nor cut to meet an estimate.
 
 2.3 Block size
 --------------
@@ -340,7 +400,11 @@ layout at 32, commit e62a378, counted by instance name).
      - 65,795
      - 25,209
 
-The block after layout is 4 x 65,795 + 25,209 = 288,389 cells.
+The block after layout is 4 x 65,795 + 25,209 = 288,389 cells in release
+1.0. In release 1.1 the hold buffers fall to 1,260 and 2,894 and the clock
+tree buffers to 421 and 681 (including 164 that clock the profile stage and
+the skid registers later), and the block after layout is 4 x 62,750 + 24,112
+= 275,112 cells (run record Release 1.1).
 
 The threshold-voltage mix of the first synthesis at 32 is given in the
 following table. The statement of work allows at most 25% SLVT cells.
@@ -1973,6 +2037,54 @@ cell behind ``fkns_clock_gate``, whose test enable is ``scan_en``. Sign-off time
 the top against the partitions' timing views, and the project's own script
 times both levels flat.
 
+The trees of both levels aim at 50 ps of slew at the registers. The top's
+insertion delay is the one that the chip balances its registers to, and it
+must stay within 15 ps of release 1.0's at each corner (785.0, 566.1 and
+441.1 ps at SS, TT and FF). A saving in tree delay is kept as common delay at
+the root. Release 1.1 gives 807.3, 579.9 and 450.3 ps, so it misses at SS by
+7.3 ps (run record Release 1.1). The top clocks its profile stage into ``u_part0`` and the profile data
+registers before it three buffers later than its other registers, about
+45 ps at FF, so that the profile broadcast leaves the top no earlier than it
+leaves a partition for its neighbour.
+
+A partition's minimum input delays are its own budgets. Each is 0, or, where
+the top's strip registers or the neighbouring partition launch later than the
+mean clock arrival by their clock-to-output and wire at FF, that launch less
+5 ps in steps of 5 ps, as given in the following table. The figures come from
+flat timing of both levels, which also proves them on the final layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition inputs
+     - Earliest launch at FF
+     - Minimum input delay
+   * - ``ld_valid``
+     - 45.4 ps
+     - 40 ps
+   * - ``prof_in_data``
+     - 44.9 ps
+     - 40 ps
+   * - ``ul_credit``
+     - 41.9 ps
+     - 35 ps
+   * - ``prof_in_addr``
+     - 36.1 ps
+     - 30 ps
+   * - ``prof_in_valid``
+     - 26.9 ps
+     - 20 ps
+   * - ``cfg_power_shift``
+     - 20.2 ps
+     - 15 ps
+   * - ``ld_kind``, ``ld_slot``, ``ld_last``, ``prof_in_kind``, ``rst_n``
+     - 10.9 to 14.7 ps
+     - 5 ps
+   * - all other inputs
+     - under 10 ps
+     - 0
+
 10 Power grid and IR drop
 =========================
 
@@ -2070,11 +2182,86 @@ load they share 3% / 1.25 = 2.4%, as given in the following table.
      - 3.0%
      - 18.9 mV
 
-Sign-off judges each level at the SS corner, with the SRAMs at 2.0 mW per
-256x128 and 3.5 mW per 256x256, each accessed every cycle (55 mW for all 26).
-The kit's SRAM Liberty adds about 2.9 mW of clock-pin energy at this clock, so
-the flow gives sign-off a run-time copy of each SRAM Liberty without its
-internal-power tables, and the SRAM power is the specification's figure alone.
+Sign-off measures the power of each level at the SS corner in ``func`` mode
+over the testbench's workload run. Each SRAM counts at the power that the
+kit's SRAM Liberty gives it plus the specification's figure of 2.0 mW per
+256x128 and 3.5 mW per 256x256 for an access every cycle (55 mW for all 26),
+which the sign-off limits add to every instance of the macro. The flow hands
+sign-off no Liberty of its own for the SRAMs. Sign-off finds the kit's SRAM
+Liberty by the macro's name, and its power check reads a run-time copy whose
+only change makes the read arc combinational, so that the read data carry
+activity. The copy keeps the internal-power tables and the leakage. The clock
+pin's 1.345 pJ at each edge therefore counts 2.86 mW at 1.0625 GHz, and the
+leakage 0.13 mW. Each partition instance counts at the power of the
+partition's own sign-off run, because its timing view has no power tables.
+The SRAM power of the release 1.0 sign-off runs (content of commit 7814cb9)
+is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 16 20
+
+   * - SRAM
+     - Liberty, internal
+     - Liberty, leakage
+     - Read data switching
+     - Specification
+     - Counted per SRAM
+   * - 256x128
+     - 2.86 mW
+     - 0.13 mW
+     - 0.00 to 0.11 mW
+     - 2.0 mW
+     - 4.99 to 5.10 mW, about 5.0 mW
+   * - 256x256
+     - 2.87 mW
+     - 0.13 mW
+     - 0.08 to 0.09 mW
+     - 3.5 mW
+     - 6.57 and 6.58 mW
+
+The SRAM power is part of sign-off's ``power_mw`` and ``macro_power_mw`` of
+each level, of sign-off's drop analysis, which draws each instance's power at
+its place, and of the per-instance drop below, which draws each partition's
+current as the partition's own run does. The Liberty's clock-pin energy and
+the specification's figure both stand for an access every cycle, so the power
+and drop figures are pessimistic by the Liberty's share, about 3.0 mW per
+256x128 and 3.1 mW per 256x256. The drop has not been computed without it.
+The power of the workload in the same runs and in the sign-off runs of the
+release 1.1 layouts (Release 1.1) is given in the following table. The logic
+is sign-off's ``power_mw`` less its ``macro_power_mw``, and the block's logic
+is that of the four partitions and the top's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Figure
+     - ``fkns_part``, 1.0
+     - ``fkns_part``, 1.1
+     - ``fkns`` with four partitions, 1.0
+     - ``fkns`` with four partitions, 1.1
+   * - power (``power_mw``)
+     - 46.89 mW
+     - 46.75 mW
+     - 208.89 mW
+     - 208.40 mW
+   * - SRAMs
+     - 30.23 mW (6)
+     - 30.23 mW (6)
+     - 134.09 mW (26)
+     - 134.09 mW (26)
+   * - of which the Liberty's share
+     - 18.23 mW
+     - 18.23 mW
+     - 79.09 mW
+     - 79.09 mW
+   * - logic
+     - 16.66 mW
+     - 16.52 mW
+     - 74.80 mW, of which the top's own 8.17 mW
+     - 74.31 mW, of which the top's own 8.23 mW
+
 The project's own script (``make ir-instances``) adds, for each partition
 instance and rail, the top's worst drop over that instance's M6 supply pins to
 the partition's own worst drop, scales the sum by 1.25 and holds it to 3% of the
@@ -2088,80 +2275,95 @@ takes it from its M6 pins, and the grid's voltage is read there and where the
 M7 straps join the pins. The sign-off solver's one-node figure is listed beside
 it.
 
-The drop figures of the layouts at a tile edge of 32 at 1.25 times the
-workload's power are given in the following table (``make ir-instances`` on
-the sign-off runs of commit e62a378, ``runs/edge32-signoff.rst``). Each level
-alone meets its share at 1.0 times load: the partition 0.129% on VDD and
-0.144% on VSS, and the top with the partitions' currents 1.234% on VDD and
-1.195% on VSS, at ``u_part3``.
+The drop figures of the release 1.1 layouts at 1.25 times the workload's
+power are given in the following table (``make ir-instances`` on the sign-off
+runs of the release 1.1 layouts, Release 1.1), with the share of release 1.0
+(``make ir-instances`` on the sign-off runs of commit e62a378, Whole sign-off
+at tile edge 32). Each level alone meets its share at 1.0 times load: the
+partition 0.164% on VDD and 0.286% on VSS, and the top with the partitions'
+currents 1.230% on VDD and 1.191% on VSS, at ``u_part3``. In release 1.0 these
+were 0.129%, 0.144%, 1.234% and 1.195%. The partition's worst points moved,
+and its drop on VSS doubled, which raises every instance's sum on VSS by
+about 1.1 mV at 1.25 times load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 14 24 24
+   :widths: 12 8 12 12 12 22 22
 
    * - Instance
      - Rail
      - Drop at 1.25 x
      - Share of 0.63 V
+     - Share in release 1.0
      - Top's worst point (um)
      - Partition's worst point (um)
    * - ``u_part0``
      - VDD
-     - 6.842 mV
+     - 7.111 mV
+     - 1.129%
      - 1.086%
      - (223.648, 176.436)
-     - (189.360, 195.762)
+     - (152.694, 200.622)
    * - ``u_part0``
      - VSS
-     - 7.025 mV
+     - 8.143 mV
+     - 1.292%
      - 1.115%
      - (178.214, 180.372)
-     - (234.774, 156.612)
+     - (234.774, 121.512)
    * - ``u_part1``
      - VDD
-     - 6.676 mV
+     - 6.945 mV
+     - 1.102%
      - 1.060%
      - (417.382, 176.436)
-     - (380.016, 195.762)
+     - (343.350, 200.622)
    * - ``u_part1``
      - VSS
-     - 7.211 mV
+     - 8.305 mV
+     - 1.318%
      - 1.145%
      - (371.484, 180.372)
-     - (425.430, 156.612)
+     - (425.430, 121.512)
    * - ``u_part2``
      - VDD
-     - 6.727 mV
+     - 6.982 mV
+     - 1.108%
      - 1.068%
      - (588.448, 146.196)
-     - (570.672, 195.762)
+     - (534.006, 200.622)
    * - ``u_part2``
      - VSS
-     - 7.130 mV
+     - 8.245 mV
+     - 1.309%
      - 1.132%
      - (588.246, 180.372)
-     - (616.086, 156.612)
+     - (616.086, 121.512)
    * - ``u_part3``
      - VDD
-     - 6.897 mV
+     - 7.161 mV
+     - 1.137%
      - 1.095%
      - (733.596, 176.436)
-     - (761.328, 195.762)
+     - (724.662, 200.622)
    * - ``u_part3``
      - VSS
-     - 7.151 mV
+     - 8.264 mV
+     - 1.312%
      - 1.135%
      - (781.596, 180.372)
-     - (806.742, 156.612)
+     - (806.742, 121.512)
    * - ``fkns`` alone
      - VDD
-     - 5.881 mV
+     - 5.872 mV
+     - 0.932%
      - 0.934%
      - (733.596, 176.436)
      - -
    * - ``fkns`` alone
      - VSS
-     - 6.074 mV
+     - 6.050 mV
+     - 0.960%
      - 0.964%
      - (371.484, 180.372)
      - -
@@ -2194,7 +2396,13 @@ are mapped to the top-level scan ports as given in the following table.
 
 No chain mixes clocks or ends on the first stage of a synchronizer. Scan cells
 are swapped in after the floorplan and stitched by location after the first
-global placement, so the RTL ties the partition's ``scan_out`` low. In the
+global placement, so the RTL ties the partition's ``scan_out`` low. Once the
+clock tree is built, and before hold repair, the chains of each clock are
+stitched again in the order of a depth-first walk of the tree, so that
+consecutive flip-flops share a leaf or hang from sibling leaves, the later of
+two sibling leaves first. Each chain takes the leaves in a sector around its
+own pins, so that it starts and ends near them. Chain lengths and ports do
+not change, and the order of every chain is handed off with the views. In the
 top's RTL, ``scan_out[4p+i]`` is ``scan_en`` AND output i of partition p,
 ``scan_out[19:16]`` is 0 and ``scan_in[19:16]`` has no load, because the top's
 own chains are added in layout. The project's own scan-shift simulation flushes
