@@ -247,5 +247,33 @@ total                            4,058       1,260       4,013       2,894
 cell area (um2)                  256.78      75.54       260.22      191.14
 ===============================  ==========  ==========  ==========  ==========
 
-In the block the hold buffers fall from 20,245 to 7,934. The sign-off
+In the block the hold buffers fall from 20,245 to 7,934.
+
+The flop-to-flop classes of the final layouts by clock relation are small.
+In the partition all 29 data-input buffers and 12 scan-link buffers join
+flops whose clock paths part above their leaves: the data inputs part at
+depth 3 of 6, behind one clock gate (``same clock gate``), where the
+derates act on the last three stages, about 150 ps at SS. At the top 2
+data-input and 92 scan-link buffers remain. The cross-boundary paths carry
+the largest derated clock paths: the non-common clock delay between the
+partitions' registers and the strip registers beside them is given at SS in
+the following table (``make clock-tree`` with sign-off's parasitics), with
+the 5% derates' pessimism on it and the figure had each strip register
+branched off at its partition pin's last stage.
+
+============  =====  =====  ==========  =============  ===========  =============
+Pin           Strip  Flops  Parted at   Non-common     Pessimism    Tapped at pin
+============  =====  =====  ==========  =============  ===========  =============
+u_part0/clk   south  49     208 ps      1,211 ps       60.5 ps      31.1 ps
+u_part1/clk   south  1,143  401 ps      849 ps         42.4 ps      32.6 ps
+u_part1/clk   north  1,116  167 ps      1,304 ps       65.2 ps      32.0 ps
+u_part2/clk   south  467    403 ps      834 ps         41.7 ps      31.4 ps
+u_part2/clk   north  400    167 ps      1,299 ps       64.9 ps      31.0 ps
+u_part3/clk   south  62     419 ps      801 ps         40.0 ps      31.2 ps
+============  =====  =====  ==========  =============  ===========  =============
+
+The north strip is fed up the west column, so its registers part from the
+partitions' pins at the second stage, and a tap at each pin would halve the
+pessimism there; that is the designed trunk that stays open.
+ The sign-off
 figures of the final layouts are in ``runs/release-1.1.rst``.
