@@ -252,8 +252,8 @@ In the block the hold buffers fall from 20,245 to 7,934.
 The flop-to-flop classes of the final layouts by clock relation are small.
 In the partition all 29 data-input buffers and 12 scan-link buffers join
 flops whose clock paths part above their leaves: the data inputs part at
-depth 3 of 6, behind one clock gate (``same clock gate``), where the
-derates act on the last three stages, about 150 ps at SS. At the top 2
+depth 3 of 6, behind one clock gate (``same clock gate``), so the derates
+act on the last three stages of each path. At the top 2
 data-input and 92 scan-link buffers remain. The cross-boundary paths carry
 the largest derated clock paths: the non-common clock delay between the
 partitions' registers and the strip registers beside them is given at SS in
