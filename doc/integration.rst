@@ -28,7 +28,8 @@ launch (section 2.2). The scan chains are stitched again on the built clock
 tree (section 6.1), and the clock trees of both levels aim at 50 ps of slew.
 The top clocks its profile stage three buffers and its input stream's skid
 registers one buffer later than its other registers (Veranda-FKNS
-specification, section 9).
+specification, section 9). Release 1.1 is the content of commit e6e2a49, and
+its release run rebuilt these layouts byte for byte (Release 1.1, section 2).
 The RTL, the testbench, the outline and the constraints of ``fkns`` are those
 of release 1.0, but the top's pins stand at new positions (section 1.2).
 
