@@ -227,15 +227,28 @@ pictures: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb $(BUILD)/$(TOP)/final
 	$(PYTHON) scripts/layout_overview.py $(BUILD)/$(TOP)/final.gds doc/images/$(TOP)_overview.png --kit $(KIT_DIR)
 
 # The top's designed clock distribution over faint local trees, kept in the
-# build folder. The viewer runs in full, since the highlights need it, and it
-# exits with status 0 even after an error, so the recipe removes the old PNG
-# and fails unless a new one was written.
-clock-picture: $(BUILD)/$(TOP)/final.def $(BUILD)/$(PART)/$(PART).lef
-	rm -f $(BUILD)/$(TOP)/clock.png
-	LAYOUT_DEF=$(BUILD)/$(TOP)/final.def PARTITION_LEF=$(BUILD)/$(PART)/$(PART).lef PICTURE=$(BUILD)/$(TOP)/clock.png \
-	  PICTURE_WIDTH=1800 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -gui scripts/clock_picture.tcl \
-	  > $(BUILD)/$(TOP)/clock_picture.log 2>&1
-	@test -s $(BUILD)/$(TOP)/clock.png || { tail -n 5 $(BUILD)/$(TOP)/clock_picture.log; false; }
+# build folder, and the partition's clock nets, tree cells, gates and SRAM
+# clock pins as the final layout holds them, for the documents. Both come
+# from this build or from the folder of another (CLOCK_PICTURE_SOURCE). The
+# viewer runs in full, since the highlights need it, and it exits with status
+# 0 even after an error, so the recipe removes the old PNGs and fails unless
+# new ones were written.
+CLOCK_PICTURE_SOURCE ?= $(BUILD)
+TOP_CLOCK_PICTURE    ?= $(BUILD)/$(TOP)/clock.png
+PART_CLOCK_PICTURE   ?= doc/images/$(PART)_clock.png
+
+# $(call clock_picture,LEVEL,PNG,WIDTH,SETTINGS)
+clock_picture = mkdir -p $(BUILD)/$(1) $(dir $(2)) && \
+  PICTURE_LEVEL=$(1) LAYOUT_DEF=$(CLOCK_PICTURE_SOURCE)/$(1)/final.def PICTURE=$(2) PICTURE_WIDTH=$(3) $(4) \
+  QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads $(THREADS) -gui scripts/clock_picture.tcl \
+  > $(BUILD)/$(1)/clock_picture.log 2>&1; \
+  test -s $(2) || { tail -n 5 $(BUILD)/$(1)/clock_picture.log; false; }
+
+clock-picture: $(CLOCK_PICTURE_SOURCE)/$(TOP)/final.def $(CLOCK_PICTURE_SOURCE)/$(PART)/$(PART).lef \
+               $(CLOCK_PICTURE_SOURCE)/$(PART)/final.def
+	rm -f $(TOP_CLOCK_PICTURE) $(PART_CLOCK_PICTURE)
+	@$(call clock_picture,$(TOP),$(TOP_CLOCK_PICTURE),1800,PARTITION_LEF=$(CLOCK_PICTURE_SOURCE)/$(PART)/$(PART).lef)
+	@$(call clock_picture,$(PART),$(PART_CLOCK_PICTURE),900)
 
 # ==============================================================================
 # Hand-off views
@@ -465,6 +478,17 @@ check-floorplan: $(BUILD)/$(PART)/place.odb
 check-top-floorplan: $(BUILD)/$(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(TOP) $(BUILD)/$(TOP)
 
+# Every routed wire of both final layouts at its layer's default width, the
+# only width that sign-off's extractor reads, from this build or from the
+# folder of another (WIRE_WIDTH_SOURCE). A non-default rule may widen the
+# spacing alone.
+WIRE_WIDTH_SOURCE ?= $(BUILD)
+WIRE_WIDTH_LEF    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: wire-widths
+wire-widths: $(WIRE_WIDTH_SOURCE)/$(PART)/final.def $(WIRE_WIDTH_SOURCE)/$(TOP)/final.def
+	$(PYTHON) scripts/check_wire_widths.py $^ --lef $(WIRE_WIDTH_LEF)
+
 # Threshold flavours of the final netlists, repair and tree buffers included
 slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
 	$(PYTHON) scripts/check_cells.py $(BUILD)/$(PART)/eco.v --max-slvt 25 > $(BUILD)/$(PART)/eco_cells.txt
@@ -602,19 +626,22 @@ flat-timing-negative:
 # Each level's final database is reported at every corner, one corner a
 # session, with the router's extraction, with CLOCK_PARASITICS=final with the
 # project's extraction of the final layout (final.spef, sign-off's own), or
-# with CLOCK_PARASITICS=signoff with that of the sign-off run. The summary sets the insertion delays beside the
-# sign-off figures and takes the power groups and the clock stages' power from
-# both levels' sign-off runs; CLOCK_SIGNOFF= leaves them out and takes the
-# timer's power. Its main figures go to CLOCK_FIGURES, headed by CLOCK_LABEL,
-# beside those of CLOCK_BASELINE (CLOCK_BASELINE= for none).
+# with CLOCK_PARASITICS=signoff with that of the sign-off run. The summary
+# sets the insertion delays beside the sign-off figures and takes the power
+# groups and the clock stages' power from both levels' sign-off runs;
+# CLOCK_SIGNOFF= leaves them out and takes the timer's power. Its main
+# figures go to CLOCK_FIGURES, headed by CLOCK_LABEL and the command, beside
+# those of CLOCK_BASELINE (release 1.2's; CLOCK_BASELINE= for none).
 CLOCK_SOURCE     ?= $(BUILD)
 CLOCK_SIGNOFF    ?= $(SIGNOFF_OUT)
 CLOCK_PARASITICS ?= eco
 CLOCK_DIR        ?= $(BUILD)/clock_tree
-CLOCK_BASELINE   ?= runs/clock-tree-1.1.tsv
+CLOCK_BASELINE   ?= runs/clock-tree-1.2.tsv
 CLOCK_FIGURES    ?= $(CLOCK_DIR)/figures.tsv
 CLOCK_LABEL      ?= $(CLOCK_SOURCE)
 CLOCK_LEVELS     := $(PART) $(TOP)
+CLOCK_COMMAND     = make clock-tree CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_SIGNOFF=$(CLOCK_SIGNOFF) CLOCK_BASELINE=$(CLOCK_BASELINE) \
+                    CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_FIGURES=$(CLOCK_FIGURES) CLOCK_LABEL='$(CLOCK_LABEL)'
 
 .PHONY: clock-tree
 
@@ -632,7 +659,8 @@ $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call c
 
 clock-tree: $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_DIR)/$(level)_$(corner).txt))
 	@$(PYTHON) scripts/clock_tree_summary.py $(CLOCK_DIR) $(if $(CLOCK_SIGNOFF),--signoff $(CLOCK_SIGNOFF)) \
-	  $(if $(CLOCK_BASELINE),--baseline $(CLOCK_BASELINE)) --figures $(CLOCK_FIGURES) --label "$(CLOCK_LABEL)"
+	  $(if $(CLOCK_BASELINE),--baseline $(CLOCK_BASELINE)) --figures $(CLOCK_FIGURES) --label "$(CLOCK_LABEL)" \
+	  --command "$(CLOCK_COMMAND)"
 
 # ==============================================================================
 # Clock slew
@@ -640,28 +668,29 @@ clock-tree: $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(C
 
 # The slew at every pin of each level's clock trees, against the constraints'
 # clock-path limit, in every mode at every corner, one session each. The
-# parasitics are the router's extraction of the final layout, unless
-# CLOCK_SLEW_SPEF names others, such as the sign-off run's
-# ($(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef). Sign-off's extractor reads a
-# wire of a non-default rule at the layer's own width: it takes the top's
-# risers (M7 at 0.16 um) for minimum-width wires of 2.75 kohm where the
-# layout draws 0.70 kohm, and puts their far ends at 100 to 107 ps. The
-# router's extraction draws them as laid, and holds about 9% more
-# capacitance elsewhere, which only raises the slews it reads. CLOCK_SLEW_SDC
-# can name constraints other than each mode's own.
-CLOCK_SLEW_SOURCE ?= $(BUILD)
-CLOCK_SLEW_DB     ?= $(CLOCK_SLEW_SOURCE)/$(1)/eco.odb
-CLOCK_SLEW_SPEF   ?= $(CLOCK_SLEW_SOURCE)/$(1)/eco.spef
-CLOCK_SLEW_SDC    ?=
-CLOCK_SLEW_DIR    ?= $(BUILD)/clock_slew
-CLOCK_SLEW_MODES  := func shift capture
-CLOCK_SLEW_RUNS   := $(foreach level,$(PART) $(TOP),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(level)_$(corner)_$(mode))))
+# parasitics are the extraction of the final layout (Parasitics), which gives
+# sign-off's own figures, unless CLOCK_SLEW_SPEF names others, such as the
+# sign-off run's ($(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef). Both read a wire
+# of a non-default rule at the layer's own width, so no wire of a final
+# layout may be drawn wider (wire-widths). The build's own extraction is
+# brought up to date first when it is the one read. CLOCK_SLEW_SDC can
+# name constraints other than each mode's own. CLOCK_SLEW_AGAINST can name the
+# folder of the same runs on other parasitics, whose slews must then agree
+# within 0.5 ps at every pin.
+CLOCK_SLEW_SOURCE  ?= $(BUILD)
+CLOCK_SLEW_DB      ?= $(CLOCK_SLEW_SOURCE)/$(1)/eco.odb
+CLOCK_SLEW_SPEF    ?= $(CLOCK_SLEW_SOURCE)/$(1)/final.spef
+CLOCK_SLEW_SDC     ?=
+CLOCK_SLEW_DIR     ?= $(BUILD)/clock_slew
+CLOCK_SLEW_AGAINST ?=
+CLOCK_SLEW_MODES   := func shift capture
+CLOCK_SLEW_RUNS    := $(foreach level,$(PART) $(TOP),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(level)_$(corner)_$(mode))))
 
 .PHONY: clock-slew
 
 # $(call clock_slew_rules,LEVEL,CORNER,MODE)
 define clock_slew_rules
-$(CLOCK_SLEW_DIR)/$(1)_$(2)_$(3).txt: FORCE
+$(CLOCK_SLEW_DIR)/$(1)_$(2)_$(3).txt: $(filter $(BUILD)/$(1)/final.spef,$(call CLOCK_SLEW_SPEF,$(1),$(2))) FORCE
 	@echo "clock slew: $(1) $(2) $(3)"
 	@$$(call clock_slew,$(1),$(2),$(3),$(call CLOCK_SLEW_DB,$(1)),$(call CLOCK_SLEW_SPEF,$(1),$(2)),$(CLOCK_SLEW_SOURCE)/$(PART),$(CLOCK_SLEW_DIR),$(call CLOCK_SLEW_SDC,$(1),$(2),$(3)))
 endef
@@ -669,7 +698,8 @@ endef
 $(foreach level,$(PART) $(TOP),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(eval $(call clock_slew_rules,$(level),$(corner),$(mode))))))
 
 clock-slew: $(addprefix $(CLOCK_SLEW_DIR)/,$(addsuffix .txt,$(CLOCK_SLEW_RUNS)))
-	@$(PYTHON) scripts/clock_slew_summary.py $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_RUNS)
+	@$(PYTHON) scripts/clock_slew_summary.py $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_RUNS) \
+	  $(if $(CLOCK_SLEW_AGAINST),--against $(CLOCK_SLEW_AGAINST))
 
 # ==============================================================================
 # Four-state check of the top after reset
@@ -705,7 +735,7 @@ test:
 # the partition first, since the top's run needs the partition's. The own
 # checks then run on the same layouts and sign-off results, and every one of
 # them runs even after a failure, which fails the target at the end.
-OWN_CHECKS := slvt scan flat-timing clock-slew ir-instances check-floorplan check-top-floorplan xcheck pin-plan-check
+OWN_CHECKS := slvt scan flat-timing clock-slew wire-widths ir-instances check-floorplan check-top-floorplan xcheck pin-plan-check
 
 signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds handoff $(BUILD)/$(PART)/pin_start.def $(BUILD)/$(TOP)/pin_start.def
 	@failed=""; \

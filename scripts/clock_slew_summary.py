@@ -98,10 +98,54 @@ def read_report(path, run):
     return report
 
 
+TABLE_COLUMNS = ["clock", "pin", "kind", "rise_ps", "fall_ps", "limit_ps", "verdict"]
+
+
+def read_table(path):
+    """Rise and fall slew in ps of every pin of a session's table."""
+    if not path.is_file():
+        raise Unreadable(f"{path}: clock slew table is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != TABLE_COLUMNS:
+        raise Unreadable(f"{path}:1: columns are not {' '.join(TABLE_COLUMNS)}")
+    slews = {}
+    for index, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(TABLE_COLUMNS):
+            raise Unreadable(f"{path}:{index}: {len(fields)} fields, not {len(TABLE_COLUMNS)}")
+        if fields[1] in slews:
+            raise Unreadable(f"{path}:{index}: pin {fields[1]} twice")
+        slews[fields[1]] = (number(fields[3], path, index), number(fields[4], path, index))
+    if not slews:
+        raise Unreadable(f"{path}: no pins")
+    return slews
+
+
+def compare(folder, other, run, tolerance):
+    """Worst slew difference in ps between two sessions of one run, its pin,
+    the pin count and the pins over the tolerance or in one table alone."""
+    mine = read_table(folder / f"{run}.tsv")
+    theirs = read_table(other / f"{run}.tsv")
+    faults = [f"{run}: {name} is only in {folder}" for name in sorted(set(mine) - set(theirs))]
+    faults += [f"{run}: {name} is only in {other}" for name in sorted(set(theirs) - set(mine))]
+    worst = (0.0, "-")
+    for name in sorted(set(mine) & set(theirs)):
+        difference = max(abs(mine[name][0] - theirs[name][0]), abs(mine[name][1] - theirs[name][1]))
+        if difference > worst[0]:
+            worst = (difference, name)
+        if difference > tolerance:
+            faults.append(f"{run}: {name} rise {mine[name][0]:.2f} against {theirs[name][0]:.2f} ps, "
+                          f"fall {mine[name][1]:.2f} against {theirs[name][1]:.2f} ps")
+    return worst, len(mine), faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock slew table of every level, corner and mode")
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("runs", nargs="+", help="LEVEL_CORNER_MODE")
+    parser.add_argument("--against", type=pathlib.Path,
+                        help="folder of the same runs on other parasitics, whose slews must agree pin by pin")
+    parser.add_argument("--tolerance", type=float, default=0.5, help="ps, for --against")
     args = parser.parse_args()
 
     rows = []
@@ -139,6 +183,31 @@ def main():
         text.append(f"miss  {line}")
     if over_count > SHOWN_OVER:
         text.append(f"miss  ... {over_count} in all")
+    differences = []
+    if args.against:
+        rows = []
+        for run in args.runs:
+            try:
+                (worst, pin), count, unequal = compare(args.folder, args.against, run, args.tolerance)
+            except Unreadable as error:
+                faults.append(str(error))
+                continue
+            rows.append([run, str(count), f"{worst:.3f}", pin])
+            differences += unequal
+        header = ["run", "pins", "worst_diff_ps", "at"]
+        widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+        text.append("")
+        text.append(f"against {args.against}, within {args.tolerance} ps at every pin:")
+        text += [" ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip() for row in [header] + rows]
+        for line in differences[:SHOWN_OVER]:
+            text.append(f"differ  {line}")
+        if len(differences) > SHOWN_OVER:
+            text.append(f"differ  ... {len(differences)} in all")
+        if differences:
+            text.append(f"FAIL: {len(differences)} pins differ from {args.against} by more than {args.tolerance} ps "
+                        f"or are in one table alone")
+        elif rows:
+            text.append(f"equal: every pin of {len(rows)} runs within {args.tolerance} ps of {args.against}")
     for fault in faults:
         text.append(f"FAIL: {fault}")
     if faults or misses:
@@ -149,7 +218,7 @@ def main():
     args.folder.mkdir(parents=True, exist_ok=True)
     (args.folder / "summary.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
-    return 1 if faults or misses else 0
+    return 1 if faults or misses or differences else 0
 
 
 if __name__ == "__main__":

@@ -3,22 +3,23 @@
 # clock_tree_summary.py   Clock tree tables and power groups of both levels
 # ------------------------------------------------------------------------------
 """clock_tree_summary.py RESULTS_DIR [--signoff RUNS_DIR] [--baseline FILE]
-                      [--figures FILE] [--label TEXT]
+                      [--figures FILE] [--label TEXT] [--command TEXT]
 
 RESULTS_DIR holds LEVEL_CORNER.txt and the sink, stage and wire tables of
 clock_tree.tcl for both levels at SS, TT and FF. Prints the trees, the
-partition pins' arrivals against the top's registers, the top's register
-groups by place and the ingress and egress modules, the non-common clock
-delay between each partition and the strips beside it and the modules, the
-figures that the clock targets bind, the tree's cells by role and depth, its
-wire by region and its power by group, and writes the same text to
-RESULTS_DIR/summary.txt.
+partition's tree by corner, its registers by clock path and its stages by
+depth, the partition pins' arrivals against the top's registers, the top's
+register groups by place and the ingress and egress modules, the non-common
+clock delay between each partition and the strips beside it and the
+modules, the figures that the clock targets bind, the tree's cells by role
+and depth, its wire by region and its power by group, and writes the same
+text to RESULTS_DIR/summary.txt.
 With --signoff, RUNS_DIR/LEVEL holds each level's sign-off run, whose
 insertion delays are set beside the ones measured here and whose power
 table gives the power of the clock stages. The main figures are written to
---figures (RESULTS_DIR/figures.tsv), headed by --label, and set beside
-those of --baseline, a figures file of an earlier run. Exits 1 if a report,
-a table or a figure is missing or cannot be read."""
+--figures (RESULTS_DIR/figures.tsv), headed by --label and --command, and
+set beside those of --baseline, a figures file of an earlier run. Exits 1
+if a report, a table or a figure is missing or cannot be read."""
 
 import argparse
 import json
@@ -458,6 +459,90 @@ def depth_table(text, reports):
     text.table(["depth"] + list(SINK_KINDS), rows)
 
 
+def partition_tables(text, reports, part_trees, part_wires, power, figures):
+    """The partition's tree by corner, its registers by clock path and its
+    stages by depth, all from the tree's structure and never from its
+    cells' names."""
+    text()
+    text("Partition clock tree at each corner")
+    text()
+    head = ["corner", "flops", "flop depth", "buffers", "gates", "min ps", "mean ps", "max ps", "skew ps"]
+    head += figures.columns("depth") + figures.columns("buffers") + figures.columns("mean") + figures.columns("skew")
+    rows = []
+    for corner in CORNERS:
+        clock = reports[PART][corner]["clocks"]["clk"]
+        low, mean, high = clock["arrival"]["flop"]
+        key = f"{PART}.clk.{corner}"
+        figures.add(f"{key}.gates", clock["cells"]["gate"][0], "d")
+        rows.append([corner, clock["sinks"]["flop"], "-".join(str(depth) for depth in clock["depth"]["flop"]),
+                     clock["cells"]["buffer"][0] + clock["cells"]["inverter"][0], clock["cells"]["gate"][0],
+                     f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{clock['skew']:.1f}"] +
+                    figures.beside(f"{key}.depth", "d") + figures.beside(f"{key}.buffers", "d") +
+                    figures.beside(f"{key}.mean_ps", ".1f") + figures.beside(f"{key}.skew_ps", ".1f"))
+    text.table(head, rows)
+    text()
+    text("Depth is that of the flops, in stages from the clk pin; buffers count")
+    text("buffers and inverters, gates the clock gates of the tree. The insertion")
+    text("delay and skew are those of the trees table.")
+
+    text()
+    text("Partition registers by clock path: through no clock gate, through one or")
+    text("more, and the SRAMs' clock pins")
+    text()
+    rows = []
+    for corner in CORNERS:
+        sinks, stages = part_trees[corner]
+        classes = {"ungated": [], "gated": [], "sram": []}
+        for sink in sinks:
+            if sink["kind"] == "sram":
+                classes["sram"].append(sink)
+            elif sink["kind"] == "flop":
+                gated = any(stages[stage]["kind"] == "gate" for stage in sink["path"])
+                classes["gated" if gated else "ungated"].append(sink)
+        if len(classes["ungated"]) + len(classes["gated"]) != reports[PART][corner]["clocks"]["clk"]["sinks"]["flop"]:
+            raise Unreadable(f"{PART} at {corner}: the sink table and the report count different flops")
+        for name, members in classes.items():
+            if not members:
+                rows.append([corner, name, 0, "-", "-", "-", "-", "-"] + ["-", "-"][:len(figures.columns())])
+                continue
+            arrivals = [sink["arrival"] for sink in members]
+            depths = [len(sink["path"]) for sink in members]
+            key = f"{PART}.clk.{corner}.{name}"
+            figures.add(f"{key}.count", len(members), "d")
+            rows.append([corner, name, len(members), f"{min(depths)}-{max(depths)}", f"{min(arrivals):.1f}",
+                         f"{statistics.mean(arrivals):.1f}", f"{max(arrivals):.1f}",
+                         f"{max(arrivals) - min(arrivals):.1f}"] +
+                        figures.against(f"{key}.mean_ps", statistics.mean(arrivals), ".1f"))
+    text.table(["corner", "registers", "count", "depth", "min ps", "mean ps", "max ps", "spread ps"] +
+               figures.columns(), rows)
+    text()
+    text("A flop is gated when a clock gate stands anywhere on its path from the pin.")
+
+    text()
+    text(f"Partition clock stages by depth at {POWER_CORNER}, power from {power['source']}")
+    text()
+    sinks, stages = part_trees[POWER_CORNER]
+    rows = []
+    port_wire = sum(wire["wire"] for wire in part_wires if wire["driver"] not in stages)
+    rows.append(["0 (pin)", "", "", "", "", f"{port_wire:.0f}", "", "", ""])
+    for depth in sorted({stage["depth"] for stage in stages.values()}):
+        names = [name for name, stage in stages.items() if stage["depth"] == depth]
+        kinds = [stages[name]["kind"] for name in names]
+        fanouts = [stages[name]["fanout"] for name in names]
+        arrivals = [stages[name]["arrival"] for name in names]
+        rows.append([depth, sum(kind in ("buffer", "inverter") for kind in kinds), kinds.count("gate"),
+                     f"{statistics.mean(fanouts):.1f}", max(fanouts),
+                     f"{sum(stages[name]['wire'] for name in names):.0f}",
+                     f"{min(arrivals):.1f}", f"{max(arrivals):.1f}",
+                     f"{sum(stage_power(power, PART, name) for name in names):.3f}"])
+    text.table(["depth", "buffers", "gates", "mean fanout", "max fanout", "wire um", "min in ps", "max in ps",
+                "power mW"], rows)
+    text()
+    text("Each row holds the stages at that depth from the pin, the wire of the nets")
+    text("that they drive and the arrival at their clock inputs. Row 0 is the net")
+    text("of the clk pin.")
+
+
 def pins_table(text, reports):
     text()
     text("Partition pins at the top against the top's registers")
@@ -859,6 +944,10 @@ class Figures:
 
     def against(self, key, value, style):
         self.add(key, value, style)
+        return self.beside(key, style)
+
+    def beside(self, key, style):
+        """The baseline's value of a figure made earlier, and the change."""
         if self.baseline is None:
             return []
         if key not in self.baseline["values"]:
@@ -901,10 +990,12 @@ def read_baseline(path):
     return {"label": label, "values": values}
 
 
-def write_figures(path, label, figures):
+def write_figures(path, label, command, figures):
     lines = [f"# Clock tree figures of {label}",
-             "# Generated by scripts/clock_tree_summary.py from the clock tree reports; not edited by hand",
-             "figure\tvalue"]
+             "# Generated by scripts/clock_tree_summary.py from the clock tree reports; not edited by hand"]
+    if command:
+        lines.append(f"# Command: {command}")
+    lines.append("figure\tvalue")
     lines += [f"{key}\t{value}" for key, value in figures.values.items()]
     path.write_text("\n".join(lines) + "\n")
 
@@ -916,6 +1007,7 @@ def main():
     parser.add_argument("--baseline", type=Path)
     parser.add_argument("--figures", type=Path)
     parser.add_argument("--label")
+    parser.add_argument("--command", help="the command that made the reports, for the figures file's header")
     options = parser.parse_args()
 
     text = Text()
@@ -956,7 +1048,9 @@ def main():
             if order != [str(index) for index in range(len(pins))]:
                 raise Unreadable(f"{TOP} at {corner}: partitions west to east are numbered {order}")
             tops[corner] = (sinks, stages, pins)
-        trees = {PART: read_tree(options.results, PART, POWER_CORNER), TOP: tops[POWER_CORNER][:2]}
+        part_trees = {corner: read_tree(options.results, PART, corner) for corner in CORNERS}
+        part_wires = read_wires(options.results, PART, POWER_CORNER)
+        trees = {PART: part_trees[POWER_CORNER], TOP: tops[POWER_CORNER][:2]}
         pclk = read_tree(options.results, TOP, POWER_CORNER, clock="pclk")[1]
         wires = read_wires(options.results, TOP, POWER_CORNER)
 
@@ -973,6 +1067,7 @@ def main():
             text(f"base: {baseline['label']}")
             text()
         trees_table(text, reports, signoff_means, figures)
+        partition_tables(text, reports, part_trees, part_wires, power, figures)
         depth_table(text, reports)
         pins_table(text, reports)
         after = groups_table(text, reports, tops, figures)
@@ -990,7 +1085,8 @@ def main():
         return 1
 
     (options.results / "summary.txt").write_text("\n".join(text.lines) + "\n")
-    write_figures(options.figures or options.results / "figures.tsv", options.label or str(options.results), figures)
+    write_figures(options.figures or options.results / "figures.tsv", options.label or str(options.results),
+                  options.command, figures)
     return 0
 
 

@@ -352,6 +352,20 @@ done
 holds slew-registers "$report_file" "^kind +register +4 "
 holds slew-table     "$work/slew-within/fkns_part_TT_func.tsv" $'^clk\tr3/CLK\tregister\t'
 
+# The same session against a copy of itself, with one pin's rise slew 1 ps
+# later, and with that pin left out
+mkdir -p "$work/slew-other"
+cp "$work/slew-within/fkns_part_TT_func.tsv" "$work/slew-other/"
+against() {
+  python3 scripts/clock_slew_summary.py "$work/slew-within" fkns_part_TT_func --against "$work/slew-other"
+}
+expect slew-against-equal 0 "^equal: every pin of 1 runs within 0.5 ps" against
+awk -F'\t' -v OFS='\t' '$2 == "r3/CLK" { $4 = sprintf("%.2f", $4 + 1.0) } 1' \
+  "$work/slew-within/fkns_part_TT_func.tsv" > "$work/slew-other/fkns_part_TT_func.tsv"
+expect slew-against-differ 1 "^differ  fkns_part_TT_func: r3/CLK rise [0-9.]+ against [0-9.]+ ps" against
+grep -v $'\tr3/CLK\t' "$work/slew-within/fkns_part_TT_func.tsv" > "$work/slew-other/fkns_part_TT_func.tsv"
+expect slew-against-missing 1 "^differ  fkns_part_TT_func: r3/CLK is only in" against
+
 expect slew-shift 0 "^PASS: clock slew" slew shift shift
 holds slew-scan-enable "$work/slew-shift/fkns_part_TT_shift.txt" "^scan_enable +4$"
 
@@ -559,6 +573,152 @@ expect pins-nothing 2 "nothing to check" pin_check
 sed 's/\tFIXED\tleft$/\tFIXED\tright/' "$plan" > "$work/pins_plan_edge.tsv"
 expect pins-plan-edge 2 "pin prof_in is planned on the right edge and lies on the left one" \
   python3 scripts/pin_plan.py check "$work/pins_plan_edge.tsv" --lef "$site_lef" --def "$pin_case/block.def"
+
+# ==============================================================================
+# Wire widths
+# ==============================================================================
+
+# A small technology LEF and layout, written here. The layer M7 has a
+# multi-line property that holds a WIDTH statement, which is not the layer's
+# own. The clock net carries a spacing-only rule, a tapered wire and a patch
+# as wide as the layer, and the supply strap is wide and out of scope.
+wires="$work/wires"
+mkdir -p "$wires"
+cat > "$wires/tech.lef" <<'EOF'
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+PROPERTYDEFINITIONS
+  LAYER LEF58_WIDTHTABLE STRING ;
+END PROPERTYDEFINITIONS
+
+LAYER M1
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.036 ;
+  WIDTH 0.018 ; # narrowest wire
+END M1
+
+LAYER V1
+  TYPE CUT ;
+  WIDTH 0.018 ;
+END V1
+
+LAYER M2
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  WIDTH 0.018 ;
+  SPACINGTABLE
+    PARALLELRUNLENGTH 0.0
+    WIDTH 0.0 0.018
+    WIDTH 0.05 0.036 ;
+END M2
+
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.032 ;
+  PROPERTY LEF58_WIDTHTABLE "
+    WIDTHTABLE 0.032 0.16 ;
+    WIDTH 0.5 ;
+  " ;
+END M7
+
+VIA VIA12 DEFAULT
+  LAYER M1 ;
+    RECT -0.009 -0.009 0.009 0.009 ;
+  LAYER V1 ;
+    RECT -0.009 -0.009 0.009 0.009 ;
+  LAYER M2 ;
+    RECT -0.009 -0.009 0.009 0.009 ;
+END VIA12
+
+END LIBRARY
+EOF
+cat > "$wires/good.def" <<'EOF'
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+NONDEFAULTRULES 2 ;
+    - clock_spaced
+      + LAYER M2 WIDTH 18 SPACING 36
+      + LAYER M7 WIDTH 32 SPACING 64
+    ;
+    - clock_wide
+      + LAYER M2 WIDTH 18
+      + LAYER M7 WIDTH 160 SPACING 128
+    ;
+END NONDEFAULTRULES
+COMPONENTS 2 ;
+    - root BUFx4_ASAP7_75t_R + PLACED ( 1000 1000 ) N ;
+    - leaf BUFx4_ASAP7_75t_R + PLACED ( 1000 15000 ) N ;
+END COMPONENTS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M7 2000 + SHAPE STRIPE ( 10000 0 ) ( 10000 20000 ) ;
+END SPECIALNETS
+NETS 3 ;
+    - clk ( PIN clk ) ( root A ) + USE CLOCK
+      + ROUTED M2 ( 500 1000 ) ( 1000 * ) VIA12 ;
+    - riser ( root Y ) ( leaf A ) + USE CLOCK + NONDEFAULTRULE clock_spaced
+      + ROUTED M2 ( 1200 1000 ) ( 2000 * )
+      NEW M7 ( 2000 1000 ) ( * 15000 )
+      NEW M2 TAPER ( 1200 15000 ) ( 2000 * )
+      NEW M2 ( 2000 15000 ) RECT ( -9 -9 40 9 ) ;
+    - data ( leaf Y ) + USE SIGNAL
+      + ROUTED M2 ( 1200 15000 ) ( 1800 * ) ;
+END NETS
+END DESIGN
+EOF
+
+widths() {
+  python3 scripts/check_wire_widths.py "$@" --lef "$wires/tech.lef"
+}
+
+expect wires-default 0 "^PASS: every routed wire at its layer's default width in 1 layouts" widths "$wires/good.def"
+holds wires-spacing-rule "$work/wires-default.log" "^  rule clock_spaced: default widths, spacing only; 1 nets, wired on M2 M7$"
+holds wires-layer-table  "$work/wires-default.log" "^  M7 +0.032 +1 +14.0 +0  0.032 \(1\)$"
+holds wires-straps       "$work/wires-default.log" "Special nets \(power straps\) and vias are out of scope"
+
+# The riser under a rule of 0.16 um on M7, as the top of release 1.2 has it
+sed 's/NONDEFAULTRULE clock_spaced/NONDEFAULTRULE clock_wide/' "$wires/good.def" > "$wires/wide.def"
+expect wires-wide-rule 1 "^FAIL: wires of a non-default width in .*wide.def \(1 nets\)" widths "$wires/wide.def"
+holds wires-wide-net "$work/wires-wide-rule.log" "^  wide  riser: M7 at 0.160 um \(default 0.032 um\), 14.0 um of wire in 1 segment$"
+
+# The same rule with its M7 wire tapered to the default width, and a taper rule
+sed 's/NEW M7 (/NEW M7 TAPER (/' "$wires/wide.def" > "$wires/tapered.def"
+expect wires-tapered 0 "^PASS" widths "$wires/tapered.def"
+sed 's/NEW M7 (/NEW M7 TAPERRULE clock_wide (/' "$wires/good.def" > "$wires/taper_rule.def"
+expect wires-taper-rule 1 "^  wide  riser: M7 at 0.160 um" widths "$wires/taper_rule.def"
+
+# A patch wider than the layer's width both ways
+sed 's/RECT ( -9 -9 40 9 )/RECT ( -20 -20 20 20 )/' "$wires/good.def" > "$wires/patch.def"
+expect wires-patch 1 "^  wide  riser: M2 at 0.040 um \(default 0.018 um\), 1 patch$" widths "$wires/patch.def"
+
+# Inputs that cannot be judged
+expect wires-def-missing 2 "none.def: DEF is missing" widths "$wires/none.def"
+expect wires-lef-missing 2 "none.lef: LEF is missing" \
+  python3 scripts/check_wire_widths.py "$wires/good.def" --lef "$wires/none.lef"
+sed 's/+ USE SIGNAL/+ USE SIGNAL + SHAPE STRIPE/' "$wires/good.def" > "$wires/shape.def"
+expect wires-unparsed 2 "shape.def:33: unparsed at 'SHAPE', in net data" widths "$wires/shape.def"
+sed 's/NEW M7 (/NEW M7 STYLE 1 (/' "$wires/good.def" > "$wires/style.def"
+expect wires-style 2 "net riser is drawn in a style" widths "$wires/style.def"
+sed 's/+ LAYER M7 WIDTH 32 SPACING 64/+ LAYER M7 WIDTH 32 DIAGWIDTH 40/' "$wires/good.def" > "$wires/diagonal.def"
+expect wires-unparsed-rule 2 "diagonal.def:10: unparsed at 'DIAGWIDTH'" widths "$wires/diagonal.def"
+sed 's/NONDEFAULTRULE clock_spaced/NONDEFAULTRULE clock_narrow/' "$wires/good.def" > "$wires/rule.def"
+expect wires-unknown-rule 2 "names rule clock_narrow, which the NONDEFAULTRULES section lacks" widths "$wires/rule.def"
+sed 's/^NETS 3 ;/NETS 4 ;/' "$wires/good.def" > "$wires/count.def"
+expect wires-net-count 2 "NETS says 4, 3 found" widths "$wires/count.def"
+sed '/^NETS 3 ;/,/^END NETS/{/^NETS 3 ;/!{/^END NETS/!d}}; s/^NETS 3 ;/NETS 0 ;/' "$wires/good.def" > "$wires/empty.def"
+expect wires-empty-nets 2 "the NETS section is empty" widths "$wires/empty.def"
 
 echo
 if [ "$failed" -eq 0 ]; then echo "all cases as expected"; else echo "$failed cases not as expected"; fi
