@@ -328,7 +328,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/logs/handoff.inputs $(foreac
 $(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/handoff_readback.py scripts/scan_flush.py scripts/spare_view.py \
   $(foreach cell,$(3),$(HANDOFF_DIR)/$(cell)/$(cell).v)
 	@echo "hand-off: $(1) readback"
-	@rm -f $$@ $(HANDOFF_DIR)/$(1)/logs/readback_*.log
+	@rm -f $$@ $(HANDOFF_DIR)/$(1)/logs/readback_*
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	@$(PYTHON) scripts/handoff_readback.py check $(1) $(HANDOFF_DIR)/$(1) --corners $(VIEW_CORNERS) \
 	  --modes $(HANDOFF_MODES) --cells $(3) --below $(foreach cell,$(3),$(HANDOFF_DIR)/$(cell)/$(cell).v) \
@@ -375,13 +375,32 @@ $(eval $(call handoff_rules,$(TOP),$(addprefix $(HANDOFF_DIR)/$(PART)/$(PART),.l
 
 handoff: $(HANDOFF_DIR)/$(PART)/manifest.txt $(HANDOFF_DIR)/$(TOP)/manifest.txt
 
+# The readback's worst slacks and every endpoint's against sign-off's own
+# timing of the same layouts, in the sign-off run folders (HANDOFF_SIGNOFF/LEVEL).
+# It fails where a worst slack reads 0.5 ps or more above sign-off's, and on a
+# report or log that is missing or cannot be read.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_DIR)/$(PART)/logs/readback.pass $(HANDOFF_DIR)/$(TOP)/logs/readback.pass scripts/handoff_compare.py
+	@failed=0; \
+	for level in $(PART) $(TOP); do \
+	  $(PYTHON) scripts/handoff_compare.py $$level $(HANDOFF_DIR)/$$level $(HANDOFF_SIGNOFF)/$$level \
+	    --corners $(VIEW_CORNERS) --modes $(HANDOFF_MODES) > $(HANDOFF_DIR)/$$level/logs/against_signoff.txt 2>&1 || failed=1; \
+	  grep -v '^note' $(HANDOFF_DIR)/$$level/logs/against_signoff.txt; \
+	done; \
+	exit $$failed
+
 # Each readback must fail on a spoiled copy of the partition's views, for the
 # reason given: the file script on a view that is missing, empty, cut short or
 # sourcing a file, on a chain order with two rows exchanged, or on a spare
 # view with rows left out or another cell in them, and the timer
 # sessions on a view cut short or edited so that it no longer fits the others.
 # The file script also fails on constraints of another corner in place of a
-# corner's own.
+# corner's own. The timer sessions also fail on shift constraints that hold a
+# clock gate's test enable at 1, and, in a netlist and SPEF renamed alike, on
+# a clocked register named as a spare flip-flop and on a spare flip-flop with
+# its tied clock under another name.
 # $(call handoff_spoiled,CASE,FILE,HOW[,OPTIONS])
 handoff_spoiled = $(PYTHON) scripts/handoff_readback.py spoil $(HANDOFF_DIR)/$(PART) $(HANDOFF_BAD)/$(1)/$(PART) $(2) $(3) $(4)
 
@@ -443,6 +462,14 @@ handoff-negative: $(HANDOFF_DIR)/$(PART)/logs/readback.pass
 	@$(call handoff_files_fail,spares-cut,leaves out [0-9]+ of the netlist.s spares)
 	@$(call handoff_spoiled,spares-cell,$(PART)_spares.tsv,replace,--old _ASAP7_75t_R --new _ASAP7_75t_L)
 	@$(call handoff_files_fail,spares-cell,spare rows disagree with the netlist or the DEF)
+	@$(call handoff_spoiled,sdc-gate-case,$(PART)_shift_TT.sdc,append,--line 'set_case_analysis 1 [get_ports {scan_en}]')
+	@$(call handoff_timer_fail,sdc-gate-case,readback,shift,FAILED: $(PART)_shift_TT.sdc: clock gate inputs held at 1)
+	@$(call handoff_spoiled,spare-live,$(PART).v,replace,--old '\ld_free$$_DFF_P_ ' --new 'spare_999_flop0 ')
+	@$(call handoff_spoiled,spare-live,$(PART)_TT.spef,replace,--keep --old 'ld_free\$$_DFF_P_' --new spare_999_flop0)
+	@$(call handoff_timer_fail,spare-live,readback,func,FAILED: .*flip-flops named as spares whose clock pin no spare tie cell holds \(1\): spare_999_flop0)
+	@$(call handoff_spoiled,spare-tied,$(PART).v,replace,--old 'spare_00_flop0 ' --new 'held_00_flop0 ')
+	@$(call handoff_spoiled,spare-tied,$(PART)_TT.spef,replace,--keep --old ' spare_00_flop0' --new ' held_00_flop0')
+	@$(call handoff_timer_fail,spare-tied,readback,func,FAILED: .*registers without a clock that are no spare flip-flop with a tied clock \(1\): held_00_flop0/CLK)
 	@echo "hand-off readback failed on every spoiled view, as it must"
 
 # ==============================================================================

@@ -1129,6 +1129,20 @@ corner, the hand-off netlist and the constraints of the mode and corner
 mix neither with another extraction of the block nor with the constraints of
 another corner.
 
+In ``shift`` the chip must read the hand-off constraints of that mode as
+written. They hold ``scan_en`` at 1 at the SE pins of the flip-flops, at the
+gates of the scan outputs and, in the top, at the partitions' ``scan_en``
+pins, and leave the SE pins of the clock gates free. The kit's clock gate
+Liberty gives the gate's arcs from CLK to GCLK a condition on SE and ENA, and
+a timer that holds SE at 1 may then pass only the falling edge to the gated
+registers, which are most of the partition's flip-flops. OpenROAD's timer
+does so, and the port budgets then count from another register than
+sign-off's, which times with gate views whose clock arcs carry no condition.
+A chip that holds ``scan_en`` at its port must read such gate views instead.
+With SE free, the clock gates' SE pins are timed from ``scan_en`` against
+its shift budget (5 ns in the partition, 4.5 ns at the top), a check that
+sign-off does not make.
+
 The extraction and the constraints per corner were first built and read back
 on the release 1.1 layouts (run record Hand-off views and readback against
 sign-off, 1.2). The SPEF of both levels equals sign-off's apart from the date

@@ -308,19 +308,25 @@ def check(arguments):
 # emptied, cut to a share of its lines or its bytes, given an extra line,
 # edited by a text replacement, with two neighbouring lines exchanged, replaced
 # by another view of the folder, or for a GDS with a cell renamed. The spoiled file is written anew, so the original
-# keeps its content.
+# keeps its content. With --keep, a copy made before is spoiled once more in
+# another view, so that a change can reach two views that must agree.
 def spoil(arguments):
     source, target = arguments.source, arguments.target
-    if os.path.exists(target):
-        shutil.rmtree(target)
-    os.makedirs(target)
-    for name in os.listdir(source):
-        path = os.path.join(source, name)
-        if os.path.isfile(path):
-            os.link(path, os.path.join(target, name))
+    if arguments.keep:
+        if not os.path.isdir(target):
+            print(f"{target} is not a spoiled copy made before")
+            return 2
+    else:
+        if os.path.exists(target):
+            shutil.rmtree(target)
+        os.makedirs(target)
+        for name in os.listdir(source):
+            path = os.path.join(source, name)
+            if os.path.isfile(path):
+                os.link(path, os.path.join(target, name))
     victim = os.path.join(target, arguments.file)
     if not os.path.isfile(victim):
-        print(f"{arguments.file} is not in {source}")
+        print(f"{arguments.file} is not in {target}")
         return 2
     with open(victim, "rb") as original:
         content = original.read()
@@ -397,6 +403,7 @@ def main():
     spoiling.add_argument("--old", default="", help="text that replace changes, every time it occurs, cell that rename renames, "
                           "or view that copy puts in the file's place")
     spoiling.add_argument("--new", default="", help="text or cell name put in its place")
+    spoiling.add_argument("--keep", action="store_true", help="spoil one more view of a copy made before")
 
     arguments = parser.parse_args()
     if arguments.command == "check":

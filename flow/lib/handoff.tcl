@@ -165,8 +165,10 @@ proc write_scan_chains {block} {
 proc write_mode_sdc {block mode corner sdc spef} {
   global build_dir
   read_spef $spef
-  read_sdc $sdc
+  read_sdc_beside_gates $sdc
   set_propagated_clock [all_clocks]
+  if {[catch check_gate_constants message]} { error "$sdc: $message" }
+  check_clock_edges
 
   set written $build_dir/${block}_${mode}_$corner.sdc
   write_sdc -digits 4 $written.new
@@ -186,6 +188,142 @@ proc write_mode_sdc {block mode corner sdc spef} {
   close $input
   close $output
   file delete $written.new
+}
+
+# ==============================================================================
+# Case analysis beside the clock gates
+# ==============================================================================
+
+# The kit's clock-gate Liberty puts conditions on the gate's arcs from CLK to
+# GCLK. Where the constraints hold SE or ENA at 1, OpenROAD's timer keeps only
+# the falling arc, so the gated registers get no rising edge, drop out of the
+# mean clock arrival and can't be the port budgets' reference register. Sign-off
+# times with sequential libraries whose arcs carry no condition. The hand-off
+# constraints therefore hold a 1 that reaches a clock gate's input at the
+# other loads that it reaches (the flip-flops' SE pins, the scan output gates
+# and the blocks below), and leave the gates' inputs free, as the clock slew
+# check does in shift mode. The gates' SE pins are then timed from scan_en,
+# which sign-off holds constant.
+
+# The clock pin of a clock gate, which passes it to an output through a
+# combinational arc; empty for any other cell
+proc clock_gate_clock {lib_cell} {
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    set from [$arc_set from]
+    if {[$arc_set role] eq "combinational" && [get_property $from is_clock]} { return [get_name $from] }
+  }
+  return ""
+}
+
+proc clock_gate_cells {} {
+  set gates {}
+  foreach lib_cell [get_lib_cells -quiet *] {
+    set clock [clock_gate_clock $lib_cell]
+    if {$clock ne ""} { dict set gates [get_name $lib_cell] $clock }
+  }
+  return $gates
+}
+
+# The input pins that a port's value reaches through buffers and inverters,
+# each with its value there, and apart from them the clock gate inputs that
+# it reaches
+proc case_loads {port value} {
+  set gates [clock_gate_cells]
+  set held  {}
+  set gated {}
+  set seen  {}
+  set net   [get_nets -quiet [get_name $port]]
+  if {$net eq "" || [get_ports -quiet -of_objects $net] ne $port} { error "no net of the name of port [get_name $port]" }
+  set queue [list $net $value]
+  while {[llength $queue]} {
+    set queue [lassign $queue net value]
+    if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell     [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -quiet -of_objects $cell]
+      set name     [expr {$lib_cell eq "" ? "" : [get_name $lib_cell]}]
+      if {[dict exists $gates $name]} {
+        lappend gated $pin
+      } elseif {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set next   [expr {[get_property $lib_cell is_inverter] ? 1 - $value : $value}]
+        lappend queue [get_nets -quiet -of_objects $output] $next
+      } else {
+        lappend held $pin $value
+      }
+    }
+  }
+  list $held $gated
+}
+
+# A 1 on a port that reaches a clock gate is held at the port's other loads
+# while the constraints are read, so that the port budgets already count from
+# the gated registers too. Every other case stays where the constraints put it.
+proc read_sdc_beside_gates {sdc} {
+  rename ::set_case_analysis ::set_case_analysis_at
+  proc ::set_case_analysis {value objects} {
+    set ports {}
+    set other {}
+    foreach object $objects {
+      if {$value in {1 one} && [sta::object_type $object] eq "Port"} { lappend ports $object } else { lappend other $object }
+    }
+    if {[llength $other]} { ::set_case_analysis_at $value $other }
+    foreach port $ports {
+      lassign [case_loads $port 1] held gated
+      if {![llength $gated]} {
+        ::set_case_analysis_at $value $port
+        continue
+      }
+      set by_value {}
+      foreach {pin level} $held { dict lappend by_value $level $pin }
+      dict for {level pins} $by_value { ::set_case_analysis_at $level $pins }
+      puts "constraints: [get_name $port] held at 1 on [expr {[llength $held] / 2}] loads beside [llength $gated] clock gate inputs"
+    }
+  }
+  set failed [catch {read_sdc $sdc} message options]
+  rename ::set_case_analysis {}
+  rename ::set_case_analysis_at ::set_case_analysis
+  if {$failed} { return -options $options $message }
+}
+
+# No input of a clock gate but its clock is held at 1
+proc check_gate_constants {} {
+  set held {}
+  set count 0
+  dict for {name clock} [clock_gate_cells] {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $name" *] {
+      incr count
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne $clock && [sta::pin_sim_logic_value $pin] eq "1"} {
+          lappend held [get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {[llength $held]} {
+    error "clock gate inputs held at 1, which takes the rising clock edge off the gated registers in OpenROAD's timer ([llength $held]): [lrange [lsort $held] 0 9]"
+  }
+  puts "constraints: no input of the $count clock gates held at 1"
+}
+
+# Every register clock pin that a clock reaches gets both of its edges.
+proc check_clock_edges {} {
+  set one_edge {}
+  set clocked 0
+  foreach pin [all_registers -clock_pins] {
+    set edges 0
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set time [get_property $pin $property]
+      if {[string is double -strict $time] && abs($time) < 1e9} { incr edges }
+    }
+    if {$edges == 1} { lappend one_edge [get_full_name $pin] }
+    if {$edges} { incr clocked }
+  }
+  if {[llength $one_edge]} {
+    error "register clock pins that get one clock edge only ([llength $one_edge]): [lrange [lsort $one_edge] 0 9]"
+  }
+  puts "constraints: $clocked register clock pins get both clock edges"
 }
 
 # ==============================================================================
@@ -307,12 +445,42 @@ proc read_back_views {block corner mode lefs clocks} {
   set found [lsort [lmap clock [all_clocks] { get_name $clock }]]
   if {$found ne [lsort $clocks]} { readback_fail "$sdc defines clocks '$found', not '$clocks'" }
 
+  if {[catch check_gate_constants message]} { readback_fail "$sdc: $message" }
+
   # Timing is brought up to date first, so that the timer's notes on the
   # blocks' models come with it and not among the gaps that the check lists.
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
   if {[catch check_handoff_constraints message]} { readback_fail "$sdc: $message" }
-  puts [format "readback: %s %s at %s, worst setup slack %.2f ps, hold %.2f ps" $block $mode $corner $setup $hold]
+  puts [format "readback: %s %s at %s, worst setup slack %.3f ps, hold %.3f ps" $block $mode $corner $setup $hold]
+  write_endpoint_slacks $build_dir/logs/readback_${corner}_$mode.tsv
+}
+
+# Each endpoint's worst setup and hold slack, which the comparison with
+# sign-off's own timing reads
+proc write_endpoint_slacks {path} {
+  set slacks {}
+  foreach {column side} {0 max 1 min} {
+    sta::with_output_to_variable text {
+      report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4
+    }
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)(?: \(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+        if {![dict exists $slacks $pin]} { dict set slacks $pin {- -} }
+        set pair [dict get $slacks $pin]
+        set old  [lindex $pair $column]
+        if {$old eq "-" || $slack < $old} { dict set slacks $pin [lreplace $pair $column $column $slack] }
+      } elseif {[string trim $line] ne "" && ![regexp {^(\S+ group .+|\s+Required\s+Actual|Endpoint\s+Delay.*|-+)$} $line]} {
+        readback_fail "cannot read the endpoint report" [list $line]
+      }
+    }
+  }
+  if {![dict size $slacks]} { readback_fail "the endpoint report lists no endpoint" }
+  set output [open $path w]
+  puts $output [join {endpoint setup_ps hold_ps} \t]
+  dict for {pin pair} $slacks { puts $output [join [list $pin {*}$pair] \t] }
+  close $output
+  puts "readback: [dict size $slacks] endpoints' slacks written to [file tail $path]"
 }
 
 # The netlist with supplies joins every cell's VDD and VSS to the nets of
@@ -346,28 +514,45 @@ proc read_back_supplies {block lefs} {
 }
 
 # The loaded mode leaves no endpoint, input or output untimed. The spare
-# flip-flops are the only registers without a clock: a spare's clock pin,
-# tied low by a spare tie cell, is taken off the list of unclocked pins by
-# name and tie, and nothing else is.
+# flip-flops are the only registers without a clock: each is named as a spare
+# and its clock pin is tied low by a spare tie cell. A flip-flop named as a
+# spare whose clock pin something else drives, and a register without a clock
+# that is no such spare, fail by name.
 proc check_handoff_constraints {} {
+  set spares {}
+  set live   {}
+  foreach cell [get_cells -quiet spare_*] {
+    set name [get_full_name $cell]
+    if {![regexp {^spare_[0-9]+_flop[0-9]+$} $name]} continue
+    if {[spare_clock_tied $name/CLK]} { dict set spares $name/CLK 1 } else { lappend live $name }
+  }
+  if {[llength $live]} {
+    error "flip-flops named as spares whose clock pin no spare tie cell holds ([llength $live]): [lrange [lsort $live] 0 9]"
+  }
+
   sta::with_output_to_variable text { check_setup -verbose }
-  set lines {}
-  set spares 0
+  set lines   {}
+  set foreign {}
+  set section ""
   foreach line [split [string trim $text] "\n"] {
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {[regexp {^spare_[0-9]+_flop[0-9]+/CLK$} $name] && [spare_clock_tied $name]} {
-      incr spares
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There are [0-9]+ unclocked register} $line]} {
+      set section unclocked
+      continue
+    }
+    if {![string match "  *" $line]} { set section "" }
+    if {$section eq "unclocked"} {
+      set name [string trim $line]
+      if {![dict exists $spares $name]} { lappend foreign $name }
       continue
     }
     lappend lines $line
   }
-  if {[llength $lines] == 1 && [regexp {There are ([0-9]+) unclocked register} [lindex $lines 0] -> count]
-      && $count == $spares} {
-    set lines {}
+  if {[llength $foreign]} {
+    error "registers without a clock that are no spare flip-flop with a tied clock ([llength $foreign]): [lrange [lsort $foreign] 0 9]"
   }
   if {[llength $lines]} { error "flow check failed: the constraints leave paths or ports untimed\n  [join [lrange $lines 0 19] "\n  "]" }
-  puts "readback: every endpoint and port is constrained, $spares spare flip-flops without a clock"
+  puts "readback: every endpoint and port is constrained, [dict size $spares] spare flip-flops without a clock"
 }
 
 # The clock pin's net is driven by a spare tie cell alone
