@@ -646,6 +646,32 @@ flat-timing-negative:
 	@grep -q '^  func SS: setup slack -' $(FLAT_BAD)/summary.txt
 	@echo "flat timing failed on all three bad inputs, as it must"
 
+# Release 1.2's risers are drawn on M7 at 0.16 um under a non-default rule,
+# which sign-off's extractor reads at the layer's minimum width. as-drawn times
+# the top flat with its partitions, and reports its clock tree, with the
+# router's extraction on those three nets and sign-off's on every other.
+AS_DRAWN_SOURCE  ?= $(BUILD)
+AS_DRAWN_SIGNOFF ?= $(SIGNOFF_OUT)
+AS_DRAWN_DIR     ?= $(BUILD)/as_drawn
+AS_DRAWN_NETS    := clock_riser_0_net clock_riser_1_net clock_riser_2_net
+AS_DRAWN_SPEF    := $(foreach corner,SS FF,$(AS_DRAWN_DIR)/$(TOP)/parasitics/$(corner).spef)
+
+.PHONY: as-drawn
+
+$(AS_DRAWN_DIR)/$(TOP)/parasitics/%.spef: FORCE
+	@mkdir -p $(@D) $(AS_DRAWN_DIR)/$(TOP)/layout
+	@ln -sf $(abspath $(AS_DRAWN_SIGNOFF)/$(TOP)/layout/final.v) $(AS_DRAWN_DIR)/$(TOP)/layout/final.v
+	@$(PYTHON) scripts/spef_splice.py $(AS_DRAWN_SIGNOFF)/$(TOP)/parasitics/$*.spef $(AS_DRAWN_SOURCE)/$(TOP)/eco.spef \
+	  $(addprefix --net ,$(AS_DRAWN_NETS)) --out $@
+
+as-drawn: $(AS_DRAWN_SPEF)
+	@$(MAKE) --no-print-directory flat-timing BUILD=$(AS_DRAWN_DIR) FLAT_TOP_DIR=$(AS_DRAWN_DIR)/$(TOP) \
+	  FLAT_PART_DIR=$(AS_DRAWN_SIGNOFF)/$(PART)
+	@$(MAKE) --no-print-directory $(AS_DRAWN_DIR)/clock_tree/$(TOP)_SS.txt $(AS_DRAWN_DIR)/clock_tree/$(TOP)_FF.txt \
+	  CLOCK_SOURCE=$(AS_DRAWN_SOURCE) CLOCK_SIGNOFF=$(AS_DRAWN_DIR) CLOCK_PARASITICS=signoff \
+	  CLOCK_DIR=$(AS_DRAWN_DIR)/clock_tree
+	@grep -h '^group .* north' $(AS_DRAWN_DIR)/clock_tree/$(TOP)_SS.txt $(AS_DRAWN_DIR)/clock_tree/$(TOP)_FF.txt
+
 # ==============================================================================
 # Clock trees
 # ==============================================================================
