@@ -23,15 +23,15 @@ fkns_part,bench_power_from_ns,41148
 fkns_part,bench_power_to_ns,66201
 fkns_part,bench_samples_per_kcycle,2461
 fkns_part,bench_tile_interval,1664
-fkns_part,cell_area_um2,9969.12
+fkns_part,cell_area_um2,9972.33
 fkns_part,core_area_um2,33733.2
 fkns_part,die_area_um2,34131.1
 fkns_part,excepted_endpoints,0
 fkns_part,exceptions,6
-fkns_part,hold_slack_ns,0.010298
+fkns_part,hold_slack_ns,0.013532
 fkns_part,period_ns,0.941
-fkns_part,power_mw,46.7261
-fkns_part,setup_slack_ns,0.033478
+fkns_part,power_mw,47.8524
+fkns_part,setup_slack_ns,0.032906
 fkns_part,synth_cells,57849
-fkns_part,timed_endpoints,78316
-fkns_part,wire_length_um,477794
+fkns_part,timed_endpoints,78370
+fkns_part,wire_length_um,476562

@@ -25,6 +25,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
 
+# The port budgets count from the register nearest the mean arrival, which
+# is picked with the extracted wires, so the constraints are read again.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # ==============================================================================
 # Repair
 # ==============================================================================

@@ -52,8 +52,15 @@ place_spare_clusters [list \
 file mkdir $build_dir/reports
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean arrival, which
+# is picked with the wires, so the constraints are read again. Hold is left
+# to the ECO stage's extracted wires: this estimate reads the H-tree's long
+# nets about twice as slow as they extract, and its hold repair padded some
+# 1,300 endpoints that meet hold once routed.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -congestion_iterations 50
 
