@@ -136,40 +136,78 @@ foreach inst [$db_block getInsts] {
 }
 
 # ==============================================================================
-# Common delay line
+# Later registers
 # ==============================================================================
 
-# The chip balances its registers to the top's insertion delay, so the delay
-# that the designed distribution saves is kept here, between the pin and the
-# root. Ten BUFx4 in a row along the south strip give about 320 ps at SS and
-# 155 ps at FF. A chain of RVT buffers slows 2.1 times from FF to SS and an
-# SLVT one 1.7 times, while the top's insertion delay does 1.79 times with
-# the SLVT trunk and risers; the first cell is SLVT, which brings SS, TT and
-# FF within 15 ps of the published figures together (-5.2, +4.1, +11.7 ps).
-set line_cells [concat [list BUFx4_ASAP7_75t_SL] [lrepeat 9 BUFx4_ASAP7_75t_R]]
-set line_nets [list $clk_net]
-set index 0
-foreach cell $line_cells {
-  set x [expr {$clk_x + ($root_x - $clk_x) * ($index + 0.5) / [llength $line_cells]}]
-  lappend line_nets [add_buffer clock_line_$index $cell [lindex $line_nets end] $x $south_y]
-  incr index
+# Three sets of registers are clocked later than the group they lie in, each
+# from a root of its own beside its group's root, whose tree is built alone;
+# the reasons stand with their stages below. A set that lies in several
+# groups gets a delayed root in each that holds twenty of its registers or
+# more, and its few registers elsewhere join its largest part: eleven of the
+# register unit's beside the first partition, on a root of their own, left
+# the strip there 6 ps later than its stage aimed at.
+set later_patterns {
+  profile {u_profile_run.* u_profile.prof_data*}
+  skid    {u_ingress.skid_entry*}
+  regs    {u_regs.*}
+}
+set later {}
+dict for {group members} $groups {
+  set kept {}
+  foreach iterm $members {
+    set inst [$iterm getInst]
+    set tag ""
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict for {name patterns} $later_patterns {
+        foreach pattern $patterns {
+          if {[string match $pattern [$inst getName]]} { set tag $name }
+        }
+      }
+    }
+    if {$tag eq ""} {
+      lappend kept $iterm
+    } else {
+      dict lappend later $tag $group $iterm
+    }
+  }
+  dict set groups $group $kept
+}
+set later_groups {}
+set later_members {}
+dict for {tag entries} $later {
+  set by_group {}
+  foreach {group iterm} $entries { dict lappend by_group $group $iterm }
+  set largest [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} -decreasing $by_group] 0]
+  dict for {group members} $by_group {
+    set parent [expr {[llength $members] >= 20 ? $group : $largest}]
+    dict set later_groups ${parent}_$tag [list parent $parent tag $tag]
+    dict lappend later_members ${parent}_$tag {*}$members
+  }
 }
 
 # ==============================================================================
 # Matched trunk
 # ==============================================================================
 
-# The root stands at the mean x of the four partition clock pins, a branch
-# cell in each channel between a pair of partitions with a repeater halfway,
-# and a pin cell at each partition pin, so that every pin sees the same
-# cells and the same lengths of wire: root to repeater and repeater to branch
-# about 95 um each, branch to pin 95 um, on M4 and M6 at twice the spacing.
-# No segment is longer than 95 um, which keeps the far-end slew within the
+# The clk pin feeds the root over the short run along the south strip. The
+# root stands at the mean x of the four partition clock pins, a branch cell
+# in each channel between a pair of partitions with a repeater halfway, and a
+# pin cell at each partition pin, so that every pin sees the same cells and
+# the same lengths of wire: root to repeater and repeater to branch about
+# 95 um each, branch to pin 95 um, on M4 and M6 at twice the spacing. No
+# segment is longer than 95 um, which keeps the far-end slew within the
 # limit. The cells are SLVT BUFx16f, since the time from the root to the pins
 # counts twice in the non-common clock delay between a partition and the
 # input and output streams' registers, which part from it at the root.
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set root_net [add_buffer clock_root $trunk_cell [lindex $line_nets end] $root_x $south_y]
+
+# Each partition pin is fed through one delay cell beside its pin cell. The
+# partitions' registers come 218 ps after their pin at SS, and the north
+# strip over the second partition, behind its riser and a tree of about
+# 1,150 registers, about 230 ps after the pin cell even at the shortest
+# stage; the cell brings the partitions' registers in reach of it.
+set pin_delay_cell BUFx2_ASAP7_75t_SL
+set root_net [add_buffer clock_root $trunk_cell $clk_net $root_x $south_y]
 set trunk_nets [list $root_net]
 foreach side {0 1} {
   set repeat_net [add_buffer clock_repeat_$side $trunk_cell $root_net [lindex $repeat_x $side] $south_y]
@@ -178,7 +216,8 @@ foreach side {0 1} {
   lappend trunk_nets $repeat_net $branch_net
   foreach part [expr {$side ? {2 3} : {0 1}}] {
     set pin_net [add_buffer clock_pin_$part $trunk_cell $branch_net [lindex $pin_x $part] $south_y]
-    [[$db_block findInst u_part$part] findITerm clk] connect $pin_net
+    set delay_net [add_buffer clock_pin_delay_$part $pin_delay_cell $pin_net [lindex $pin_x $part] [expr {$south_y + 1.0}]]
+    [[$db_block findInst u_part$part] findITerm clk] connect $delay_net
     dict set pin_nets $part $pin_net
     lappend trunk_nets $pin_net
   }
@@ -190,40 +229,78 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # Risers
 # ==============================================================================
 
-# A channel has no rows, so a riser is one wire of about 200 um up the
-# channel west of each partition, to the north strip over that partition,
-# driven from the partition's pin cell over a 95 um stub. The first
-# partition's riser shares the channel east of it with the second's, 4 um
-# apart: the channel between the west column and the first partition has no
-# free M7 track, and the router took that riser up on M5 (3.8 kohm, 122 ps at
-# its far end). Every pin cell thus
-# drives the same load: the partition pin, its south strip's stage and the
-# stub, and the riser of a partition with no registers over it stands as a
-# load alone. The riser runs on M7 at 0.16 um, the first legal width above
-# three times the minimum, at four times the minimum spacing (about 0.7 kohm
-# and 40 fF), from an SLVT BUFx24 in the upper third of the strip, off the
-# trunk's tracks, to the bottom of the north strip: an RVT driver left 69 ps
-# at the far end at SS, and the SLVT one at twice the spacing 56 to 64 ps;
-# now 54 to 57 ps. A wider wire (0.288 um) read 62 to 69 ps, its capacitance
-# outweighing its resistance.
+# Each partition's pin cell drives a riser driver beside it, and the riser
+# runs along the upper third of the south strip, off the trunk's tracks, to
+# the foot of a channel and up it to the north strip over the partition.
+# Every pin cell thus drives the same load: the partition pin, its south
+# strip's stage and the riser driver, all within a few um, and the driver of
+# a partition with no registers over it stands as a load alone. Each riser
+# goes up the channel at its partition's end nearer the die's centre, where
+# the output stream's registers gather, so that the north groups' trees start
+# beside most of their registers; the second and third partitions' risers
+# share their channel 4 um apart.
+#
+# The wires are at the default width, the only one that sign-off's extractor
+# reads as drawn, with twice the spacing. A riser of about 290 um would leave
+# far over the clock-path limit at its end, so it is cut at the foot of the
+# channel and at the row that each channel keeps at mid-height: SLVT BUFx12f
+# at each cut, each driving at most about 100 um (about 1.2 kohm and 15 fF on
+# M7), which leaves at most 43 ps at the far ends at SS. The repeaters in the
+# channels are fixed, so that detailed placement leaves them there.
 set channel [expr {[lindex $spans 1 1] - [lindex $spans 0 2]}]
-create_ndr -name clock_riser -width {M7 0.160} -spacing {M7 0.128}
+set riser_cell BUFx12f_ASAP7_75t_SL
+set riser_master [[ord::get_db] findMaster $riser_cell]
+proc channel_row {x} {
+  global db_block dbu spans
+  foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    set y [expr {[$box yMin] / double($dbu)}]
+    if {$y < [lindex $spans 0 3] || $y > [lindex $spans 0 4]} continue
+    if {[$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu} { return $row }
+  }
+  error "no row in the channel at x $x um"
+}
+set channel_risers {}
+set die_centre [expr {([[$db_block getDieArea] xMin] + [[$db_block getDieArea] xMax]) / 2.0 / $dbu}]
 foreach part {0 1 2 3} {
-  set x [expr {[lindex $spans $part 1] - $channel / 2.0}]
-  if {$part == 0} { set x [expr {[lindex $spans 0 2] + $channel / 2.0 - 2.0}] }
-  if {$part == 1} { set x [expr {$x + 2.0}] }
+  lassign [lindex $spans $part] name x0 x1
+  if {($x0 + $x1) / 2.0 < $die_centre} {
+    set x [expr {$x1 + $channel / 2.0}]
+  } else {
+    set x [expr {$x0 - $channel / 2.0}]
+  }
   dict set riser_x $part $x
+  dict lappend channel_risers [format %.0f $x] $part
+}
+dict for {centre parts} $channel_risers {
+  if {[llength $parts] < 2} continue
+  foreach part $parts offset {-2.0 2.0} { dict set riser_x $part [expr {[dict get $riser_x $part] + $offset}] }
+}
+
+foreach part {0 1 2 3} {
+  set x [dict get $riser_x $part]
+  set pin [lindex $pin_x $part]
   if {![dict exists $groups north$part]} {
-    set inst [add_cell clock_riser_$part BUFx24_ASAP7_75t_SL $x $riser_foot]
+    set inst [add_cell clock_riser_$part $riser_cell $pin $riser_foot]
     [$inst findITerm A] connect [dict get $pin_nets $part]
     set_dont_touch [get_cells clock_riser_$part]
-    puts [format "clock: riser %d at %.2f um stands as a load, no registers above it" $part $x]
+    puts [format "clock: riser %d stands as a load, no registers above its partition" $part]
     continue
   }
-  set net [add_buffer clock_riser_$part BUFx24_ASAP7_75t_SL [dict get $pin_nets $part] $x $riser_foot]
-  assign_ndr -ndr clock_riser -net [$net getName]
-  dict set riser_nets $part $net
-  puts [format "clock: riser %d at %.2f um" $part $x]
+  set along [add_buffer clock_riser_$part $riser_cell [dict get $pin_nets $part] $pin $riser_foot]
+  set lower [add_buffer clock_riser_foot_$part $riser_cell $along $x $riser_foot]
+
+  set row  [channel_row $x]
+  set site [expr {[[$row getSite] getWidth] / double($dbu)}]
+  set repeater_x [expr {round(($x - [$riser_master getWidth] / 2.0 / $dbu) / $site) * $site}]
+  set repeater_y [expr {[[$row getBBox] yMin] / double($dbu)}]
+  set upper [add_buffer clock_riser_repeat_$part $riser_cell $lower $repeater_x $repeater_y]
+  set repeater [$db_block findInst clock_riser_repeat_$part]
+  $repeater setOrient [$row getOrient]
+  $repeater setPlacementStatus FIRM
+  foreach net [list $along $lower $upper] { assign_ndr -ndr clock_trunk -net [$net getName] }
+  dict set riser_nets $part $upper
+  puts [format "clock: riser %d at %.2f um, repeater at (%.2f, %.2f) um" $part $x $repeater_x $repeater_y]
 }
 
 # ==============================================================================
@@ -231,60 +308,214 @@ foreach part {0 1 2 3} {
 # ==============================================================================
 
 # Each group's registers must arrive when the partitions' registers do, the
-# partition's own insertion delay after its pin (344.2 ps at SS, 189.2 ps at
-# FF), and no later at FF, where the partitions' minimum input delays rest on
-# the top's launch. Each stage below was sized at SS and at FF on the routed
-# layout from the group's own tree (about 120 ps at SS and 62 at FF in the
-# strips at the two outer partitions, 195 and 105 at the middle ones, where
-# the input stream's gated registers are, 250 and 130 over the partitions,
-# 320 and 170 in the west column), with a BUFx4 at about 37 ps at SS and 18
-# at FF and a BUFx2 at 34 and 16.
-set buf4 BUFx4_ASAP7_75t_R
-set buf2 BUFx2_ASAP7_75t_R
-set fast BUFx12f_ASAP7_75t_SL
+# partition's own insertion delay after its pin, and no later at FF, where
+# the partitions' minimum input delays rest on the top's launch. The stages
+# are sized for the insertion delay below, the mean of the partition's
+# registers at SS and FF (from its clock report), behind the delay cell at
+# each partition pin. The partition's tree slows 1.51 times from FF to SS
+# and a strip's stage and tree about 1.75 times, so the partitions' registers
+# are aimed 5 ps before the strips' at SS and 8 ps after them at FF, within
+# -15 to +35 ps at SS and at most +17.6 ps at FF.
+set partition_insertion {SS 218.1 FF 144.3}
+set partition_after     {SS -5.0 FF 8.0}
 
-# group: tap net, stage from (x, y) to (x, y), stage cells
-set taps {}
-set slow BUFx4_ASAP7_75t_SL
-set south_stages [list \
-  [list $buf4 $buf4 $buf4 $buf4 $buf2 $slow $slow] \
-  [list $buf4 $buf4 $buf4 $slow] \
-  [list $buf4 $buf4 $buf4 $slow $slow] \
-  [list $buf4 $buf4 $buf4 $buf4 $buf2 $slow $slow $slow $slow]]
-foreach part {0 1 2 3} {
-  set x [lindex $pin_x $part]
-  dict set taps south$part [list [dict get $pin_nets $part] $x $stage_y $x $stage_y [lindex $south_stages $part]]
+# Delay of a stage cell driving the next, and of each group from its partition
+# pin to its registers less its stage, at SS and FF (ps): the riser for the
+# north groups, the local tree for every group. They were measured by the
+# ECO stage's trim on an earlier layout of this flow; a tree built anew can
+# come 30 ps off, which the ECO stage trims.
+set cell_delay {
+  BUFx2_ASAP7_75t_R  {23.7 12.1}
+  BUFx2_ASAP7_75t_L  {19.1 10.7}
+  BUFx2_ASAP7_75t_SL {14.9  8.9}
+  BUFx6f_ASAP7_75t_R  {27.0 15.0}
+  BUFx6f_ASAP7_75t_L  {21.0 12.7}
+  BUFx6f_ASAP7_75t_SL {17.0 10.8}
+}
+set group_offset {
+  west   {248.7 154.1}
+  south0 { 78.9  40.6}
+  south1 {157.1  83.0}
+  south2 {126.7  65.8}
+  south3 { 58.7  29.1}
+  north0 {169.0 112.2}
+  north1 {219.7 146.9}
+  north2 {200.6 130.5}
+  north3 {200.6 130.5}
 }
 
-# The north strip over each partition is a group at the top of its riser,
-# whose wire gives part of its delay.
-set north_stages [list [list $fast $buf4 $buf4 $slow] [list $fast $buf2] [list $fast $buf4 $buf4 $slow $slow] [list $fast]]
+# The cells whose delay comes nearest the need at both corners: a chain of
+# BUFx2, the smallest buffer that the scan order's walk of the tree follows,
+# and a BUFx6f at its end. That one drives the wire to the root of the
+# group's tree, which the builder puts among the group's registers up to
+# 80 um away, and a BUFx4 there left 59 ps at SS. An RVT chain slows about
+# 1.9 times from FF to SS and an SLVT one about 1.6 times, so the mix of
+# flavours sets the ratio and the count the sum. LVT cells are preferred, so
+# that the trim on the extracted layout (eco.tcl) can move a stage either way,
+# and the low ratio that the partition's tree asks for is met with SLVT.
+proc stage_cells {name need_ss need_ff} {
+  global cell_delay
+  set best {}
+  for {set total 0} {$total <= 14} {incr total} {
+    for {set slow 0} {$slow <= $total} {incr slow} {
+      for {set fast 0} {$slow + $fast <= $total} {incr fast} {
+        set chain [concat [lrepeat $slow BUFx2_ASAP7_75t_R] [lrepeat [expr {$total - $slow - $fast}] BUFx2_ASAP7_75t_L] \
+                          [lrepeat $fast BUFx2_ASAP7_75t_SL]]
+        foreach last {BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL} {
+          set cells [concat $chain [list $last]]
+          set delay_ss 0.0
+          set delay_ff 0.0
+          set penalty 0.0
+          foreach cell $cells {
+            lassign [dict get $cell_delay $cell] ss ff
+            set delay_ss [expr {$delay_ss + $ss}]
+            set delay_ff [expr {$delay_ff + $ff}]
+            set penalty [expr {$penalty + ([string match *_L $cell] ? 1.0 : 2.0)}]
+          }
+          set miss_ss [expr {$delay_ss - $need_ss}]
+          set miss_ff [expr {$delay_ff - $need_ff}]
+          set cost [expr {max(abs($miss_ss), 2.0 * abs($miss_ff)) + $penalty}]
+          if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $cells $miss_ss $miss_ff] }
+        }
+      }
+    }
+  }
+  lassign $best cost cells miss_ss miss_ff
+  puts [format "clock: stage of %s needs %.1f/%.1f ps at SS/FF, %s misses by %+.1f/%+.1f ps" \
+    $name $need_ss $need_ff [join $cells { }] $miss_ss $miss_ff]
+  return $cells
+}
+
+proc group_stage {group} {
+  global partition_insertion partition_after group_offset cell_delay pin_delay_cell
+  lassign [dict get $group_offset $group] offset_ss offset_ff
+  lassign [dict get $cell_delay $pin_delay_cell] pin_ss pin_ff
+  stage_cells $group \
+    [expr {[dict get $partition_insertion SS] + $pin_ss - [dict get $partition_after SS] - $offset_ss}] \
+    [expr {[dict get $partition_insertion FF] + $pin_ff - [dict get $partition_after FF] - $offset_ff}]
+}
+
+# group: tap net, place of the stage
+set taps {}
+foreach part {0 1 2 3} {
+  dict set taps south$part [list [dict get $pin_nets $part] [lindex $pin_x $part] $stage_y]
+}
+
+# The north strip over each partition is a group at the top of its riser.
 dict for {part net} $riser_nets {
-  set x [dict get $riser_x $part]
-  dict set taps north$part [list $net $x $riser_top $x $riser_top [lindex $north_stages $part]]
+  dict set taps north$part [list $net [dict get $riser_x $part] $riser_top]
 }
 
 # The west column's tree is the deepest (about 1,200 registers, both profile
 # SRAMs and the memory test's gate over 180 um), so it leaves the trunk at
-# the first partition's pin cell, the nearest point, through one BUFx4 at the
-# column's edge.
+# the first partition's pin cell, the nearest point, through a feed cell
+# beside it that drives the 100 um to the column's edge and keeps that wire
+# off the pin cell's load.
 set west_x [expr {[lindex $spans 0 1] - $channel}]
-dict set taps west [list [dict get $pin_nets 0] $west_x $stage_y $west_x $stage_y [list $slow]]
+set west_net [add_buffer clock_west_feed $riser_cell [dict get $pin_nets 0] [lindex $pin_x 0] $stage_y]
+assign_ndr -ndr clock_trunk -net [$west_net getName]
+dict set taps west [list $west_net $west_x $stage_y]
 
 set group_roots {}
+set group_cells {}
 dict for {group members} $groups {
-  lassign [dict get $taps $group] net x0 y0 x1 y1 cells
-  set count [llength $cells]
-  for {set index 0} {$index < $count} {incr index} {
-    set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 1.0}]
+  if {![llength $members]} continue
+  lassign [dict get $taps $group] net x y
+  set cells [group_stage $group]
+  dict set group_cells $group $cells
+  set index 0
+  foreach cell $cells {
     set root clock_stage_${group}_$index
-    set net [add_buffer $root [lindex $cells $index] $net \
-      [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    set net [add_buffer $root $cell $net $x $y]
+    incr index
   }
   foreach iterm $members { $iterm connect $net }
   dict set group_roots $group $root
   puts "clock: group $group, [llength $members] sinks, stage [join $cells { }]"
 }
+
+# The later registers' roots stand beside their group's root, fed from the
+# net that feeds the group's root, so that their trees are built alone and
+# not hung from the group's leaves. Each set's tree is shallower than its
+# group's, so its stage is the lateness wanted, plus the delay of the group's
+# root cell, plus the difference of the two trees as measured on the layout:
+# - profile: the broadcast leaves the top for the first partition through one
+#   register stage beside it, and its clock-to-output alone reaches the
+#   partition's pins before the partition's registers can hold without
+#   padding. That stage and the profile registers that feed it come about
+#   45 ps later at FF, so that the broadcast leaves later and the partition's
+#   own budget carries the difference, as flat timing shows. The path between
+#   the two groups keeps its skew, and the profile registers capture from the
+#   SRAMs, whose clock-to-output is long.
+# - skid: the input stream's skid registers capture from the ports at the
+#   input budget, with 132 ps of setup on their own paths out and 66 ps of
+#   hold at FF. Flat timing of both levels read their port paths 10 ps short
+#   against the register that it takes for the mean arrival, so they come
+#   about 20 ps later at SS, within sign-off's 47 ps from the mean for port
+#   registers.
+# - regs: the west column's registers arrive about 50 ps before the top's
+#   mean at SS, and the register unit's port registers (its power-shift,
+#   read-word and profile write-data registers by turns) came 54 to 58 ps
+#   early against the same 47 ps, so the unit comes about 35 ps later at SS.
+#   Raising the column's stage instead moved the budgets' reference register
+#   into the column and took 6 ps of setup from the input stream's paths.
+set later_by {
+  profile {85.0 45.0}
+  skid    {20.0 10.0}
+  regs    {35.0 17.0}
+}
+
+# Local tree of each group less that of its later set, at SS and FF (ps),
+# measured as above
+set later_tree {
+  west_profile { 72.6 43.8}
+  west_regs    { 82.9 45.0}
+  south1_skid  {144.8 79.6}
+}
+
+# Delay of a list of stage cells at SS or FF
+proc stage_delay {cells corner} {
+  global cell_delay
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [lindex [dict get $cell_delay $cell] [expr {$corner eq "SS" ? 0 : 1}]]}]
+  }
+  return $delay
+}
+
+dict for {name entry} $later_groups {
+  set parent [dict get $entry parent]
+  set tag    [dict get $entry tag]
+  if {![dict exists $group_cells $parent]} { error "later group $name has no group $parent" }
+  lassign [dict get $taps $parent] tap x y
+  set parent_root [$db_block findInst [dict get $group_roots $parent]]
+  set net [[$parent_root findITerm A] getNet]
+  lassign [dict get $later_by $tag] by_ss by_ff
+  lassign [expr {[dict exists $later_tree $name] ? [dict get $later_tree $name] : {0.0 0.0}}] tree_ss tree_ff
+  set root_cell [lrange [dict get $group_cells $parent] end end]
+  set cells [stage_cells $name \
+    [expr {$by_ss + [stage_delay $root_cell SS] + $tree_ss}] \
+    [expr {$by_ff + [stage_delay $root_cell FF] + $tree_ff}]]
+  set index 0
+  foreach cell $cells {
+    set root clock_later_${name}_$index
+    set net [add_buffer $root $cell $net $x $y]
+    incr index
+  }
+  set members [dict get $later_members $name]
+  foreach iterm $members { $iterm connect $net }
+  dict set group_roots $name $root
+  puts "clock: later group $name, [llength $members] sinks, stage [join $cells { }]"
+}
+
+# The targets travel with the database to the ECO stage, which trims each
+# stage on the extracted layout.
+set later_targets {}
+dict for {name entry} $later_groups {
+  dict set later_targets $name [list parent [dict get $entry parent] by [dict get $later_by [dict get $entry tag]]]
+}
+odb::dbStringProperty_create $db_block clock_stage_targets \
+  [list insertion $partition_insertion after $partition_after later $later_targets]
 
 # ==============================================================================
 # Local trees
@@ -306,10 +537,14 @@ set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 
+# The trees leave BUFx12f out: with it the groups' trees drew 0.10 mW more
+# at SS, and the later trim brings a group whose tree comes late back in time.
+# They are LVT, whose ratio from FF to SS (about 1.8) is nearer the
+# partition's than RVT's; with RVT trees no stage could meet both corners.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-  -root_buf  BUFx12f_ASAP7_75t_R \
-  -buf_list  {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf  BUFx12f_ASAP7_75t_L \
+  -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -max_skew  30 \
   -max_slew  50 \
   -no_tree_balance \
@@ -317,65 +552,6 @@ clock_tree_synthesis \
 
 unset_clock_groups -asynchronous -name clock_build
 dict for {group root} $group_roots { delete_clock [get_clocks clock_$group] }
-
-# Moves the clock pins of the named flops behind a chain of buffers on each
-# of their leaves, the last cell of the list next to the flops
-proc clock_later {patterns cells tag} {
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set matched 1 }
-    }
-    if {!$matched} continue
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set leaf_index 0
-  dict for {leaf members} $groups {
-    set pins [lmap inst $members { get_pins "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK" }]
-    set stage 0
-    foreach cell $cells {
-      insert_buffer -buffer_cell $cell -load_pins $pins \
-        -buffer_name clock_${tag}_delay_${leaf_index}_$stage -net_name clock_${tag}_delay_net_${leaf_index}_$stage
-      incr stage
-    }
-    incr leaf_index
-  }
-  puts "clock: [dict size $groups] leaves of $tag clocked later by [join $cells { }]"
-}
-
-# The profile broadcast leaves the top for the first partition through one
-# register stage beside it, and its clock-to-output alone reaches the
-# partition's pins before the partition's registers can hold without
-# padding. That stage and the profile registers that feed it are clocked
-# three buffers later (about 45 ps at FF), so that the broadcast leaves
-# later and the partition's own budget carries the difference, as flat
-# timing shows. The last of the three is a BUFx8, since a BUFx4 left 82 ps
-# of slew at SS on leaves of up to 28 flops, over the clock-path limit. The path between the two groups keeps its skew, and the
-# profile registers capture from the SRAMs, whose clock-to-output is long.
-clock_later {u_profile_run.* u_profile.prof_data*} {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} profile
-
-# The input stream's skid registers capture from the ports at the input
-# budget, with 132 ps of setup on their own paths out and 66 ps of hold at
-# FF. Flat timing of both levels read their port paths 10 ps short against
-# the register that it takes for the mean arrival, so they are clocked one
-# cell later (about 20 ps at SS). A BUFx4 (about 35 ps) took them past
-# sign-off's limit of 47 ps from the mean for port registers, and a BUFx2
-# left 85 ps of slew at SS on the leaves of this tree; a BUFx6f drives them.
-clock_later {u_ingress.skid_entry*} {BUFx6f_ASAP7_75t_R} skid
-
-# The west column's registers arrive about 50 ps before the top's mean at SS,
-# since the profile stage's later registers, half the column, raise that
-# mean. The register unit's registers, the only port registers of clk there
-# (its power-shift, read-word and profile write-data registers by turns, as
-# the layout moved), came 54 to 58 ps early against sign-off's limit of
-# 47 ps from the mean for port registers, so the whole unit is clocked one
-# BUFx4 later (about 35 ps at SS). Raising the column's stage instead moved
-# the budgets' reference register into the column and took 6 ps of setup from
-# the input stream's paths.
-clock_later {u_regs.*} {BUFx4_ASAP7_75t_R} regs
 
 global_connect
 detailed_placement

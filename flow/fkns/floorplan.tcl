@@ -101,7 +101,7 @@ foreach name $profile_srams { [$db_block findInst $name] setPlacementStatus FIRM
 # ==============================================================================
 
 # The profile broadcast crosses each channel straight, one wire a pin, so the
-# channels hold no cells. Each gets a placement blockage over the partitions'
+# channels hold no logic. Each gets a placement blockage over the partitions'
 # height, and the rows are taken out of it with their rails and the grid's
 # vias. The rows of the west column are cut short at its channel, so that
 # their end caps stay outside the blockage.
@@ -113,16 +113,46 @@ foreach name $parts {
   set channel_x [$box xMax]
 }
 lappend channels [list $channel_x [$box yMin] [[$db_block getCoreArea] xMax] [$box yMax]]
-foreach channel $channels {
-  odb::dbBlockage_create $db_block {*}$channel
-}
 
 cut_rows -halo_width_x 1.0 -halo_width_y 2.0 -row_min_width 6.0
+
+# A channel between two partitions keeps one row at mid-height for the
+# repeaters of the clock risers to the north strip: a riser of about 190 um
+# at the default width needs one halfway. The row spans the 6.24 um between
+# the partitions' 1 um halos, over the 6 um below which the taps drop a row,
+# and the blockage is cut around it.
+lassign [lindex $channels 0] x0 part_y0 x1 part_y1
+set middle_y [expr {($part_y0 + $part_y1) / 2}]
+set repeater_row_y {}
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $middle_y && [$box yMax] > $middle_y} {
+    set repeater_row_y [list [$box yMin] [$box yMax]]
+    break
+  }
+}
+if {$repeater_row_y eq {}} { error "no row at the partitions' mid-height" }
+lassign $repeater_row_y row_y0 row_y1
+set blocked {}
+set index 0
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  if {$index == 0 || $index == [llength $channels] - 1} {
+    lappend blocked $channel
+  } else {
+    lappend blocked [list $x0 $y0 $x1 $row_y0] [list $x0 $row_y1 $x1 $y1]
+  }
+  incr index
+}
+foreach box $blocked {
+  odb::dbBlockage_create $db_block {*}$box
+}
+
 set removed 0
 set shortened 0
 foreach row [$db_block getRows] {
   set box [$row getBBox]
-  foreach channel $channels {
+  foreach channel $blocked {
     lassign $channel x0 y0 x1 y1
     if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
     if {[$box xMin] < $x0} {
@@ -139,7 +169,20 @@ foreach row [$db_block getRows] {
     break
   }
 }
+set kept {}
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != $row_y0} continue
+  foreach channel [lrange $channels 1 end-1] {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      lappend kept [format "%.2f-%.2f" [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+}
+if {[llength $kept] != [llength $channels] - 2} { error "repeater rows in the channels: $kept" }
 puts "channels: [llength $channels] blocked, $removed row pieces removed, $shortened cut short"
+puts [format "channels: repeater rows at y %.2f um, x %s um" [microns $row_y0] [join $kept {, }]]
 
 # ==============================================================================
 # Taps

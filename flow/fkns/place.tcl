@@ -84,6 +84,53 @@ foreach part_name $parts {
 }
 
 # ==============================================================================
+# APB slave beside its pins
+# ==============================================================================
+
+# Left to the placer, the APB slave's registers follow their loads over the
+# whole west column, and pclk's tree grows to span them. The slave and its
+# reset synchronizers, the pclk end's and the clk end's, are fenced beside the
+# APB pins on the west edge, at a third of the fence's area in cells. The paths
+# that leave the fence cross between the clocks, and their bound of one core
+# period holds with the fence.
+set apb_patterns {u_apb.* u_apb_reset_sync.* u_bridge_reset_sync.*}
+set apb_members {}
+set apb_area 0.0
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  foreach pattern $apb_patterns {
+    if {![string match $pattern $name]} continue
+    lappend apb_members $inst
+    set master [$inst getMaster]
+    set apb_area [expr {$apb_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    break
+  }
+}
+set apb_pin_y {}
+foreach bterm [$db_block getBTerms] {
+  if {![regexp {^(pclk|presetn|psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr)} [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend apb_pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+if {![llength $apb_members] || ![llength $apb_pin_y]} { error "APB slave or its pins not found" }
+
+set apb_fill   0.33
+set apb_width  16.0
+set apb_height [expr {$apb_area / $apb_fill / $apb_width}]
+set apb_y      [expr {[tcl::mathop::+ {*}$apb_pin_y] / [llength $apb_pin_y]}]
+set core_box   [$db_block getCoreArea]
+set apb_x0     [$core_box xMin]
+set apb_y0     [expr {round(($apb_y - $apb_height / 2.0) * $dbu)}]
+set region [odb::dbRegion_create $db_block apb_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $apb_x0 $apb_y0 [expr {$apb_x0 + round($apb_width * $dbu)}] \
+  [expr {$apb_y0 + round($apb_height * $dbu)}]
+set group [odb::dbGroup_create $region apb_fence]
+foreach inst $apb_members { $group addInst $inst }
+puts [format "APB fence: %d cells, %.1f um2, %.1f x %.1f um at y %.1f um" \
+  [llength $apb_members] $apb_area $apb_width $apb_height $apb_y]
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 

@@ -60,10 +60,13 @@ file mkdir $build_dir/reports
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
 
-# Hold buffers of the profile nets stand outside the channels, at the end of
-# long wires from the partitions' pins, so slew is mended with some margin.
+# Hold is repaired at the ECO stage alone, on the extracted wires. Repaired
+# here on the global routes' estimate as well, the top took 2,099 hold
+# buffers against 752, for the same hold slack at sign-off.
+#
+# Long nets to the partitions' pins stand outside the channels, so slew is
+# mended with some margin.
 repair_design -slew_margin 15
 detailed_placement
 global_route -congestion_iterations 50
@@ -80,4 +83,3 @@ check_placement -verbose
 check_supplies {VDD VSS} bumps
 write_timing_reports route
 save_stage route
-write_def $build_dir/final.def
