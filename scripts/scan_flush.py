@@ -39,7 +39,8 @@ LIBERTY_GROUPS = [
 THRESHOLDS = ["RVT", "LVT", "SLVT"]
 
 # The clock gate and the macros have models of the project's own.
-OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx3_ASAP7_75t_R", "fakeram_256x128", "fakeram7_256x256"}
+GATE_MODELS = ("ICGx3_ASAP7_75t_R", "ICGx3_ASAP7_75t_SL", "ICGx5_ASAP7_75t_SL")
+OWN_MODELS = {"ICGx1_ASAP7_75t_R", *GATE_MODELS, "fakeram_256x128", "fakeram7_256x256"}
 
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
@@ -822,7 +823,7 @@ def write_file_list(path, models, netlists, bench):
     root = Path(__file__).resolve().parent.parent
     paths = [Path(models)]
     paths += [root / "tb" / "macros" / name for name in ("ICGx1_ASAP7_75t_R.sv", "fakeram_256x128.sv", "fakeram7_256x256.sv")]
-    paths += [root / "tests" / "scan" / "ICGx3_ASAP7_75t_R.sv"]
+    paths += [root / "tests" / "scan" / f"{name}.sv" for name in GATE_MODELS]
     paths += [Path(item) for item in netlists]
     paths += [root / "tests" / "scan" / "scan_flush.sv", root / "tests" / "scan" / f"{bench}.sv"]
     for item in paths:
