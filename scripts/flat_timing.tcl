@@ -332,6 +332,62 @@ foreach {side check} {max setup min hold} {
 }
 
 # ==============================================================================
+# Launches at the partitions' budgeted inputs
+# ==============================================================================
+
+# Each minimum input delay of the partition's constraints above 0 is a
+# budget: the earliest data at those pins must come that long after the mean
+# clock arrival at the partition's registers. The earliest arrival is read at
+# the first cells inside each copy, a few um past the pin, and the mean is
+# midway between the early and late arrival at every flip-flop clock pin.
+set part_sdc constraints/$part_module/$part_module.sdc
+if {[catch { open $part_sdc } channel]} { flat_fail "cannot read $part_sdc" }
+set budgets {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^set_input_delay \{\*\}\$core -min ([0-9]+) +\[get_ports (.*)\]$} $line -> budget ports]} continue
+  if {$budget > 0} { lappend budgets [string trim $ports "{}"] $budget }
+}
+close $channel
+if {![llength $budgets]} { flat_fail "no minimum input delay above 0 in $part_sdc" }
+
+set launches [open $out/launches.tsv.new w]
+puts $launches [join {instance ports budget_ps mean_clock_ps earliest_ps launch_ps} \t]
+foreach instance $partitions {
+  set sum 0.0
+  set count 0
+  foreach cell [get_cells $instance/*] {
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || abs($early) > 1e6} continue
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {!$count} { flat_fail "$instance has no clocked flip-flop" }
+  set mean [expr {$sum / $count}]
+  foreach {ports budget} $budgets {
+    set earliest 1e9
+    foreach pin [get_pins -quiet [lmap port $ports { string cat $instance/ $port }]] {
+      set net [get_nets -quiet [string map {\[ \\[ \] \\]} [get_full_name $pin]]]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[string first $instance/ [get_full_name $load]] != 0 || [get_full_name $load] eq [get_full_name $pin]} continue
+        foreach edge {rise fall} {
+          set time [get_property $load arrival_min_$edge]
+          if {[string is double -strict $time] && abs($time) < 1e6} { set earliest [expr {min($earliest, $time)}] }
+        }
+      }
+    }
+    if {$earliest >= 1e9} { flat_fail "no arrival at $instance's $ports" }
+    puts $launches [join [list $instance $ports $budget [format %.1f [expr {$mean * 1000}]] \
+      [format %.1f [expr {$earliest * 1000}]] [format %.1f [expr {($earliest - $mean) * 1000}]]] \t]
+  }
+}
+close $launches
+file rename -force $out/launches.tsv.new $out/launches.tsv
+
+# ==============================================================================
 # Run time and memory
 # ==============================================================================
 

@@ -72,6 +72,32 @@ def read_run(path, mode, corner):
     return run
 
 
+def launch_lines(results, runs):
+    """The earliest launch at each budgeted partition input against its
+    budget, over the copies, from each run's launches.tsv"""
+    lines = ["", "Earliest launch at the partitions' budgeted inputs (ps after their mean clock arrival):"]
+    for run in runs:
+        path = results / f"{run['mode']}_{run['corner']}" / "launches.tsv"
+        if not path.is_file():
+            lines.append(f"  {run['mode']} {run['corner']}: no launch table")
+            continue
+        rows = [line.split("\t") for line in path.read_text().splitlines()[1:] if line]
+        groups = {}
+        for row in rows:
+            if len(row) != 6:
+                lines.append(f"  {run['mode']} {run['corner']}: unreadable row in {path}")
+                break
+            ports, budget, launch = row[1], float(row[2]), float(row[5])
+            earliest = groups.get(ports, (budget, launch, row[0]))
+            if launch <= earliest[1]:
+                earliest = (budget, launch, row[0])
+            groups[ports] = earliest
+        for ports, (budget, launch, instance) in groups.items():
+            lines.append(f"  {run['mode']:<8} {run['corner']:<3} {ports:<28} budget {budget:5.1f}  "
+                         f"launch {launch:6.1f}  margin {launch - budget:+6.1f}  ({instance})")
+    return lines
+
+
 def main():
     if len(sys.argv) < 3:
         print(__doc__)
@@ -115,6 +141,8 @@ def main():
                 if scope == "all" and slack < 0:
                     faults.append(f"{run['mode']} {run['corner']}: {check} slack {slack:.4f} ns, "
                                   f"{run['paths'][check, scope][1]} endpoints failing")
+
+    lines.extend(launch_lines(results, runs))
 
     lines.append("")
     if faults:
