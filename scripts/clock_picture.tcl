@@ -57,11 +57,9 @@ if {$level eq "fkns"} {
   # ==========================================================================
 
   # Highlight groups and their colours in the viewer. A later group is drawn
-  # over an earlier one, and the delay line shares the south strip's tracks
-  # with the trunk from the root to the first repeater, so it comes second.
+  # over an earlier one.
   set groups {
     trunk  0 green   "trunk"
-    line   1 yellow  "delay line"
     riser  2 cyan    "risers"
     stage  3 magenta "group stages"
     cell   4 red     "designed cells"
@@ -69,16 +67,15 @@ if {$level eq "fkns"} {
 
   proc net_kind {name} {
     switch -glob -- $name {
-      clk - clock_line_*_net                { return line }
-      clock_root_net - clock_repeat_*_net -
+      clk - clock_root_net - clock_repeat_*_net -
       clock_branch_*_net - clock_pin_*_net  { return trunk }
-      clock_riser_*_net                     { return riser }
-      clock_stage_*_net                     { return stage }
+      clock_riser_*_net - clock_west_feed_net { return riser }
+      clock_stage_*_net - clock_later_*_net { return stage }
     }
     return ""
   }
 
-  set count [dict create line 0 trunk 0 riser 0 stage 0 cell 0]
+  set count [dict create trunk 0 riser 0 stage 0 cell 0]
   foreach net [$block getNets] {
     set kind [net_kind [$net getName]]
     if {$kind eq ""} continue
@@ -86,7 +83,7 @@ if {$level eq "fkns"} {
     dict incr count $kind
   }
 
-  set designed {clock_line_* clock_root clock_repeat_* clock_branch_* clock_pin_* clock_riser_* clock_stage_*}
+  set designed {clock_root clock_repeat_* clock_branch_* clock_pin_* clock_riser_* clock_west_feed clock_stage_* clock_later_*}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     foreach pattern $designed {
@@ -139,7 +136,7 @@ if {$level eq "fkns"} {
     label clock_riser_$part 1 "riser $part" cyan
   }
   label clock_riser_3  1 "riser 3 (load)"  cyan
-  label clock_line_0   2 "delay line from clk" yellow
+  label clock_west_feed 2 "west feed"      cyan
 
   # Markers on the designed cells, which are a few pixels wide at this scale
   foreach inst [$block getInsts] {
