@@ -4,20 +4,20 @@ fkns,bench_power_from_ns,41148
 fkns,bench_power_to_ns,66201
 fkns,bench_samples_per_kcycle,2461
 fkns,bench_tile_interval,1664
-fkns,cell_area_um2,3735.69
+fkns,cell_area_um2,3557.29
 fkns,core_area_um2,185924
 fkns,die_area_um2,187091
 fkns,excepted_endpoints,608
 fkns,exceptions,16
-fkns,hold_slack_ns,0.013537
+fkns,hold_slack_ns,0.008404
 fkns,max_delays_ns,0.941
 fkns,multicycles,11
 fkns,period_ns,0.941
-fkns,power_mw,208.618
-fkns,setup_slack_ns,0.008339
-fkns,synth_cells,17965
+fkns,power_mw,212.862
+fkns,setup_slack_ns,0.037819
+fkns,synth_cells,18092
 fkns,timed_endpoints,36260
-fkns,wire_length_um,352703
+fkns,wire_length_um,348801
 fkns_part,bench_cycles,76722
 fkns_part,bench_power_from_ns,41148
 fkns_part,bench_power_to_ns,66201
