@@ -517,7 +517,108 @@ following table.
      - The clock report's non-common delay at each corner (``make
        clock-tree``): 938 ps to the ingress and 925 ps to the egress, against 800 ps; open (run record Designed clock distribution, release 1.2).
 
-5 Status of coverage
+5 Release 1.3
+=============
+
+The plan of release 1.3 (a designed partition clock, a top clock that
+sign-off extracts as drawn, and the delay line removed) was reviewed against
+the statement of work, the plan and the project as released 1.2 (both
+levels' clock and floorplan scripts, the constraints, the specification's
+floorplan, clock and minimum-input-delay sections, the integration notes and
+the release 1.2 records), by reading only. Four serious faults and three
+lesser ones were shown, and the plan was fixed for all of them. The lesser
+finding on the channel's repeater is D5, since the north feed depends on it.
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - About half the partition's flip-flops are gated (``u_fft_gate``,
+       ``u_gain_gate``) and lie among the ungated ones over the whole area.
+       A gate hung from one tap drives a tree of 150 to 220 um, and its
+       registers arrive about 110 ps after the ungated ones, past sign-off's
+       47 ps port skew, or the insertion delay rises to about 320 ps.
+     - serious
+     - Each gate is cloned for every region that holds its registers, with
+       the same enables, beside the region's tap (Veranda-FKNS
+       specification, section 9.4): 18 clones.
+     - Sign-off's clock checks of the partition (port skew), and the clock
+       report's partition section (``make clock-tree``): gated registers at
+       218.3 ps and ungated at 217.5 ps at SS, skew 37.8 ps (run record
+       Partition clock distribution, release 1.3).
+   * - D2
+     - The partition's budgets on ``ld_valid``, ``prof_in_data`` and
+       ``ul_credit`` had 4.9 to 6.9 ps of margin, and ``prof_in_data`` is
+       launched by the neighbour's ``prof_out`` register, whose place
+       against the mean the new tree sets. Lowering a budget reopens the
+       partition and costs hold buffers (673 for ``prof_in_data`` at 0).
+     - serious
+     - The budgets stay; flat timing of both levels reports the earliest
+       launch at every budgeted input against the partition's mean arrival
+       at FF, and the top's stages were sized only after the partition was
+       signed off.
+     - Flat timing in every mode at SS and FF (``make flat-timing``, launch
+       table): margins of +10.7 (``prof_in_data``), +12.5 (``ld_valid``) and
+       +36.4 ps (``ul_credit``), every budget at least +10.7 ps; hold
+       classes by ``make hold-classes``.
+   * - D3
+     - The session that wrote the shift hand-off constraints read the kit's
+       clock-gate Liberty, which under the shift case analysis drops the
+       gate's rising edge, so the gated registers had no arrival and the
+       budgets counted from another reference register than sign-off's.
+     - serious
+     - The shift constraints are written and read back with ``scan_en``
+       held at the flip-flops' SE pins and the scan outputs' gates, and the
+       gates' SE pins left free; both sessions fail on a gate input held at
+       1, and the integration notes say what the chip must read in shift.
+     - The hand-off readback against sign-off (``make handoff-compare``) in
+       every mode at SS, TT and FF, setup and hold; the spoiled cases
+       sdc-gate-case, spare-live and spare-tied (``make handoff-negative``).
+   * - D4
+     - The plan's changes (delay line, lighter risers, shorter stages) save
+       about 0.07 mW of the top's clock power against the 0.26 mW needed.
+     - serious
+     - The later clock of the profile stage, the skid registers and the
+       register unit comes from one delayed root per set in place of 148
+       leaf buffers, and the record gives each change's saving.
+     - Sign-off's power by group of the top, and the record Top clock
+       distribution, release 1.3.
+   * - D5
+     - The channels carry a placement blockage, the clock script places its
+       cells and then legalizes them, and the flow drops rows narrower than
+       6 um, so a repeater in a channel would be moved out of it.
+     - lesser
+     - The channel's blockage is cut round a row of 6.16 um between the
+       partitions' 1 um halos, the top's rails are drawn over it, and the
+       repeater is fixed there.
+     - The top's floorplan check (``make check-top-floorplan``), the clock
+       slew check on sign-off's parasitics (``make clock-slew``), the
+       wire-width check (``make wire-widths``) and the clock picture.
+   * - L1
+     - Release 1.2's worst top path was said to be captured in the north
+       strip, whose riser sign-off read slower than drawn, so release 1.2
+       might not hold as drawn.
+     - lesser
+     - Release 1.2 was timed once with the risers at their drawn
+       resistance.
+     - Run record Release 1.2 timed as drawn: no endpoint fails at SS or
+       FF, top or flat; the worst top path is ``in_data[22]`` to the input
+       stream (+8.3 ps), and ``out_ready`` to ``out_tile[2]`` reads +64.2 ps
+       in sign-off's own run.
+   * - L2
+     - Three risers carry wire, not four.
+     - lesser
+     - The fourth riser driver stands as a balancing load.
+     - The clock report's stage table of the top.
+
+6 Status of coverage
 ====================
 
 The design is built at a tile edge of 32, and every test below runs at 32.

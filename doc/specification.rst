@@ -2088,52 +2088,50 @@ cell behind ``fkns_clock_gate``, whose test enable is ``scan_en``. Sign-off time
 the top against the partitions' timing views, and the project's own script
 times both levels flat.
 
-The trees of both levels aim at 50 ps of slew at the registers, within the
-clock-path limit of section 11.3. The top's insertion delay is the one that the
-chip balances its registers to, so it must stay within 15 ps of the figures
-published with release 1.1 at each corner (807.3, 579.9 and 450.3 ps at SS, TT
-and FF, run record Release 1.1). Release 1.1 was 22.3 ps later than release 1.0
-at SS. A saving in tree delay is kept as common delay ahead of the root.
-Release 1.2 gives 802.1, 584.0 and 462.0 ps (run record Designed clock
-distribution, release 1.2).
+The trees of both levels aim at 50 to 55 ps of slew at the registers, within
+the clock-path limit of section 11.3, and every clock wire of both levels is
+drawn at its layer's own width, with a spacing rule alone where coupling
+calls for it. Release 1.3 drops the top's common delay line, which held
+release 1.1's insertion delay, so the chip balances its registers to the
+figures that the distribution now gives: 410.6, 315.1 and 263.1 ps at SS,
+TT and FF (run record Top clock distribution, release 1.3), against 802.1,
+584.0 and 462.0 ps in release 1.2. The partition's insertion delay is 218.1,
+169.6 and 144.3 ps (section 9.4), against 344.2, 244.7 and 189.2 ps.
 
 9.1 Top-level distribution
 --------------------------
 
 The top's ``clk`` distribution is drawn by the layout script, and the tree
-builder makes only the local trees of section 9.2. A common delay line runs
-from the pin along the south strip to the root, which stands at the mean x of
-the four partition clock pins. From the root a matched binary trunk runs along
-the lower third of the south strip, with a repeater halfway to each branch
-cell, a branch cell at the channel between each pair of partitions
-(``u_part0`` and ``u_part1``, ``u_part2`` and ``u_part3``), and a pin cell at
-each partition clock pin. Every partition pin therefore sees the same cells
-and the same lengths of wire, in segments of about 95 um on M4 and M6 at twice
-the minimum spacing. The stages of the groups stand in the upper third of the
-strip, so that their trees keep off the trunk's tracks.
+builder makes only the local trees of section 9.2. The pin feeds the root,
+which stands in the south strip at the mean x of the four partition clock
+pins. From the root a matched binary trunk runs along the lower third of the
+south strip, with a repeater halfway to each branch cell, a branch cell at
+the channel between each pair of partitions (``u_part0`` and ``u_part1``,
+``u_part2`` and ``u_part3``), and a pin cell at each partition clock pin.
+Every partition pin therefore sees the same cells and the same lengths of
+wire, in segments of about 95 um on M4 and M6 at twice the minimum spacing.
+The trunk's cells are SLVT BUFx16f, since the time from the root to the pins
+counts twice in the non-common clock delay between the partitions and the
+input and output streams. Each partition pin is fed through one SLVT BUFx2
+beside its pin cell, which brings the partitions' registers in reach of the
+north strip over ``u_part1``, whose registers sit behind a riser and a tree
+of about 1,150 registers.
 
-The delay line holds the delay that the designed distribution saves, so that
-the top's insertion delay stays at release 1.1's. Its cells are RVT and the
-trunk's SLVT, because a chain of RVT buffers slows about 2.1 times from FF to
-SS and an SLVT chain about 1.7 times, and the top's insertion delay 1.79
-times; the first cell of the line is SLVT to bring the figures at SS and FF
-together. The trunk's SLVT cells also keep the time from the root to the pins
-short (about 105 ps at SS), since it counts twice in the non-common clock
-delay between the partitions and the input and output streams.
-
-The north strip over each partition is fed by a riser in the channel west of
-that partition, driven from the partition's pin cell over a 95 um stub, so
-that every pin cell drives the same load. The channel between the west column
-and ``u_part0`` has no free M7 track, so the riser of ``u_part0`` stands 4 um
-from that of ``u_part1`` in the channel east of ``u_part0``. No register lies
-over ``u_part3``, and its riser's driver stands alone as a load. A channel has
-no rows, so a riser is one unbuffered wire of about 200 um from the south
-strip to the bottom of the north strip. It runs on M7 at 0.16 um, the first legal width
-above three times the minimum, at four times the minimum spacing (0.128 um), and is driven by
-an SLVT BUFx24 in the upper third of the south strip.
+Each pin cell also drives a riser driver beside it. A riser runs along the
+upper third of the south strip to the foot of the channel at its partition's
+end nearer the die's centre, and up that channel to the north strip, at the
+layer's own width with twice the spacing. A riser of about 290 um would end
+far over the clock-path limit, so SLVT BUFx12f cut it at the channel's foot
+and at a row that each channel between two partitions keeps at mid-height:
+the channel's placement blockage is cut round a row of 6.16 um between the
+partitions' 1 um halos, the top's M1 and M2 rails are drawn over it, and the
+repeater is fixed there. The risers of ``u_part1`` and ``u_part2`` share their
+channel 4 um apart. No register lies over ``u_part3``, and its riser driver
+stands alone as a load. The west column is fed from the pin cell of
+``u_part0`` through a feed cell beside it.
 
 The top's clock cells are given by role in the following table. Cells are RVT
-unless marked SLVT.
+unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -2143,63 +2141,44 @@ unless marked SLVT.
      - Cells
      - Cell
      - Place
-   * - delay line
-     - 10
-     - BUFx4, the first SLVT
-     - south strip, from the ``clk`` pin to the root
-   * - root
-     - 1
+   * - root, repeaters, branch and pin cells
+     - 9
      - BUFx16f SLVT
-     - south strip, at the mean x of the partition clock pins
-   * - repeaters
-     - 2
-     - BUFx16f SLVT
-     - south strip, halfway from the root to each branch cell
-   * - branch cells
-     - 2
-     - BUFx16f SLVT
-     - south strip, at the channels between ``u_part0`` and ``u_part1`` and
-       between ``u_part2`` and ``u_part3``
-   * - pin cells
+     - south strip
+   * - partition pin delay
      - 4
-     - BUFx16f SLVT
-     - south strip, at each partition clock pin
-   * - risers
-     - 4
-     - BUFx24 SLVT
-     - south strip in the channel west of each partition (``u_part0``'s in
-       the channel east of it), driving a wire on M7 up the channel
-   * - group stages
-     - 37
-     - BUFx4, BUFx4 SLVT, BUFx2, BUFx12f SLVT
-     - from each group's tap (section 9.2)
+     - BUFx2 SLVT
+     - beside each pin cell
+   * - risers and west feed
+     - 11
+     - BUFx12f SLVT
+     - beside the pin cells, at the channels' feet and in the channels' rows
+   * - group stages and later roots
+     - 61
+     - chains of BUFx2 ending in a BUFx6f, flavours set by the trim
+     - at each group's tap (section 9.2)
    * - local trees
-     - 270
-     - BUFx4, BUFx6f, BUFx8, BUFx12f
+     - 426
+     - BUFx4, BUFx6f, BUFx8, LVT (SLVT in the west column and over
+       ``u_part1``)
      - over each group's registers
-   * - later clock
-     - 148
-     - BUFx4 and BUFx8 (profile stage, three to a leaf), BUFx6f (skid
-       registers, one to a leaf), BUFx4 (register unit, one to a leaf)
-     - at the leaves of those registers
    * - clock gates
      - 37
      - ICGx3
      - with their registers, 19 of them clones
 
-The top clocks its profile stage into ``u_part0`` and the profile data
-registers before it three buffers later than its other registers, about
-45 ps at FF, so that the profile broadcast leaves the top no earlier than it
-leaves a partition for its neighbour. The last of the three is a BUFx8, which
-keeps the leaves of up to 28 flip-flops within the clock-path limit. The top
-clocks the input stream's skid registers one BUFx6f later, about 20 ps at SS,
-because flat timing read their port paths 10 ps short against the budgets'
-reference register. A BUFx4 would take them past sign-off's limit of 47 ps
-from the mean for port registers, and a BUFx2 left 85 ps of slew. The
-register unit in the west column is clocked one BUFx4 later, about 35 ps at
-SS: the column's registers arrive about 50 ps before the top's mean, which
-the profile stage's later registers raise, and the unit's port registers
-(configuration and read words) came 54 to 58 ps early against that limit.
+The profile stage and the profile data registers before it, the input
+stream's skid registers and the register unit are clocked later than the
+groups they lie in, each from a root of its own beside its group's root,
+whose tree is built alone: the profile about 45 ps at FF later, so that the
+broadcast leaves the top no earlier than it leaves a partition for its
+neighbour; the skid registers about 20 ps at SS, because flat timing read
+their port paths short against the budgets' reference register; the register
+unit about 35 ps at SS, within sign-off's limit of 47 ps from the mean for
+port registers. Release 1.2 did the same with 148 buffers at their leaves.
+
+The APB slave and its two reset synchronizers are fenced beside the APB pins
+on the west edge, so that ``pclk``'s tree stays short (64.0 ps at SS).
 
 9.2 Register groups
 -------------------
@@ -2214,45 +2193,16 @@ lie in several groups is cloned once for each other group, with the same
 enables, so that no group's tree reaches into another's, and every clock gate
 is an ICGx3.
 
-Each group is fed from its nearest trunk point through a designed delay stage,
-as given in the following table. Each stage is sized at SS and at FF, with
-RVT and SLVT cells mixed, so that the group's registers arrive when the
-partitions' registers do, the partition's own insertion delay after its pin,
-within -15 to +35 ps at SS. At FF the partitions' registers must follow the
-top's strip registers by no more than 17.6 ps, because the partitions'
+Each group is fed from its nearest trunk point through a designed stage: a
+chain of BUFx2 that ends in a BUFx6f. The layout script sizes the chain for
+the partition's insertion delay from a table of each group's own delay, and
+the ECO stage sets each cell's threshold flavour on the extracted layout, which
+moves a stage without changing its footprint or wire. The partition's tree
+slows 1.51 times from FF to SS and a strip's stage and tree about 1.75 times,
+so the partitions' registers are aimed 5 ps before the strip's at SS and 8 ps
+after them at FF. They must stay within -15 to +35 ps of the strip's at SS,
+and follow them by no more than 17.6 ps at FF, because the partitions'
 minimum input delays rest on the top's launch there (section 9.3).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 36 34
-
-   * - Group
-     - Tap
-     - Stage
-   * - south strip under ``u_part0``
-     - pin cell of ``u_part0``
-     - four BUFx4, a BUFx2 and two BUFx4 SLVT
-   * - south strip under ``u_part1``
-     - pin cell of ``u_part1``
-     - three BUFx4 and a BUFx4 SLVT
-   * - south strip under ``u_part2``
-     - pin cell of ``u_part2``
-     - three BUFx4 and two BUFx4 SLVT
-   * - south strip under ``u_part3``
-     - pin cell of ``u_part3``
-     - four BUFx4, a BUFx2 and four BUFx4 SLVT
-   * - north strip over ``u_part0``
-     - top of its riser
-     - BUFx12f SLVT, two BUFx4 and a BUFx4 SLVT
-   * - north strip over ``u_part1``
-     - top of its riser
-     - BUFx12f SLVT and a BUFx2
-   * - north strip over ``u_part2``
-     - top of its riser
-     - BUFx12f SLVT, two BUFx4 and two BUFx4 SLVT
-   * - west column
-     - pin cell of ``u_part0``
-     - a BUFx4 SLVT at the column's edge
 
 Each group's local tree is built by the tree builder for that group alone,
 from the last cell of its stage. During the build each group's root carries a
@@ -2300,6 +2250,86 @@ flat timing of both levels, which also proves them on the final layouts.
    * - all other inputs
      - under 10 ps
      - 0
+
+9.4 Partition distribution
+--------------------------
+
+The partition's ``clk`` distribution is drawn by its layout script, and the
+tree builder makes only the local trees of its regions. The pin is at the
+centre of the south edge. An SLVT BUFx16f at the pin drives the trunk up the
+middle to the centre of the logic area, the 181 x 101 um of core below the
+SRAM row. Six SLVT BUFx12f stand there: four drive one branch of an H each,
+71 um to the centre of a quadrant, and two drive the feeds of the SRAM row's
+logic. At each quadrant's centre four SLVT BUFx8 drive one branch each of a
+half-size H, 36 um to a tap at the centre of one of sixteen regions (a 4 x 4
+grid). Every tap thus sees the same cells and wire. Each net of the H-tree is
+one point-to-point wire at the layers' own width and twice the spacing: one
+H net for all four branches read up to 70 ps of slew at its ends.
+
+The SRAM row leaves five columns of logic up to 84 um tall, one at each end
+of the row and one in each pair's pin channel, which hold about a fifth of
+the flip-flops. Each column has a tap of its own at its foot, fed like the
+others from the centre of the quadrant below it.
+
+A region's ungated flip-flops hang from an SLVT BUFx12f at its tap. Its
+flip-flops behind ``u_fft_gate`` or ``u_gain_gate`` hang from a clone of that
+gate beside the tap, with the gate's own enables (ICGx3 SLVT, one ICGx5 whose
+tree the builder rooted far up a column). A region with fewer than 100
+flip-flops of one kind joins the nearest region within 50 um that has
+enough. The builder makes each root's tree alone, with LVT cells aimed at
+55 ps of slew. A region whose registers arrive more than 30 ps at SS, or
+15 ps at FF, before the latest large region is delayed at its root by SLVT
+BUFx2 cells, balanced at both corners, since hold is timed at FF and the
+budgets' reference register must be near the mean at every corner.
+
+Each SRAM's clock pin, at the top of its pin channel and 25 fF, has an RVT
+BUFx12f beside it, fed up the channel through two SLVT BUFx12f from the
+column's quadrant cell. The SRAMs are clocked about 20 ps before the mean of
+the registers at SS and 8 ps at FF, which covers most of their 50 ps input
+hold window without padding.
+
+The partition's clock cells are given by role in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 40
+
+   * - Role
+     - Cells
+     - Cell
+     - Place
+   * - root
+     - 1
+     - BUFx16f SLVT
+     - at the ``clk`` pin
+   * - trunk cells
+     - 6
+     - BUFx12f SLVT
+     - centre of the logic area
+   * - quadrant cells
+     - 20
+     - BUFx8 SLVT
+     - centres of the quadrants, one per tap
+   * - taps
+     - 11
+     - BUFx12f SLVT
+     - at the taps of regions with ungated flip-flops
+   * - clock gates
+     - 20
+     - ICGx3 SLVT (one ICGx5)
+     - at the taps, 18 of them clones
+   * - balance cells
+     - 52
+     - BUFx2 SLVT
+     - ahead of the earlier regions' roots
+   * - SRAM feeds
+     - 12
+     - BUFx12f SLVT and RVT
+     - in the three pin channels
+   * - local trees
+     - 475
+     - BUFx4 to BUFx12f LVT, two BUFx16f
+     - over each region's flip-flops
 
 10 Power grid and IR drop
 =========================
