@@ -255,22 +255,30 @@ registers by the partition's own insertion delay, so that the registers of
 both levels are aligned (Veranda-FKNS specification, section 9). The chip
 therefore sees one insertion delay for ``clk``, that of the top's registers.
 
-In release 1.2 the top's ``clk`` distribution is designed rather than left to
-the tree builder (Veranda-FKNS specification, sections 9.1 and 9.2). A delay
-line of ten buffers runs from the pin along the south strip to a root at the
-mean x of the partition clock pins, and a matched trunk of equal cells and
-wire reaches the four partition pins from it. Each register group of the top
-(the south strip under each partition, the north strip over each partition,
-and the west column) is fed from the nearest trunk point through a delay
-stage and a local tree of its own. The north strip over each partition is fed
-by a riser up a channel from that partition's pin cell, and the west column
-from the first partition's pin cell. The delay line keeps the insertion delay
-that the chip balances to.
+The top's ``clk`` distribution is designed rather than left to the tree
+builder (Veranda-FKNS specification, sections 9.1 and 9.2). From release
+1.3 the pin feeds a root at the mean x of the partition clock pins directly,
+and a matched trunk of equal cells and wire reaches the four partition pins
+from it, each through one delay cell. Each register group of the top (the
+south strip under each partition, the north strip over each partition, and
+the west column) is fed from the nearest trunk point through a delay stage
+and a local tree of its own. The north strip over each partition is fed by a
+riser up a channel, cut by two repeaters, and the west column by a feed cell
+from the first partition's pin cell. The partition's own distribution is an
+H-tree to regional taps with its clock gates cloned at each tap
+(specification, section 9.4). Release 1.2 held release 1.1's insertion delay
+with a delay line of ten buffers ahead of the root; release 1.3 drops it,
+since at the chip it lay on the non-common path between the block and its
+neighbours (about 14 ps of the 5% derate on every stream path) and drew
+power, and publishes the figures that the distribution gives. This is an
+interface change: the chip must balance its registers to the release 1.3
+figures of the following table.
 
 The insertion delays, as the mean clock arrival at the registers after the
-pin, are given in the following table. The release 1.2 figures are those of
-the sign-off runs of both levels (run record Release 1.2; the clock
-report of the release layouts with the sign-off runs' parasitics).
+pin, are given in the following table. The release 1.3 figures are those of
+the sign-off runs of both levels (run record Release 1.3; the clock report
+of the layouts with the sign-off runs' parasitics), as are the release 1.2
+figures (run record Release 1.2).
 The release 1.1 figures are those of its sign-off runs (Release 1.1, from each
 run's report). The release 1.0 figures are those of the whole sign-off run of
 the partition and of the top's run of every check but the level below, on the
@@ -280,77 +288,81 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 
 .. list-table:: Insertion delays
    :header-rows: 1
-   :widths: 34 10 18 19 19
+   :widths: 32 8 15 15 15 15
 
    * - Clock, level
      - Corner
      - Release 1.0 (ps)
      - Release 1.1 (ps)
      - Release 1.2 (ps)
+     - Release 1.3 (ps)
    * - ``clk``, registers of ``fkns``
      - SS
      - 785.0
      - 807.3
      - 802.1
+     - 410.6
    * - ``clk``, registers of ``fkns``
      - TT
      - 566.1
      - 579.9
      - 584.0
+     - 315.1
    * - ``clk``, registers of ``fkns``
      - FF
      - 441.1
      - 450.3
      - 462.0
+     - 263.1
    * - ``pclk``, registers of ``fkns``
      - SS
      - 94.1
      - 89.9
      - 169.8
+     - 64.0
    * - ``pclk``, registers of ``fkns``
      - TT
      - 65.4
      - 62.3
      - 121.8
+     - 46.6
    * - ``pclk``, registers of ``fkns``
      - FF
      - 50.0
      - 47.6
      - 94.9
+     - 37.1
    * - ``clk``, registers of ``fkns_part`` after its own pin
      - SS
      - 322.7
      - 285.4
      - 344.2
+     - 218.1
    * - ``clk``, registers of ``fkns_part`` after its own pin
      - TT
      - 226.4
      - 200.5
      - 244.7
+     - 169.6
    * - ``clk``, registers of ``fkns_part`` after its own pin
      - FF
      - 173.4
      - 153.6
      - 189.2
+     - 144.3
 
-The top's insertion delay of ``clk`` is held within 15 ps of release 1.1's at
-each corner (Veranda-FKNS specification, section 9). Release 1.1 was 22.3 ps
-later than release 1.0 at SS, 8.3 ps of it from the 522 flops of the profile
-stage and the profile data registers before it, which are clocked three
-buffers later. Release 1.2 differs from release 1.1 by
--5.2, +4.1 and +11.7 ps.
-The insertion delay of ``pclk`` rose from 89.9 to 169.8 ps at SS, since the
-APB slave's 90 registers now spread over the west column and the strip
-beside it, and its tree has four levels in place of two. It is an interface
-change of release 1.2 like the chain order (section 6.1), which the plan did
-not foresee. The chip must balance its registers to the release 1.2 figures
-of the table (section 2.2).
+Releases 1.1 and 1.2 held the top's insertion delay of ``clk`` within 15 ps
+of release 1.1's; release 1.3 does not. The partition's insertion delay fell
+from 344.2 to 218.1 ps at SS with its designed distribution, and the top's
+from 802.1 to 410.6 ps with the delay line gone and the stages matched to the
+new partition. The insertion delay of ``pclk`` is 64.0 ps at SS, since the
+APB slave and its synchronizers are fenced beside their pins (release 1.2:
+169.8 ps, with the slave spread over the west column).
 
 How far each partition pin leads the top's registers is given in the
-following table, from the clock tree report of the release 1.2 layouts with
+following table, from the clock tree report of the release 1.3 layouts with
 the parasitics of their sign-off runs (``make clock-tree
-CLOCK_PARASITICS=signoff``). The last column is that of release 1.1 (Clock
-trees of release 1.1, section 2).
+CLOCK_PARASITICS=signoff``). The last column is that of release 1.2.
 
 .. list-table:: Partition pins against the top's registers
    :header-rows: 1
@@ -361,36 +373,34 @@ trees of release 1.1, section 2).
      - Lead of the pins on the top's registers (ps)
      - Partition's insertion delay (ps)
      - Partition's registers late by (ps)
-     - Late by in release 1.1 (ps)
+     - Late by in release 1.2 (ps)
    * - SS
-     - 455.7 to 465.7
-     - 336.4 to 346.4
-     - 344.2
+     - 171.0 to 182.1
+     - 228.6 to 239.6
+     - 218.1
+     - -21.5 to -10.5
      - -2.2 to +7.8
-     - 24.5 to 32.3
    * - TT
-     - 330.9 to 340.1
-     - 243.9 to 253.1
-     - 244.7
+     - 132.7 to 143.3
+     - 171.7 to 182.4
+     - 169.6
+     - -12.7 to -2.1
      - -8.5 to +0.7
-     - 16.5 to 20.8
    * - FF
-     - 261.8 to 270.6
-     - 191.4 to 200.2
-     - 189.2
+     - 113.0 to 123.2
+     - 139.9 to 150.1
+     - 144.3
+     - -5.7 to +4.4
      - -10.9 to -2.1
-     - 13.4 to 17.6
 
 The same report gives the partitions' registers after the top's strip
-registers beside them, group by group, which must be at most 17.6 ps at FF
-(Veranda-FKNS specification, section 9.2). Release 1.2 gives
--11.8 to +31.6 ps at SS and -26.6 to +11.3 ps at FF.
-Flat timing of both levels absorbs the rest. Its paths across the
-partitions' edges keep at least
-89.9 ps
-of setup slack at SS and
-44.3 ps
-of hold slack at FF in every mode.
+registers beside them, group by group, which must be within -15 to +35 ps at
+SS and at most +17.6 ps at FF (Veranda-FKNS specification, section 9.2).
+Release 1.3 gives -14.8 to +4.0 ps at SS and -5.0 to +15.8 ps at FF. Flat
+timing of both levels absorbs the rest. Its paths across the partitions'
+edges keep at least 119.5 ps of setup slack at SS and 44.5 ps of hold slack
+at FF in every mode, and every partition budget of section 9.3 of the
+specification at least 10.7 ps at FF (run record Release 1.3).
 
 Further clock figures of release 1.1 are given in the following table,
 beside those of release 1.0. The skew and slew come from the clock check of
@@ -644,6 +654,14 @@ consecutive flops share a leaf or hang from sibling leaves (Veranda-FKNS
 specification, section 11.1). The ports, the clock and the length of every
 chain are those of release 1.0, but release 1.1 gave the flops within the
 chains a new order.
+
+Release 1.3 builds a new clock distribution in the partition and matches
+the top's to it, and both levels' chains are stitched again on the new trees
+before hold repair. Their new order is an interface change of release 1.3,
+and test patterns must be generated from the release 1.3 netlists or chain
+order files (``LEVEL_chains.tsv``); the chain counts, ports and lengths are
+unchanged. The scan flush passes on all 20 chains of both release 1.3 final
+netlists.
 
 Release 1.2 builds a new clock distribution at the top, and the top's chains
 16 to 19 are stitched again on it before hold repair, as in release 1.1. Their
@@ -1223,6 +1241,14 @@ sign-off, 1.2, section on the release 1.2 layouts). The chip should time with
 the hand-off SPEF of each corner and the constraints of that mode and
 corner.
 
+From release 1.3 the shift constraints name sign-off's reference register at
+every corner (the paragraph on ``shift`` above). On the release 1.3 layouts
+the readback gives setup at SS 25.06 ps in the partition (sign-off 32.91
+ps) and 37.32 ps at the top (37.82 ps), and hold at FF 13.54 ps (13.53 ps)
+and 8.98 ps (8.40 ps). The partition's readback is nowhere more optimistic
+than sign-off by 0.07 ps or more; the top's hold at FF is, by 0.574 ps, at the
+input pins of the west column's profile SRAMs (Hand-off readback, 1.3).
+
 9 Estimates
 ===========
 
@@ -1241,9 +1267,12 @@ them and are estimates:
 
 The following items are open:
 
-* The top's insertion delay of ``clk`` at SS is 22.3 ps later than release
-  1.0's, beyond the 15 ps that the Veranda-FKNS specification, section 9,
-  allows (section 2.1). It is within 15 ps at TT and FF.
+* Release 1.3 changes the insertion delays of both levels at every corner,
+  the partition pins' lead and the chain order of both levels (sections 2.1
+  and 6.1); the pins, pin order, outline and port budgets are release 1.1's.
+* The top's hand-off readback of release 1.3 reads hold at FF 0.574 ps more
+  optimistic than sign-off, at the input pins of the west column's profile
+  SRAMs (section 8.3); the chip should time with sign-off's margins there.
 * The router's extraction and sign-off's differ by 9.1% in the partition's
   capacitance in release 1.1 (78.82 against 72.23 pF) and by 9.2% in release
   1.0 (section 8.3). Neither has been checked against a third extraction, and

@@ -2216,39 +2216,60 @@ suit another, and a group's latency follows its place and size.
 A partition's minimum input delays are its own budgets. Each is 0, or, where
 the top's strip registers or the neighbouring partition launch later than the
 mean clock arrival by their clock-to-output and wire at FF, that launch less
-5 ps in steps of 5 ps, as given in the following table. The figures come from
-flat timing of both levels, which also proves them on the final layouts.
+5 ps in steps of 5 ps, as given in the following table. The budgets were set
+from flat timing of release 1.0 and stay. Flat timing of both levels proves
+them on the final layouts, and reports the earliest launch at each budgeted
+input of every copy against that copy's mean clock arrival; the release 1.3
+column gives the least over the four copies at FF in every mode (run record
+Release 1.3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Partition inputs
-     - Earliest launch at FF
+     - Earliest launch at FF, release 1.0
+     - Earliest launch at FF, release 1.3
      - Minimum input delay
    * - ``ld_valid``
      - 45.4 ps
+     - 52.5 ps
      - 40 ps
    * - ``prof_in_data``
      - 44.9 ps
+     - 50.7 ps
      - 40 ps
    * - ``ul_credit``
      - 41.9 ps
+     - 71.4 ps
      - 35 ps
    * - ``prof_in_addr``
      - 36.1 ps
+     - 54.8 ps
      - 30 ps
    * - ``prof_in_valid``
      - 26.9 ps
+     - 81.0 ps
      - 20 ps
    * - ``cfg_power_shift``
      - 20.2 ps
+     - 29.0 ps
      - 15 ps
-   * - ``ld_kind``, ``ld_slot``, ``ld_last``, ``prof_in_kind``, ``rst_n``
-     - 10.9 to 14.7 ps
+   * - ``ld_kind``, ``ld_slot``, ``ld_last``
+     - 12.6 to 14.5 ps
+     - 18.4 ps
+     - 5 ps
+   * - ``prof_in_kind``
+     - 14.2 ps
+     - 78.7 ps
+     - 5 ps
+   * - ``rst_n``
+     - 10.9 ps
+     - 20.3 ps
      - 5 ps
    * - all other inputs
      - under 10 ps
+     - not reported
      - 0
 
 9.4 Partition distribution

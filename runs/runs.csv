@@ -72,3 +72,7 @@ clock-distribution-1.2,fkns,eco,0.000,0.00,0.000,,0,3735.7,clock-distribution-1.
 release-1.2-signoff,fkns_part,sign-off (extracted),0.033,,0.010,,0,9969.1,release-1.2.rst
 release-1.2-signoff,fkns,sign-off (extracted),0.008,,0.014,,0,3735.7,release-1.2.rst
 release-1.2-flat-timing,fkns with fkns_part,flat (extracted),0.0065,,0.0070,,,,release-1.2.rst
+as-drawn-1.2,fkns with fkns_part,flat (risers as drawn),0.0065,,0.0122,,,,as-drawn-1.2.rst
+partition-clock-1.3,fkns_part,sign-off (extracted),0.033,,0.0135,,0,9972.3,partition-clock-1.3.rst
+top-clock-1.3,fkns,sign-off (extracted),0.038,,0.0084,,0,3557.3,top-clock-1.3.rst
+top-clock-1.3-flat-timing,fkns with fkns_part,flat (extracted),0.0237,,0.0090,,,,top-clock-1.3.rst
