@@ -318,19 +318,19 @@ sign-off's reference register at every corner. The worst slacks are given in
 the following table, in ps (readback less sign-off; a positive difference is
 optimistic).
 
-=====================  ==========  ========  ========  ==========
-Level, check           Corner      Sign-off  Readback  Difference
-=====================  ==========  ========  ========  ==========
-fkns_part, setup       SS          32.906    25.058    -7.848
-fkns_part, hold        SS          27.457    27.525    +0.068
-fkns_part, setup       FF          236.877   215.136   -21.741
-fkns_part, hold        FF          13.532    13.537    +0.005
-fkns_part, shift setup SS          4569.807  3223.606  -1346.201
-fkns, setup            SS          37.819    37.321    -0.498
-fkns, hold             SS          37.968    37.973    +0.005
-fkns, setup            FF          261.030   260.701   -0.329
-fkns, hold             FF          8.404     8.978     +0.574
-=====================  ==========  ========  ========  ==========
+========================  ==========  ========  ========  ==========
+Level, check              Corner      Sign-off  Readback  Difference
+========================  ==========  ========  ========  ==========
+fkns_part, setup          SS          32.906    25.058    -7.848
+fkns_part, hold           SS          27.457    27.525    +0.068
+fkns_part, setup          FF          236.877   215.136   -21.741
+fkns_part, hold           FF          13.532    13.537    +0.005
+fkns_part, shift setup    SS          4569.807  3223.606  -1346.201
+fkns, setup               SS          37.819    37.321    -0.498
+fkns, hold                SS          37.968    37.973    +0.005
+fkns, setup               FF          261.030   260.701   -0.329
+fkns, hold                FF          8.404     8.978     +0.574
+========================  ==========  ========  ========  ==========
 
 The modes read the same apart from the partition's shift setup, whose worst
 in the readback is the check from ``scan_en`` to the clock gates' SE pins
