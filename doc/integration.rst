@@ -1081,7 +1081,7 @@ the clocks are those of the level, and no port or endpoint is left untimed. One
 more session links the netlist with supplies and fails unless every supply pin
 of every cell is on the net of its name. ``make handoff-negative`` spoils one
 view at a time in copies of the partition's views and passes only when each of
-the 22 spoiled copies fails for its reason. The copies have a missing timing
+the 25 spoiled copies fails for its reason. The copies have a missing timing
 view, an empty SPEF, constraint files that source another file or name an
 absolute path, a GDS with a renamed top cell, a GDS, timing view, LEF, netlist,
 SPEF, constraint file and netlist with supplies each cut short, a LEF without
@@ -1089,8 +1089,10 @@ its power pin, a LEF and a timing view each with a renamed pin, a SPEF with one
 net left out, a constraint file with an extra clock, a netlist with supplies
 whose VDD pins are joined to VSS, a chain order with two neighbouring rows
 exchanged, the ``func`` constraints of FF in place of those of TT, a spare cell
-file with half its rows left out, and one whose cells name another threshold
-flavour.
+file with half its rows left out, one whose cells name another threshold
+flavour, ``shift`` constraints that hold a clock gate's test enable at 1, a
+clocked register named as a spare flip-flop, and a spare flip-flop with its
+tied clock under another name.
 
 ``make handoff`` in the release run built both levels' views from the
 release 1.1 layouts, and every readback passed (Release 1.1). Its manifests
