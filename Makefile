@@ -159,6 +159,18 @@ KIT_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS     := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE_EMPTY := fakeram.*
 
+# $(call merge_gds,DESIGN,FOLDER,EXTRA_LEFS,EXTRA_GDS)
+merge_gds = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(2)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(3) --reference-dir $(2) > $(2)/gds.log 2>&1 \
+	&& GDS_ALLOW_EMPTY='$(MERGE_EMPTY)' klayout -zz \
+	  -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/final.new.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(2)/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/gds.log; rm -f $(2)/final.new.gds; false; } \
+	&& mv $(2)/final.new.gds $(2)/final.gds
+
 # $(call gds_rules,LEVEL,EXTRA_LEFS,EXTRA_GDS)
 define gds_rules
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/eco.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(2) $(KIT_GDS) $(3) FORCE
@@ -166,20 +178,12 @@ $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/eco.odb $(KIT_DIR)/KLayout/asap7.lyt $(K
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 	@echo "gds: $(1)"
-	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
-	  --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(1) > $(BUILD)/$(1)/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='$(MERGE_EMPTY)' klayout -zz \
-	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
-	  -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.new.gds \
-	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/gds.log; rm -f $(BUILD)/$(1)/final.new.gds; false; }
-	@mv $(BUILD)/$(1)/final.new.gds $$@
+	@$$(call merge_gds,$(1),$(BUILD)/$(1),$(2),$(3))
 endef
 
 $(eval $(call gds_rules,$(PART),$(KIT_DIR)/lef/fakeram_256x128.lef,))
-$(eval $(call gds_rules,$(TOP),$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(BUILD)/$(PART)/$(PART).lef,$(BUILD)/$(PART)/final.gds))
+TOP_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(BUILD)/$(PART)/$(PART).lef
+$(eval $(call gds_rules,$(TOP),$(TOP_LEFS),$(BUILD)/$(PART)/final.gds))
 
 gds: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds
 
@@ -471,6 +475,82 @@ handoff-negative: $(HANDOFF_DIR)/$(PART)/logs/readback.pass
 	@$(call handoff_spoiled,spare-tied,$(PART)_TT.spef,replace,--keep --old ' spare_00_flop0' --new ' held_00_flop0')
 	@$(call handoff_timer_fail,spare-tied,readback,func,FAILED: .*registers without a clock that are no spare flip-flop with a tied clock \(1\): held_00_flop0/CLK)
 	@echo "hand-off readback failed on every spoiled view, as it must"
+
+# ==============================================================================
+# ECO of the top (release 1.4)
+# ==============================================================================
+
+# Release 1.3's RTL, bench and constraints stay as they are. The ECO's
+# changes are the patches in eco/, applied in order to a copy of the files
+# that they touch in build/eco, which the ECO's sign-off configuration and
+# checks read. The copy's paths are fixed, as the configuration's are.
+ECO         := fkns_eco
+ECO_SRC     := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY    := rtl/$(TOP).sv $(wildcard tb/*.sv tb/*.svh) $(call sdc_files,$(TOP)) designs/$(TOP).json
+ECO_MODES   := func shift capture free
+ECO_SDC     := $(addprefix $(ECO_SRC)/constraints/$(TOP)/,$(addsuffix .sdc,$(ECO_MODES) $(TOP)))
+
+.PHONY: eco eco-copy eco-early
+
+$(BUILD)/eco.inputs: $(ECO_PATCHES) $(ECO_COPY) FORCE
+	$(write_stamp)
+
+$(ECO_SRC)/patched: $(BUILD)/eco.inputs
+	@echo "eco: patching a copy in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_COPY) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+$(ECO_SRC)/rtl/$(TOP).sv $(ECO_SRC)/designs/$(TOP).json $(ECO_SDC): $(ECO_SRC)/patched
+
+eco-copy: $(ECO_SRC)/patched
+
+# The patched top level, synthesized as release 1.3's was, against the
+# partition's views
+$(BUILD)/$(ECO)/files.txt: $(ECO_SRC)/designs/$(TOP).json
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/design_files.py $< > $@
+
+$(BUILD)/$(ECO)/synth.inputs: $(BUILD)/$(ECO)/files.txt $(ECO_SRC)/rtl/$(TOP).sv $(call rtl_files,$(TOP)) tools/synth.tcl $(ECO_SDC) $(BUILD)/$(PART)/$(PART)_SS.lib FORCE
+	$(write_stamp)
+
+$(BUILD)/$(ECO)/synth.v: $(BUILD)/$(ECO)/synth.inputs
+	@echo "synthesis: $(ECO)"
+	@rm -rf $(BUILD)/$(ECO)/stages
+	@$(call synthesize,$(TOP),$(BUILD)/$(ECO),$(ECO_SRC)/constraints/$(TOP)/func.sdc,$(BUILD)/$(ECO)/files.txt,$(PART),$(BUILD)/$(PART)/$(PART)_SS.lib)
+	@$(PYTHON) scripts/check_cells.py $(BUILD)/$(ECO)/synth.v | tee $(BUILD)/$(ECO)/cells.txt
+
+# The ECO script on the frozen top's final database, at the thread count of
+# the frozen layouts. It writes its database, netlist and DEF as a stage does.
+$(BUILD)/$(ECO)/eco.inputs: $(BUILD)/$(TOP)/eco.odb flow/$(ECO)/eco.tcl flow/$(TOP)/setup.tcl $(flow_lib) $(ECO_SDC) FORCE
+	$(write_stamp)
+
+$(BUILD)/$(ECO)/eco.odb: $(BUILD)/$(ECO)/eco.inputs
+	@echo "layout: $(ECO) eco"
+	@mkdir -p $(BUILD)/$(ECO)/reports
+	@$(call layout,$(ECO),eco,$(BUILD)/$(ECO),$(ECO_SRC)/constraints/$(TOP)/func.sdc,,ECO_BASE=$(BUILD)/$(TOP)/eco.odb)
+
+# The GDS keeps the design's own name, fkns.
+$(BUILD)/$(ECO)/gds.inputs: $(BUILD)/$(ECO)/eco.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(TOP_LEFS) $(KIT_GDS) $(BUILD)/$(PART)/final.gds FORCE
+	$(write_stamp)
+
+$(BUILD)/$(ECO)/final.gds: $(BUILD)/$(ECO)/gds.inputs
+	@echo "gds: $(ECO)"
+	@$(call merge_gds,$(TOP),$(BUILD)/$(ECO),$(TOP_LEFS),$(BUILD)/$(PART)/final.gds)
+
+$(eval $(call extract_rules,$(ECO),$(TOP_LEFS)))
+
+eco: $(BUILD)/$(ECO)/final.gds $(BUILD)/$(ECO)/final.spef
+
+# Constraints, exceptions and crossings of the patched top before any routing
+eco-early: $(BUILD)/$(ECO)/synth.v
+	signoff run signoff/$(ECO).toml --early $(BUILD)/$(ECO)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO).early
 
 # ==============================================================================
 # Checks
