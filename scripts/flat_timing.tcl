@@ -78,6 +78,8 @@ set top_module   [netlist_module $top_netlist]
 set part_module  [netlist_module $part_netlist]
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc [need_file $::env(FLAT_SDC)]
+} elseif {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} {
+  set sdc [need_file $::env(FLAT_SDC_DIR)/$mode.sdc]
 } else {
   set sdc [need_file constraints/$top_module/$mode.sdc]
 }

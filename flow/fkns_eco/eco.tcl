@@ -274,13 +274,23 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets touched: [join [lsort [lmap net $touched { $net getName }]] { }]"
 
-# A hook for the script's own bad-input case, which moves one cell here
+# The script's own bad-input case moves the in_ready port buffer by a site
+# here, which the check below must refuse.
 if {[info exists ::env(ECO_CASE_MOVE)]} {
-  set inst [$db_block findInst $::env(ECO_CASE_MOVE)]
+  set inst [port_buffer in_ready OUTPUT]
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + 54}] $y
 }
 check_cells_frozen $frozen_cells
+
+# The new wires run beside the strips' long nets for hundreds of um, and at
+# the layers' spacing their coupling slowed neighbouring paths by up to 17 ps.
+# The ECO's signal nets keep three times the spacing.
+create_ndr -name eco_spacing -spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096}
+foreach net $touched {
+  if {[string match spare_*_low* [$net getName]]} continue
+  assign_ndr -ndr eco_spacing -net [$net getName]
+}
 
 global_route -end_incremental
 
