@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -81,6 +82,48 @@ def integer(text, where):
         return int(text)
     except ValueError:
         raise Unreadable(f"{where}: '{text}' is not an integer") from None
+
+
+# ==============================================================================
+# Paths in the header
+# ==============================================================================
+
+# A file under the flow's installation is written as $FLOW_HOME/... and any
+# other path as given, so that a run from a checkout with relative paths
+# leaves no folder of one machine in the header.
+FLOW_HOME_WORDS = ("$FLOW_HOME/", "${FLOW_HOME}/")
+
+
+def readable(word):
+    for prefix in FLOW_HOME_WORDS:
+        if word.startswith(prefix):
+            home = os.environ.get("FLOW_HOME", "")
+            if not home:
+                raise Unreadable(f"{word} names $FLOW_HOME, which is not set")
+            return os.path.join(home, word[len(prefix):])
+    return word
+
+
+def written(word):
+    for prefix in FLOW_HOME_WORDS:
+        if word.startswith(prefix):
+            return FLOW_HOME_WORDS[0] + word[len(prefix):]
+    home = os.environ.get("FLOW_HOME", "")
+    if home and os.path.isabs(word):
+        path = os.path.normpath(word)
+        for root in {os.path.normpath(home), os.path.realpath(home)}:
+            if path.startswith(root.rstrip("/") + "/"):
+                return FLOW_HOME_WORDS[0] + path[len(root.rstrip("/")) + 1:]
+    return word
+
+
+def quoted(word):
+    if not word.startswith(FLOW_HOME_WORDS[0]):
+        return shlex.quote(word)
+    rest = word[len(FLOW_HOME_WORDS[0]):]
+    if shlex.quote(rest) == rest:
+        return word
+    return '"' + FLOW_HOME_WORDS[0] + re.sub(r'(["\\$`])', r"\\\1", rest) + '"'
 
 
 # ==============================================================================
@@ -407,12 +450,14 @@ def main():
 
     try:
         if args.mode == "generate":
-            layout = read_def(args.def_file, read_sites(args.lef))
+            paths = {args.def_file, *args.lef}
+            layout = read_def(readable(args.def_file), read_sites([readable(path) for path in args.lef]))
             stray = [pin.name for pin in layout.pins.values() if pin.edge not in EDGES]
             if stray:
                 raise Unreadable(f"{args.def_file}: pins off the die's edges: {' '.join(stray[:8])}")
-            command = " ".join(shlex.quote(word) for word in ["python3", "scripts/pin_plan.py", *sys.argv[1:]])
-            write_plan(layout, args.out, command, args.release, args.commit, args.def_file)
+            words = [written(word) if word in paths else word for word in sys.argv[1:]]
+            command = " ".join(quoted(word) for word in ["python3", "scripts/pin_plan.py", *words])
+            write_plan(layout, args.out, command, args.release, args.commit, written(args.def_file))
             print(f"pin plan of {layout.design}: {len(layout.pins)} signal pins ({counts(layout)}), "
                   f"supply pins left out: {' '.join(sorted(layout.supplies)) or 'none'}; written to {args.out}")
             return

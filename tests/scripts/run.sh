@@ -514,7 +514,9 @@ expect scan-spare-on-chain 1 "spare flop spare_00_flop2 is on chain 0" trace sca
 # A small layout with six signal pins and a supply pin, and its LEF view. The
 # plan is written from the layout, and both must match it.
 pin_case=tests/scripts/pins
-site_lef=$kit_lef/asap7sc7p5t_28_R_1x_220121a.lef
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+site_lef_name=platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+site_lef=$flow_home/$site_lef_name
 plan="$work/pin_plan.tsv"
 
 pin_check() {
@@ -522,10 +524,24 @@ pin_check() {
 }
 
 expect pins-plan 0 "^pin plan of block: 6 signal pins \(3 bottom, 1 right, 1 top, 1 left\), supply pins left out: VDD" \
-  python3 scripts/pin_plan.py generate "$pin_case/block.def" --lef "$site_lef" --release 9.9 --commit abc1234 --out "$plan"
-holds pins-plan-source "$plan" "^# Source: final layout of release 9.9 \(commit abc1234\)"
+  env FLOW_HOME="$flow_home" python3 scripts/pin_plan.py generate "$pin_case/block.def" --lef "$site_lef" \
+  --release 9.9 --commit abc1234 --out "$plan"
+holds pins-plan-source "$plan" "^# Source: final layout of release 9.9 \(commit abc1234\), $pin_case/block.def$"
+holds pins-plan-command "$plan" \
+  "^# Command: python3 scripts/pin_plan.py generate $pin_case/block.def --lef \\\$FLOW_HOME/$site_lef_name --release 9.9 "
 holds pins-plan-core   "$plan" $'^core\t+540\t540\t10260\t4860$'
 holds pins-plan-pin    "$plan" $'^pin\tprof_in\tINPUT\tSIGNAL\tM4\t-192\t-12\t192\t12\t192\t2412\tN\tFIXED\tleft$'
+
+# The LEF named through $FLOW_HOME as typed, and with the variable unset
+expect pins-plan-flow-home 0 "^pin plan of block: 6 signal pins" \
+  env FLOW_HOME="$flow_home" python3 scripts/pin_plan.py generate "$pin_case/block.def" \
+  --lef "\$FLOW_HOME/$site_lef_name" --release 9.9 --commit abc1234 --out "$work/pins_plan_flow_home.tsv"
+holds pins-plan-flow-home-command "$work/pins_plan_flow_home.tsv" " --lef \\\$FLOW_HOME/$site_lef_name --release 9.9 "
+expect pins-plan-no-flow-home 2 "names \\\$FLOW_HOME, which is not set" \
+  env -u FLOW_HOME python3 scripts/pin_plan.py generate "$pin_case/block.def" \
+  --lef "\$FLOW_HOME/$site_lef_name" --release 9.9 --commit abc1234 --out "$work/pins_plan_unset.tsv"
+if [ -e "$work/pins_plan_unset.tsv" ]; then report FAIL pins-plan-no-flow-home-file "a plan is left"; else report PASS pins-plan-no-flow-home-file; fi
+
 expect pins-same 0 "^PASS: block: pins, order on each edge and outline" \
   pin_check --def "$pin_case/block.def" --view "$pin_case/block.lef"
 
