@@ -31,8 +31,8 @@ are the only wires of the layout drawn wider than their layer's width.
 2. Runs
 =======
 
-Every run read the release build of commit ec837e0 and its sign-off run
-folders, and wrote nothing there. Each session ran on one thread, at most
+Every run read the release run's build of commit ec837e0 and its sign-off
+run folders, and wrote nothing there. Each session ran on one thread, at most
 three at a time.
 
 * Parasitics. ``scripts/spef_splice.py`` replaced the D_NET sections of the
@@ -219,11 +219,14 @@ the release's window of -15 to +35 ps is missed as drawn by 11.7 ps.
 ``$(AS_DRAWN_DIR)/fkns/parasitics``, runs flat timing on them in every mode,
 and writes the top's clock report at SS and FF. ``AS_DRAWN_SOURCE`` names the
 build whose ``fkns/eco.spef`` holds the router's extraction and
-``AS_DRAWN_SIGNOFF`` the sign-off run folders. On the release build it gave
-the figures of section 4 again, byte for byte in the spliced files::
+``AS_DRAWN_SIGNOFF`` the sign-off run folders. On the release run's build of
+commit ec837e0 and its sign-off runs it gave the figures of section 4 again,
+byte for byte in the spliced files. The command is written here from the
+root of a checkout whose ``build`` folder is that release build, with the
+sign-off runs in ``build/signoff`` and the target's own files in a folder
+apart from the release's level folders::
 
-  make -j 3 as-drawn THREADS=1 BUILD=/var/cache/fkns-h1/make_as_drawn \
-    AS_DRAWN_SOURCE=/var/cache/fkns-release-1.2 AS_DRAWN_SIGNOFF=/var/cache/fkns-release-1.2/signoff
+  make -j 3 as-drawn THREADS=1 BUILD=build/as_drawn AS_DRAWN_SOURCE=build AS_DRAWN_SIGNOFF=build/signoff
 
 7. Failing inputs
 =================
@@ -231,10 +234,11 @@ the figures of section 4 again, byte for byte in the spliced files::
 The splice fails with exit status 1 and writes no file on each of the
 following inputs:
 
-* a net that has no D_NET section, here the fourth riser driver's net::
+* a net that has no D_NET section, here the fourth riser driver's net (the
+  path as in section 6)::
 
     SPEF SPLICE FAILED: net clock_riser_3_net has no D_NET section in
-      /var/cache/fkns-release-1.2/signoff/fkns/parasitics/SS.spef
+      build/signoff/fkns/parasitics/SS.spef
 
 * a line that it cannot parse (a ``*COUPLING`` line inside a section);
 * a capacitance unit of 1 FF in one file and 1 PF in the other;

@@ -6,14 +6,18 @@ Hand-off shift constraints beside the clock gates, readback, 1.2 data
 ======
 
 Both levels' hand-off was written and read back anew from release 1.2's
-clean build, which was read and not rebuilt. ``make -n`` on the two targets
-showed no recipe that writes into the release folder. The working tree was
-commit 1fde3db with the changes of section 3, uncommitted, and the manifests
-record it as changed. The run used two threads::
+clean build, the release run's build of commit ec837e0, which was read and
+not rebuilt. ``make -n`` on the two targets showed no recipe that writes
+into the release build's level folders or sign-off runs. The working tree
+was commit 1fde3db with the changes of section 3, uncommitted, and the
+manifests record it as changed. The run used two threads. The commands are
+written here from the root of a checkout whose ``build`` folder is the
+release build, with its sign-off runs in ``build/signoff`` and the
+readback's own build and views in ``build/readback``::
 
-  make HANDOFF_SOURCE=/var/cache/fkns-release-1.2 HANDOFF_DIR=/var/cache/fkns-h2/handoff \
-       BUILD=/var/cache/fkns-h2/build THREADS=2 handoff handoff-negative
-  make ... HANDOFF_SIGNOFF=/var/cache/fkns-release-1.2/signoff handoff-compare
+  make HANDOFF_SOURCE=build HANDOFF_DIR=build/readback/handoff \
+       BUILD=build/readback THREADS=2 handoff handoff-negative
+  make ... HANDOFF_SIGNOFF=build/signoff handoff-compare
 
 The two targets took about 21 minutes. The sign-off figures are those of
 release 1.2's own sign-off runs of both levels (verdict PASS, release run),
