@@ -2130,6 +2130,16 @@ channel 4 um apart. No register lies over ``u_part3``, and its riser driver
 stands alone as a load. The west column is fed from the pin cell of
 ``u_part0`` through a feed cell beside it.
 
+.. figure:: images/fkns_clock.png
+   :width: 700
+
+   The top's ``clk`` distribution of release 1.3, drawn from the final
+   layout by ``make clock-picture``: the matched trunk (green) from the pin
+   to the four partition pins, the risers (cyan) with their repeaters up the
+   channels, the group stages and delayed roots (magenta) and the local trees
+   (grey), over the partitions' and SRAMs' outlines. The layout is that of
+   the working build of commit 0f9d6c8, which the release 1.3 run rebuilt.
+
 The top's clock cells are given by role in the following table. Cells are RVT
 unless marked.
 
@@ -2308,6 +2318,16 @@ BUFx12f beside it, fed up the channel through two SLVT BUFx12f from the
 column's quadrant cell. The SRAMs are clocked about 20 ps before the mean of
 the registers at SS and 8 ps at FF, which covers most of their 50 ps input
 hold window without padding.
+
+.. figure:: images/fkns_part_clock.png
+   :width: 400
+
+   The partition's ``clk`` distribution of release 1.3, drawn from its final
+   layout by ``make clock-picture``: the H-tree from the root at the pin to
+   the regional taps and the SRAM row's columns (green and magenta for the
+   gated clones' nets), the clock gates (yellow), the SRAM clock pins (cyan)
+   and the local trees (grey). The layout is that of the working build of
+   commit 4713528.
 
 The partition's clock cells are given by role in the following table.
 

@@ -1,0 +1,709 @@
+===================================================
+Veranda-FKNS adaptive f-k noise suppressor
+===================================================
+
+-----------------------
+Releases
+-----------------------
+
+1 Releases
+==========
+
+Veranda-FKNS is built in ASAP7 for 1.0625 GHz as a top level ``fkns`` with
+four hardened partitions ``fkns_part`` and 26 SRAM macros. A release is the
+content of one commit. It is made by one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of that commit, with an empty
+HOME and a fresh build folder, which builds both levels to GDS, builds and
+reads back the hand-off views, runs the whole sign-off of the partition and
+then of the top under the release bars, and runs every own check. The
+figures of a release are those of that run, and its run record gives them
+with the sign-off lines.
+
+The releases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 48
+
+   * - Release
+     - Commit
+     - Run
+     - Main figures
+   * - 1.0
+     - 7814cb9
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout (run
+       record Release 1.0)
+     - SIGNOFF PASS at both levels; 20,245 hold buffers in the block;
+       partition logic power 16.66 mW, block logic 74.80 mW
+   * - 1.1
+     - e6e2a49
+     - the same command (run record Release 1.1)
+     - SIGNOFF PASS at both levels; 7,934 hold buffers in the block;
+       partition logic power 16.52 mW, block logic 74.31 mW
+   * - 1.2
+     - ec837e0
+     - the same command (run record Release 1.2)
+     - SIGNOFF PASS at both levels; pins as release 1.1's; designed top
+       clock at 802.1/584.0/462.0 ps; 6,706 hold buffers in the block; 2,610
+       spare cells; partition logic power 16.51 mW, block logic
+       74.59 mW
+   * - 1.3
+     - ae7e363
+     - the same command (run record Release 1.3)
+     - SIGNOFF PASS at both levels; designed partition clock at
+       218.1/169.6/144.3 ps; top clock without delay line at
+       410.6/315.1/263.1 ps; no wire of a non-default width; 2,207 hold
+       buffers in the block; partition logic power 17.63 mW, block logic
+       78.81 mW
+   * - 1.4
+     - to follow
+     - to follow
+     - to follow
+
+1.1 Rebuilding a release
+------------------------
+
+Releases 1.0 to 1.3 are rebuilt from their own commits: ``git checkout
+7814cb9`` (1.0), ``git checkout e6e2a49`` (1.1), ``git checkout ec837e0``
+(1.2) or ``git checkout ae7e363`` (1.3) in a fresh clone, then ``make
+signoff SIGNOFF_FLAGS=--release THREADS=8``. The layouts repeat exactly at
+that thread count, and the sign-off record of each commit holds its figures.
+The lock check of a rebuild compares the project with the locked limits of
+today, whose die-area ceilings were set to the outline at 32 after release
+1.0, so a rebuild of 1.0 reports its two limits files as changed and nothing
+else.
+
+2 Release 1.0
+=============
+
+2.1 Content
+-----------
+
+Release 1.0 is the content of commit 7814cb9, the first release, at a tile
+edge of 32. Its release run took 58 minutes, gave SIGNOFF PASS at both
+levels, and rebuilt the netlists and DEFs of both levels byte for byte from
+those of the working build whose whole sign-off runs had given its figures
+(run record Release 1.0). The figures are the same, apart from the
+partition's coverage and mutants, which the release bars count by the
+partition's own bench alone (27 of 30 and 17 of 20 mutants, 98.4% of lines
+and 96.5% of branches).
+
+The design was first closed at a tile edge of 64 (run record Whole sign-off,
+both levels). Its synthesis counted 302,967 cells against about 124,000 in
+the statement of work, which accepts a tile edge of 32 to 64, so the edge was
+set to 32, the end of the range nearest that size (specification, section
+2.3). This was an RTL change after the first RTL freeze, made for the review
+of the size, and the change was reviewed before it was built (design review,
+section 2). RTL freeze is declared again at commit 30f9df9, the RTL at 32. A
+later change needs a reason from a report, a review or a failing test. The
+die is fixed at 865.08 by 216.27 um, and each partition at its routed outline
+of 182.41 by 187.11 um.
+
+2.2 Left open
+-------------
+
+Release 1.0 left the following open:
+
+* The block is 2.0 times the cell estimate of the statement of work at the
+  smallest accepted tile edge (specification, section 2.3).
+* The SRAMs have typical timing views only, so paths and power that touch
+  them are estimates.
+* Each bump is fed by sign-off at the middle of each of its seven M9
+  fingers, in place of the plan's feed points where M9 straps cross the bump
+  square (specification, section 10).
+* ``in_ready`` can take beats in the first cycles after ``rst_n`` falls
+  (specification, section 7).
+* The top-level runs never start a gain pass at sweep word 1, and two
+  saturation mutants of the engine are caught only by the partition-alone
+  bench (design review, section 6).
+* Sign-off's equivalence check of the partition rests 647 of 38,621 compare
+  points, in the engine's twiddle multipliers, on 20,000 random cycles
+  rather than a full proof (run record Whole sign-off at tile edge 32).
+* The constraints set no clock-path slew limit, so no clock slew check of
+  the project's own ran. Sign-off held clock slew to 60 ps at TT and passed
+  at both levels. Release 1.2 sets the limit and the check.
+* The hand-off readback timed setup from the router's extraction, which
+  reads a few ps worse than sign-off's. From release 1.2 the partition's
+  views and the hand-off's SPEF come from sign-off's own extraction.
+
+3 Release 1.1
+=============
+
+3.1 Changes
+-----------
+
+Release 1.1 is the content of commit e6e2a49. It changes only the layout of
+release 1.0. The scan chains are stitched again on the built clock tree
+before hold repair, the partition's minimum input delays carry the top's
+measured launch, and the clock trees aim at 50 ps of slew. The RTL, the
+testbench and the outline are those of release 1.0. The top's pins are
+placed on its synthesized netlist, which follows the partitions' new views,
+so the input stream's pins stand 6.05 um further east, the output stream's
+0.29 um east and the west group 0.96 um north of release 1.0's, and ``clk``
+did not move (integration notes, section 1.2). The flops within each chain
+take a new order (integration notes, section 6.1). The release run took 61
+minutes and gave SIGNOFF PASS at both levels (run record Release 1.1).
+
+3.2 Targets
+-----------
+
+Release 1.1 has targets of its own, against release 1.0 at each level, given
+in the following table. The classes are those of ``make hold-classes`` by
+cause, and the logic power is sign-off's ``power_mw`` less its
+``macro_power_mw`` (run records Hold buffers after the clock tree and
+Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Figure
+     - Partition 1.0
+     - Partition 1.1 (target)
+     - Top 1.0
+     - Top 1.1 (target)
+     - State
+   * - hold buffers on scan-in links
+     - 2,713
+     - 12 (<= 543)
+     - 1,938
+     - 92 (<= 387)
+     - met
+   * - hold buffers of port registers
+     - 774
+     - 554 (<= 774)
+     - 372
+     - 465 (<= 372)
+     - partition met, top open
+   * - hold buffers at partition pins
+     - -
+     - -
+     - 270
+     - 816 (<= 270)
+     - open
+   * - hold buffers between flops on parted branches
+     - 16
+     - 29 (<= 16)
+     - 0
+     - 2 (<= 0)
+     - open
+   * - hold buffers on chains at logic gates
+     - 443
+     - 421 (<= 443)
+     - 1,355
+     - 1,147 (<= 1,355)
+     - met
+   * - hold buffers at SRAM inputs
+     - 112
+     - 244 (<= 112)
+     - 78
+     - 372 (<= 78)
+     - open
+   * - all hold buffers
+     - 4,058
+     - 1,260 (<= 2,029)
+     - 4,013
+     - 2,894 (<= 2,608)
+     - partition met, top open
+   * - cell area of hold buffers (um2)
+     - 256.78
+     - 75.54 (lower)
+     - 260.22
+     - 191.14 (lower)
+     - met
+   * - logic power of the workload at SS (mW)
+     - 16.66
+     - 16.52 (<= 16.48)
+     - 74.80 (block)
+     - 74.31 (<= 74.05)
+     - open
+   * - top's insertion delay at SS, TT, FF (ps)
+     - -
+     - -
+     - 785.0, 566.1, 441.1
+     - 807.3, 579.9, 450.3 (within 15)
+     - open at SS (+22.3 ps), met at TT (+13.8) and FF (+9.2)
+
+In the block the hold buffers fall from 20,245 to 7,934.
+
+3.3 Left open
+-------------
+
+The targets of release 1.1 that were missed are given below with what
+limits them (run record Hold buffers after the clock tree, sections 4 to 8).
+
+* Logic power. The partition draws 16.52 mW against 16.48 mW and the block
+  74.31 mW against 74.05 mW. Three changes were tried: the scan order on the
+  tree (16.61 mW), giving back 882 lower-threshold flops (16.75 to 17.09 mW,
+  since the repair then sized logic up) and the clock trees' slew aim
+  (16.52 mW at 50 ps, 17.08 mW at 60 ps). The clock network follows the tree
+  that the builder draws, and a tree of 662 larger buffers in one layout
+  drew 3.38 mW against 3.01 mW.
+* Hold buffers at SRAM inputs (partition 244 against 112, top 372 against
+  78). The SRAMs hold their inputs 50 ps, and the class follows whether the
+  tree builder clocks each SRAM before or after the registers that write it.
+  Moving each SRAM clock one buffer up the tree, and a latency set on the
+  SRAM pins for the builder to build as skew, were tried and made the whole
+  worse.
+* Hold buffers at the top's partition pins (816 against 270) and in all at
+  the top (2,894 against 2,608). The partitions' minimum input delays move
+  the profile data's padding out of each partition, and the top's timing
+  against the partitions' views takes part of it back without the credit
+  for the common clock path (629 buffers on ``prof_in_data``). The top's
+  port registers (465 against 372) and parted branches (2 against 0) rose
+  with the 20 ps setup margin of its ECO stage, which its port paths need.
+* Hold buffers between flops on branches that part near the root in the
+  partition (29 against 16).
+* The top's insertion delay at SS is 807.3 ps against release 1.0's 785.0,
+  22.3 ps later where 15 ps is allowed. The profile stage clocked later for
+  the partitions' budget adds about 10 ps to the mean over the top's
+  registers, and the tree that the builder drew on the final placement the
+  rest. A root stage only adds delay, and the trees of the layouts tried
+  came out between 28 ps early and 45 ps late.
+
+A designed trunk along the strips was not built in release 1.1, and the
+top's hand-off readback read setup 13.3 ps where sign-off read 6.8 ps, so it
+was not on the safe side of sign-off (integration notes, section 8.3).
+Release 1.2 takes up both.
+
+4 Release 1.2
+=============
+
+4.1 Changes
+-----------
+
+Release 1.2 is the content of commit ec837e0. It changes only the layout and
+the hand-off of release 1.1. Every pin of both levels is placed from a
+committed pin plan taken from release 1.1. The top's ``clk`` is a designed
+distribution of a delay line, a matched trunk to the four partition pins,
+risers up the channels and a designed stage for each register group (run
+record Designed clock distribution, release 1.2). The constraints hold clock
+paths to 60 ps, and an own check reads every tree pin against that limit
+(run record Clock slew, release 1.2). Both levels carry spare cells for a fix
+in metal, and the partition's timing views and the hand-off's SPEF come from
+sign-off's own extraction, with constraints for each mode and corner. The
+RTL, the testbench and the outline are those of release 1.0. The partition's
+tree was rebuilt for the slew limit, and the chain order of both levels
+changed with the new trees (integration notes, section 6.1). The release run
+took 61 minutes and gave SIGNOFF PASS at both levels (run record Release
+1.2).
+
+Release 1.2 was later timed as drawn, with its three M7 risers at the
+router's extraction, and it holds: no endpoint fails in any mode at SS or
+FF, top or flat (run record Release 1.2 timed as drawn). The release plan
+said that its worst top path was captured in the north strip. The worst is
+``in_data[22]`` to the input stream (+8.3 ps), and the riser ends read 89.5
+to 95.5 ps with sign-off's parasitics, not the 100 to 107 ps of the release
+1.2 records.
+
+4.2 Targets
+-----------
+
+Release 1.2 has targets of its own, against release 1.1, given in the
+following table. The figures are those of the release run's layouts (run
+record Release 1.2). The clock figures come from ``make clock-tree`` with
+sign-off's parasitics, and the hold buffers from ``make hold-classes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 30 16
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (target)
+     - State
+   * - top clock network power at SS (sign-off's power by group)
+     - 2.31 mW
+     - 2.57 mW (<= 1.85)
+     - open
+   * - block logic power at SS (power_mw less macro_power_mw)
+     - 74.31 mW
+     - 74.59 mW (<= 74.05)
+     - open
+   * - top hold buffers, and by class
+     - 2,894 (scan-in 92, port registers 465, partition ports 816,
+       logic 1,147, SRAM pins 372, parted 2)
+     - 2,486 (<= 2,608): scan-in 123, port registers 244, partition ports
+       555, logic 1,071, SRAM pins 493, parted 0
+     - total met; scan-in and SRAM classes open
+   * - partition hold buffers
+     - 1,260
+     - 1,055 (no more)
+     - met
+   * - top insertion delay at SS, TT, FF
+     - 807.3, 579.9, 450.3 ps
+     - 802.1, 584.0, 462.0 ps (within 15 ps)
+     - met
+   * - partition registers after the top's strip registers, SS
+     - +24.5 to +32.3 ps
+     - -11.8 to +31.6 ps (-15 to +35)
+     - met
+   * - partition registers after the top's strip registers, FF
+     - +13.4 to +17.6 ps
+     - -26.6 to +11.3 ps (<= 17.6)
+     - met
+   * - non-common clock delay at SS, each partition to the strips beside it
+     - 801 to 1,304 ps
+     - 684 to 742 ps (<= 720)
+     - open for two of seven (739 and 742 ps)
+   * - non-common clock delay at SS to the ingress and the egress
+     - 1,296 to 1,332 ps
+     - 901 to 938 ps (<= 800)
+     - open
+   * - pins, pin order, outline
+     - release 1.1
+     - identical (sign-off's frozen check, ``make pin-plan-check``)
+     - met
+   * - clock-path slew
+     - no limit
+     - 60 ps in every mode's constraints; worst 57.1 ps at SS
+       (``make clock-slew``)
+     - met
+   * - spare cells
+     - none
+     - 600 in each partition (0.94%), 210 at the top (0.87%), listed in the
+       hand-off
+     - met
+   * - hand-off readback against sign-off, SS and FF
+     - top 6.5 ps optimistic in setup
+     - setup pessimistic at both levels (partition 6.55 against 33.48 ps at
+       SS); optimistic by at most 0.2 ps in ``func`` and ``capture``, and in
+       ``shift`` by 2.21 ps (partition hold at SS) and 3.8 ps (a scan-input
+       setup path under the worst slack)
+     - open (small)
+
+4.3 Left open
+-------------
+
+The targets of release 1.2 that were missed are given below with their
+causes (run records Designed clock distribution, release 1.2, and Release
+1.2).
+
+* The top's clock network power (2.57 mW against 1.85 mW). The designed
+  trunk and stages replace about 1 mm of trunk wire, but the builder's local
+  trees of the groups, the stages sized at SS and FF and the SLVT trunk and
+  risers draw more than they save. Three distributions were built (a trunk of
+  RVT cells with risers at the branch cells, two levels with wide wires, and
+  an SLVT trunk with a riser per partition), and none came under 1.85 mW.
+* The non-common clock delay to the input and output streams (901 to 938 ps
+  against 800 ps) and to two strip groups (739 ps under the second
+  partition, 742 ps over the first, against 720 ps). Both sides of a pair
+  carry the partition's own insertion delay, 344 ps since its tree was
+  rebuilt for the slew limit, and the streams part from the outer partitions
+  at the root, about 105 ps before the pins.
+* Hold buffers of two classes at the top above release 1.1's: scan-in links
+  (123 against 92) and SRAM pins (493 against 372). The top's total (2,486)
+  is within its target.
+* Logic power of the block at SS (74.59 mW against 74.05 mW). The
+  partition's logic power is 16.51 mW and its clock network 2.78 mW (3.01 in
+  release 1.1). The top's own rose from 8.23 to 8.57 mW with its clock
+  network (2.57 mW against 2.31).
+
+Release 1.2 also left the following open:
+
+* The partition's insertion delay rose from 285.4 to 344.2 ps at SS (244.7
+  and 189.2 ps at TT and FF). Its placement moved once its pins came from the
+  plan, and the tree rebuilt to meet the 60 ps limit bounds the wire between
+  tree cells at 80 um.
+* ``pclk``'s insertion delay rose from 89.9 to 169.8 ps at SS, since the APB
+  slave's registers spread over the west column in the new placement
+  (integration notes, section 2.1).
+* Sign-off's extractor reads a wire of a non-default rule at the layer's own
+  width, so it takes the top's risers (0.16 um on M7 in the GDS) for
+  minimum-width wires of 2.75 kohm where the layout draws 0.70 kohm (run
+  record Clock slew, release 1.2).
+* The hand-off readback is more optimistic than sign-off by at most 0.2 ps
+  in ``func`` and ``capture``, and in ``shift`` by 2.21 ps in the partition's
+  hold at SS and by 3.8 ps on its scan-input setup under the worst slack,
+  where the hand-off constraints named another reference register than
+  sign-off, since the kit's clock gate Liberty drops the gates' clock arc
+  under that mode's case analysis (integration notes, section 8.3).
+* The hand-off readback's acceptance of the spare flip-flops as the only
+  unclocked registers had no bad-input case of its own.
+
+Release 1.3 meets the non-common delays and the top's hold classes, and
+takes up the partition's insertion delay, ``pclk``, the risers, the
+hand-off's shift constraints and the spare cases. The top's clock power and
+the block's logic power stay open.
+
+5 Release 1.3
+=============
+
+5.1 Changes
+-----------
+
+Release 1.3 is the content of commit ae7e363. It changes only the clock
+distributions of release 1.2, with their scan order and hold repair. The
+partition's ``clk`` is a designed distribution, an H-tree from the pin to
+regional taps with its clock gates cloned at every tap (run record Partition
+clock distribution, release 1.3). The top's delay line is gone, and its
+risers are drawn at the layers' own width with repeaters in rows kept in the
+channels, so that sign-off extracts every wire as drawn (run records Top
+clock distribution, release 1.3, and Clock slew, release 1.3). The
+hand-off's shift constraints see the gated clocks as sign-off does (run
+record Hand-off shift constraints beside the clock gates, readback, 1.2
+data). The RTL, the testbench, the outline, the pins and the port budgets
+are those of release 1.2. The two distributions are drawn in the
+specification, sections 9.1 and 9.4.
+
+Release 1.3 changes the insertion delays of both levels, the partition pins'
+lead and the chain order of both levels, and the chip must balance to the
+new figures (integration notes, sections 2.1 and 6.1).
+
+The release run on a fresh clone of commit ae7e363, with an empty HOME,
+took 75 minutes, gave SIGNOFF PASS at both levels under the release bars,
+passed every own check and rebuilt the final DEFs of both levels byte for
+byte from the working build's (run record Release 1.3).
+
+5.2 Targets
+-----------
+
+Release 1.3 has targets of its own, against release 1.2, given in the
+following table. The figures are those of the release run's layouts (run
+record Release 1.3). The clock figures come from ``make clock-tree`` with
+sign-off's parasitics, the hold buffers from ``make hold-classes``, and the
+launches from flat timing at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 30 16
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (target)
+     - State
+   * - partition insertion delay at SS
+     - 344.2 ps
+     - 218.1 ps (<= 260)
+     - met
+   * - partition clock network power at SS (sign-off's power by group)
+     - 2.78 mW
+     - 3.79 mW (<= 2.60)
+     - open
+   * - top clock network power at SS
+     - 2.57 mW
+     - 2.45 mW (<= 2.40; 1.85 the open aim)
+     - open
+   * - block logic power at SS (power_mw less macro_power_mw)
+     - 74.59 mW
+     - 78.81 mW (<= 74.05)
+     - open
+   * - ``pclk`` insertion delay at SS
+     - 169.8 ps
+     - 64.0 ps (<= 100)
+     - met
+   * - non-common clock delay at SS, each partition to the strips beside it
+     - 684 to 742 ps
+     - 494 to 526 ps (<= 600)
+     - met
+   * - non-common clock delay at SS to the ingress and the egress
+     - 901 to 938 ps
+     - 682 to 705 ps (<= 800)
+     - met
+   * - partition registers after the top's strip registers, SS
+     - -11.8 to +31.6 ps
+     - -14.8 to +4.0 ps (-15 to +35)
+     - met
+   * - partition registers after the top's strip registers, FF
+     - at most +11.3 ps
+     - -5.0 to +15.8 ps (<= 17.6)
+     - met
+   * - earliest launch at FF above each partition minimum input delay
+     - 4.9 to 6.9 ps
+     - 10.7 to 73.7 ps (>= 4)
+     - met
+   * - partition hold buffers, and by class
+     - 1,055 (scan-in 11, port registers 24, parted 20, logic 754, SRAM
+       pins 246)
+     - 478: scan-in 19, port registers 67, parted 168, logic 220, SRAM
+       pins 4 (no more)
+     - total met; scan-in, port-register and parted classes open
+   * - top hold buffers, and by class
+     - 2,486 (scan-in 123, port registers 244, partition ports 555, logic
+       1,071, SRAM pins 493)
+     - 295: scan-in 10, port registers 120, partition ports 5, logic 147,
+       SRAM pins 13 (no more)
+     - met
+   * - wires of a non-default width
+     - three risers
+     - none (``make wire-widths``)
+     - met
+   * - clock-path slew with sign-off's parasitics
+     - 89.5 to 95.5 ps at the riser ends
+     - at most 57.3 ps at every pin, corner and mode (``make clock-slew``)
+     - met
+   * - hand-off readback against sign-off, SS and FF
+     - up to 3.8 ps optimistic in ``shift``
+     - partition nowhere optimistic by 0.07 ps or more; top's hold at FF
+       0.574 ps optimistic (``make handoff-compare``)
+     - open at the top
+   * - pins, pin order, outline
+     - release 1.1
+     - identical (sign-off's frozen check, ``make pin-plan-check``)
+     - met
+   * - spare cells
+     - 600 and 210
+     - 600 (0.95%) and 210 (0.96%), listed in the hand-off
+     - met
+   * - top insertion delay at SS, TT, FF
+     - 802.1, 584.0, 462.0 ps
+     - 410.6, 315.1, 263.1 ps, published as an interface change
+     - met
+
+5.3 Drop at each instance
+-------------------------
+
+The worst static drop of each partition instance and of the top, per rail, at
+1.25 times the power of the workload run (full-scale broadband noise on all
+eight fibers at the full tile rate) is given in the following table, from
+``make ir-instances`` in the release run of commit ae7e363. For each
+instance the figure adds the top grid's worst point over that instance's
+supply connections to the partition's own worst point, which makes it an
+upper bound. Locations are in the top's frame (specification, section 10).
+The power behind it counts each SRAM at its kit Liberty's power plus the
+specification's figure, so the drop is pessimistic by the Liberty's share.
+The limit is 3% of 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 24 24
+
+   * - Instance
+     - Rail
+     - Drop at 1.25 x
+     - Share of supply
+     - Top's worst point (um)
+     - Partition's worst point (um)
+   * - ``u_part0``
+     - VDD
+     - 7.255 mV
+     - 1.152%
+     - (223.708, 176.436)
+     - (239.310, 91.002)
+   * - ``u_part0``
+     - VSS
+     - 7.065 mV
+     - 1.121%
+     - (178.214, 180.372)
+     - (197.136, 199.812)
+   * - ``u_part1``
+     - VDD
+     - 7.159 mV
+     - 1.136%
+     - (427.804, 193.716)
+     - (429.966, 91.002)
+   * - ``u_part1``
+     - VSS
+     - 7.274 mV
+     - 1.155%
+     - (384.284, 197.652)
+     - (387.792, 199.812)
+   * - ``u_part2``
+     - VDD
+     - 7.186 mV
+     - 1.141%
+     - (542.940, 176.436)
+     - (620.622, 91.002)
+   * - ``u_part2``
+     - VSS
+     - 7.167 mV
+     - 1.138%
+     - (588.246, 184.692)
+     - (578.448, 199.812)
+   * - ``u_part3``
+     - VDD
+     - 7.406 mV
+     - 1.176%
+     - (827.414, 193.716)
+     - (811.278, 91.002)
+   * - ``u_part3``
+     - VSS
+     - 7.210 mV
+     - 1.144%
+     - (781.596, 180.372)
+     - (769.104, 199.812)
+   * - ``fkns`` alone
+     - VDD
+     - 6.339 mV
+     - 1.006%
+     - (436.590, 211.410)
+     - -
+   * - ``fkns`` alone
+     - VSS
+     - 6.291 mV
+     - 0.999%
+     - (385.398, 205.740)
+     - -
+
+5.4 Left open
+-------------
+
+The targets of release 1.3 that were missed are given below with their
+causes and the attempts made (run records Partition clock distribution,
+release 1.3, Top clock distribution, release 1.3, and Release 1.3).
+
+* The partition's clock network power (3.79 mW against 2.60 mW) and with it
+  the block's logic power (78.81 mW against 74.05 mW). The designed
+  distribution's own cells (H-tree and taps 0.37 mW, SRAM feeds 0.17,
+  balance cells 0.10, gate clones 0.04) and the builder's root and upper
+  cells of 31 regional roots (0.67 against 0.45 mW) come on top of the
+  leaves, which are LVT for the insertion delay (2.45 against 2.33 mW).
+  Local trees aimed at 60 ps, regions merged up to 100 flip-flops, smaller
+  H-tree cells and RVT local trees were tried. The layout keeps the first
+  three at 55 ps, and none came near 2.60 mW.
+* The top's clock network power (2.446 mW against 2.40 mW). The delayed
+  roots, the trunk, the shorter stages and the delay line's removal saved
+  0.225 mW. The LVT trees that meeting the new partition at both corners
+  needs, the SLVT trees of the west column and of the north strip over
+  ``u_part1``, and the four partition pins' delay cells took about 0.1 mW of
+  it back. 1.85 mW stays the open aim.
+* Hold buffers of three partition classes above release 1.2's: scan-in links
+  (19 against 11), port registers (67 against 24, the profile data along the
+  west edge in five regions) and data inputs on parted branches (168 against
+  20, the engine's delay lines across region borders, where the 5% derates
+  act on about 140 ps of unshared clock path at FF). The partition's total
+  (478 against 1,055) and every top class are within.
+* The top's hand-off readback reads hold at FF 0.574 ps more optimistic than
+  sign-off, at the input pins of the west column's profile SRAMs, over the
+  0.5 ps that ``make handoff-compare`` allows. The cause was not traced. The
+  partition's readback is nowhere optimistic by 0.07 ps or more.
+
+The following also stay open in release 1.3:
+
+* The partitions' registers come 14.8 ps before the strip under ``u_part0``
+  at SS, 0.2 ps inside the release's bound of -15 ps. The ECO stage's trim
+  reads the strips within 4 ps of the clock report.
+* Size. The block is 2.0 times the cell estimate of the statement of work at
+  the smallest accepted tile edge (specification, section 2.3). It is neither
+  padded nor cut to meet the estimate.
+* The SRAMs have typical timing views only, so paths and power that touch
+  them are estimates, as sign-off notes.
+* Each bump is fed by sign-off at the middle of each of its seven M9
+  fingers, in place of the plan's feed points where M9 straps cross the bump
+  square. M9 straps cannot cross a column of alternating bumps
+  (specification, section 10).
+* A core reset reaches the ingress through its synchronizer, so ``in_ready``
+  can take beats in the first cycles after ``rst_n`` falls. Those beats are
+  discarded with their tile (specification, section 7). Release 1.4 takes
+  this up.
+* The top-level runs never start a gain pass at sweep word 1, whose output is
+  the same from any start. The partition-alone gain_start run and the unit
+  tests cover it (design review, section 6).
+* Two saturation mutants of the engine are caught only by the partition-alone
+  bench. The other survivors are argued equivalent at the ports (design
+  review, section 6).
+* Sign-off's equivalence check of the partition rests some compare points, in
+  the engine's twiddle multipliers, on random cycles rather than a full
+  proof, as it notes.
+
+6 Release 1.4
+=============
+
+Release 1.4 is a metal-only ECO of release 1.3's top, in which spare cells
+gate the handshake outputs ``in_ready`` and ``out_valid`` with ``rst_n``, and
+``pready`` with ``presetn``, at the top level, signed off under a
+configuration of its own (``fkns_eco``), with its RTL, testbench and
+constraint changes kept as patches in ``eco/`` that make applies to a copy in
+``build/eco``.
+
+(figures to follow from the release run)
