@@ -777,3 +777,109 @@ partition-alone gain_start run starts a pass there and checks which word it
 starts at, the partition unit test forces every pass to start there, and the
 gain unit test checks the one-cycle distance. The top-level runs do not start
 a pass at word 1, and their outputs would be the same from any start word.
+
+7 Release 1.4
+=============
+
+The plan of release 1.4 (in_ready and out_valid qualified by rst_n, and
+pready by presetn, at the top level, as a metal-only ECO of release 1.3's
+top) was reviewed against the statement of work, the plan and the project as
+released 1.3 (the top's RTL of the ingress, egress, APB slave and
+synchronizers, the top's constraints, its sign-off configuration, the
+spare-cell script, the pin plan, and the specification's and interface's
+reset and stream sections), by reading only. Five serious faults and three
+lesser ones were shown, and the plan was fixed for all of them. The findings
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bound of 941 ps from ``rst_n`` holds in every mode, and in
+       ``shift`` both stream outputs carry the 4.5 ns budget, so the bound to
+       ``in_ready`` and ``out_valid`` would read about -3.9 ns at SS and FF.
+     - serious
+     - The reset bounds reach only the synchronizers' first stages, and the
+       gated outputs are timed as ordinary paths to each output's budget in
+       each mode's period, from the reset's input delay of 0 at the mean
+       clock arrival.
+     - Sign-off's slack check of ``fkns_eco`` in every mode at SS and FF,
+       and flat timing on the ECO layout (run records Constraints of the ECO
+       and Release 1.4). In ``shift`` the gated outputs keep over 5 ns; in
+       ``func`` and ``capture`` at SS they miss (open, run record ECO
+       layout).
+   * - E2
+     - A bound from ``presetn`` to ``pready`` counts the APB output budget of
+       4.5 ns and would exceed the locked 0.941 ns; a false path fails the
+       constrained check.
+     - serious
+     - As E1: ``pready`` is timed in ``pclk``'s period to its budget, and the
+       constraint patch was run with ``signoff run --early`` before any
+       routing.
+     - Sign-off's sdc, constrained and exceptions checks (``make
+       eco-early``; run record Constraints of the ECO, where the sdc check's
+       input budget on the two resets is listed as open).
+   * - E3
+     - The plan edited the frozen design in place: the top's RTL and the
+       locked bench, with the base fetched from the repository's history.
+     - serious
+     - Release 1.3's RTL, bench, constraints and scripts stay; the changes
+       are patches in ``eco/`` that ``make eco-copy`` applies to a copy in
+       ``build/eco``; the ECO is a script on the frozen top's database, with
+       its own configuration ``signoff/fkns_eco.toml`` that includes the
+       locked limits and has a ``[frozen]`` table.
+     - Sign-off's lock and frozen checks of ``fkns_eco``, and the release run
+       from a clean checkout, which rebuilds release 1.3 and applies the ECO
+       (run record Release 1.4).
+   * - E4
+     - Each gated output gains a NAND2, an inverter and a detour to a spare
+       cluster, and the synchronizers' first stages gain the branches' load,
+       against a target that no endpoint of release 1.3 gets more than 2 ps
+       worse.
+     - serious
+     - The gated outputs and the first stages are held to a slack of at
+       least 0 with their figures recorded, and the 2 ps rule holds for every
+       other endpoint.
+     - ``make eco-compare``: each endpoint's slack in the ECO's sign-off run
+       against the frozen top's in every mode at SS and FF (run records ECO
+       layout and Release 1.4).
+   * - E5
+     - The gated fall is asynchronous and can land in a neighbour's setup and
+       hold window, so a neighbour that keeps running could split its state.
+     - serious
+     - The interface and the integration notes make it a condition of use
+       that the front end's and the classifier's stream logic are reset by
+       the same assertion of ``rst_n``, and the APB master by the same
+       ``presetn``, and that the outputs rise only at a clock edge after the
+       reset ends.
+     - The interface's reset section and the integration notes' list of
+       interface changes; the bench's checks that the outputs are low as each
+       reset rises (run record Reset-gated handshake checks).
+   * - E6
+     - Filler and decap cells fill every free site, so a new cell could not
+       be placed without moving the frozen placement.
+     - lesser
+     - No new-cell fallback: a bound that the spares cannot meet stays open
+       with its figure after three attempts.
+     - ``make eco-negative``: the script refuses a change that would need a
+       new cell and a moved cell; run record ECO layout.
+   * - E7
+     - The patch is more than three lines, and the interface says that the
+       outputs come from flip-flops and that no output has a combinational
+       path from an input.
+     - lesser
+     - The patch adds nets, connections and one assignment a line at the top
+       level, and the interface's statements are rewritten.
+     - The interface, sections 1, 2, 3 and 7.
+   * - E8
+     - Sign-off draws its mutants over all modules, so a claim that they
+       cover the new checks could not be made.
+     - lesser
+     - Each new check is only shown to fail on release 1.3's RTL.
+     - Run record Reset-gated handshake checks.

@@ -511,6 +511,19 @@ specification, section 7.2, and the first access after each reset is described
 in the Veranda-FKNS interface, section 7.2. The tester holds both resets
 inactive in ``shift`` and ``capture``.
 
+Release 1.4 changes the interface at the resets. ``in_ready`` and
+``out_valid`` fall with ``rst_n``, and ``pready`` with ``presetn``, in any
+phase of the clock: within 524, 562 and 297 ps of the pin's fall at SS, and
+292, 303 and 144 ps at FF (Veranda-FKNS interface, section 7.3). Before, they
+followed the synchronized reset four to five ``clk`` cycles, or up to two
+``pclk`` cycles, later. These are now the block's only combinational paths
+from an input to an output. The fall can land inside the neighbours' setup
+and hold window, so it is a condition of use that the front end's and the
+classifier's stream logic are reset by the same assertion of ``rst_n``, and
+the APB master by the same assertion of ``presetn``. The outputs rise only
+at a clock edge after the reset ends, since the minimum lengths clear their
+registers first.
+
 4 Modes
 =======
 
@@ -614,7 +627,12 @@ edge.
 ``scan_in`` reaches only scan inputs while ``scan_en`` is low, so its paths get
 six core periods in ``func`` and ``capture``. The resets are asynchronous and
 ask nothing of the chip but their minimum lengths (section 3). Inside, each
-reaches the first stage of its synchronizers within one core period.
+reaches the first stage of its synchronizers within one core period. From
+release 1.4 each reset's fall is also timed to its gated outputs, from an
+input delay of 0 at the reference of section 2.2 to each output's budget, and
+its rise, which cannot pass the gates, is not (constraints of the ECO,
+``eco/02-reset-constraints.patch``). ``out_valid`` misses that budget by
+69 ps at SS (section 10).
 
 6 Test
 ======
@@ -1032,6 +1050,12 @@ committed.
 The partition's LEF, timing views and SPEF are the ones that the top was built
 and signed off with. The top's are written the same way, one corner a session.
 
+Release 1.4's top views come from the ECO's layout: ``make handoff
+ECO_CHECK=1`` writes them into ``build/handoff_eco/`` with the patched
+constraints, whose reset lines are new (section 5), and the top's timing views
+gain arcs from ``rst_n`` to ``in_ready`` and ``out_valid`` and from
+``presetn`` to ``pready``. The partition's views are release 1.3's.
+
 The spare cell file has one row for every cell of the level's spare clusters,
 the tie cells included (Veranda-FKNS specification, section 8.4). Its first
 line names the script that generated it, the second names the columns, and
@@ -1269,6 +1293,10 @@ them and are estimates:
 
 The following items are open:
 
+* Release 1.4's ``rst_n`` to ``out_valid`` misses its budget by 69 ps at SS
+  in ``func`` and ``capture`` (section 5); the assertion reaches the pin
+  562 ps after ``rst_n`` falls. The spares hold no stronger buffer than
+  BUFx3 (releases document, section 6).
 * Release 1.3 changes the insertion delays of both levels at every corner,
   the partition pins' lead and the chain order of both levels (sections 2.1
   and 6.1); the pins, pin order, outline and port budgets are release 1.1's.

@@ -47,9 +47,12 @@ external delay given in the following table.
      - asynchronous
      - synchronized inside
 
-The ports are listed in the following table. No output has a combinational
-path from an input. ``in_ready``, ``out_valid`` and ``out_data`` come from
-flip-flops.
+The ports are listed in the following table. Every output comes from a
+flip-flop through its port buffer, except the three handshake outputs, which
+are gated by their resets (release 1.4): ``in_ready`` and ``out_valid`` are
+their flip-flops AND ``rst_n``, and ``pready`` is its flip-flop AND
+``presetn``. Those are the only combinational paths from an input to an
+output (section 7.3).
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +257,10 @@ for short, long and mixed tiles are given in the Veranda-FKNS specification,
 section 6.1.
 
 The ingress takes beats into a two-entry input buffer, and ``in_ready`` comes
-from a flip-flop. ``in_ready`` is low in the following cases:
+from a flip-flop, gated by ``rst_n`` at the pin. ``in_ready`` is low in the
+following cases:
 
+* while ``rst_n`` is low, from its fall (section 7.3),
 * while ``CTRL.enable`` is 0,
 * while a memory test runs,
 * while the core is in reset,
@@ -273,7 +278,9 @@ loses data.
 A beat is transferred at a rising edge of ``clk`` at which ``out_valid`` and
 ``out_ready`` are both high. Once ``out_valid`` is high, it stays high and
 ``out_data``, ``out_fiber``, ``out_tile`` and ``out_last`` stay unchanged until
-the beat is transferred. A core reset is the one exception. Tiles leave whole,
+the beat is transferred. A core reset is the one exception: ``out_valid`` falls
+with ``rst_n`` (section 7.3), and no beat is transferred while ``rst_n`` is
+low. Tiles leave whole,
 in the order in which they closed at the input, with ``out_last`` on beat 256.
 ``out_fiber`` and ``out_tile`` repeat the tags of the input tile on every beat.
 Every output sample is the cleaned sample of the same pulse and channel.
@@ -291,7 +298,9 @@ and, once the buffers are full, the input, without loss.
 
 The APB slave takes 32-bit accesses at byte addresses, without byte strobes.
 ``pready`` stays low in the access phase until the ``clk`` side has answered,
-which takes a few ``pclk`` cycles, and its count is not fixed. The ``clk`` side
+which takes a few ``pclk`` cycles, and its count is not fixed. ``pready`` is
+gated by ``presetn`` at the pin, so no access completes while ``presetn`` is
+low (section 7.3). The ``clk`` side
 copies the held address, write flag and write data into its own flip-flops when
 the request arrives and starts the access one ``clk`` cycle later. A profile access
 takes a few ``clk`` cycles more for the read-modify-write. ``pslverr`` is valid
@@ -717,12 +726,12 @@ a reset that meets a transfer is given in the following table.
      - Core reset (``rst_n``)
      - APB reset (``presetn``)
    * - input tile
-     - every accepted beat is discarded, and ``in_ready`` is low once the
-       reset has reached the ingress, four to five cycles after ``rst_n``
-       falls
+     - every accepted beat is discarded, and ``in_ready`` falls with
+       ``rst_n`` (section 7.3)
      - no effect
    * - output tile
-     - ``out_valid`` falls, and the tile ends without ``out_last``
+     - ``out_valid`` falls with ``rst_n`` (section 7.3), and the tile ends
+       without ``out_last``
      - no effect
    * - tiles in the partitions
      - discarded
@@ -730,8 +739,9 @@ a reset that meets a transfer is given in the following table.
    * - APB access
      - ends with ``PSLVERR`` and no effect, unless its answer was decided at a
        ``clk`` edge before the reset
-     - both ends of the handshake return to idle, and a write in flight may
-       or may not take effect
+     - ``pready`` falls with ``presetn`` (section 7.3), both ends of the
+       handshake return to idle, and a write in flight may or may not take
+       effect
    * - profile write in flight
      - ends with ``PSLVERR``, and the entry holds the old or the new value
      - may or may not take effect
@@ -765,6 +775,49 @@ An access whose access phase starts before the ``pclk`` end has left reset waits
 and then completes normally. When both resets end together, the first APB access
 is carried out normally if the core has left reset when its request reaches the
 ``clk`` side, and ends with ``PSLVERR`` otherwise.
+
+7.3 Handshake outputs at a reset's assertion
+--------------------------------------------
+
+From release 1.4 the three handshake outputs fall with their reset pins, in
+any phase of the clock, and do not wait for the synchronized reset to reach
+their registers. The bounds from the pin's fall to the output's fall are
+given in the following table, measured on the release 1.4 layout with the
+project's extraction. The outputs' registers are cleared by the synchronous
+reset well within the minimum reset lengths (Veranda-FKNS specification,
+section 7.3), so no output rises as its reset ends; each rises only at a
+clock edge after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path
+     - Budget in ``func``
+     - SS
+     - FF
+   * - ``rst_n`` falls to ``in_ready`` falls
+     - 533 ps
+     - 524 ps
+     - 292 ps
+   * - ``rst_n`` falls to ``out_valid`` falls
+     - 493 ps
+     - 562 ps
+     - 303 ps
+   * - ``presetn`` falls to ``pready`` falls
+     - 5.47 ns
+     - 297 ps
+     - 144 ps
+
+The budget is the core period less the output's budget and the clock
+uncertainty, counted from the reset's fall at the mean clock arrival.
+``out_valid`` misses it by 69 ps at SS (releases document, section 6).
+
+The fall is asynchronous, so it can land inside a neighbour's setup and hold
+window. It is a condition of use that the front end's and the classifier's
+stream logic are reset by the same assertion of ``rst_n``, and the APB master
+by the same assertion of ``presetn``, as a chip's reset tree gives them. A
+neighbour that keeps running through the block's reset is not supported.
 
 8 Requests that meet
 ====================

@@ -1763,9 +1763,18 @@ The egress gives beat credits only against entries of its order FIFO, and the
 FIFO is empty after a reset. The partitions hold ``ld_free``, ``ul_valid`` and
 ``err_credit`` low while they are in reset.
 
-A core reset reaches the ingress through the synchronizer and two stages, so
-``in_ready`` can still take beats in the first cycles after ``rst_n`` falls.
-Those beats are discarded with the rest of the tile. The busy flip-flops of the
+A core reset reaches the ingress and the egress through the synchronizer and
+two stages. From release 1.4 ``in_ready`` and ``out_valid`` are therefore
+qualified by ``rst_n`` at the pins, and ``pready`` by ``presetn``: each port
+is its register AND its reset, so it falls with the reset pin in any phase of
+the clock (within 524, 562 and 297 ps at SS; interface, section 7.3), and no
+transfer completes while its reset is low. The registers keep their values
+until the reset reaches them, and what the ingress takes or the egress lets
+go in those cycles belongs to the tile that the reset discards. The minimum
+reset lengths clear every register behind the three gates before the reset
+ends, so the outputs rise only at a clock edge after it. The gates are two
+spare cells each, wired by a metal-only change of release 1.3's top
+(section 12). The busy flip-flops of the
 ingress and the egress have no reset, because they copy state that is reset.
 
 The outcome of each reset is given in the following table.
@@ -2746,3 +2755,34 @@ at the flip-flops' scan-enable pins only and not at the clock gates' test-enable
 pins, because the timer passes no rising edge through a gate whose test enable
 is held at 1. The spare flip-flops, whose clock is tied low, are listed as
 spares by name.
+
+12 ECO of release 1.4
+=====================
+
+Release 1.4 takes the gating of the handshake outputs (section 7.2) as an
+ECO of release 1.3's top, whose base layers stay as released. Release 1.3's
+RTL, testbench, constraints and scripts are unchanged, so ``make`` still
+rebuilds both of its levels byte for byte at 8 threads. The RTL, constraint,
+design-file and testbench changes are the patches in ``eco/``, which ``make
+eco-copy`` applies in order to a copy of the files they touch in
+``build/eco``. The patched top is synthesized as release 1.3's was, and the
+ECO script (``flow/fkns_eco/eco.tcl``) edits the frozen top's final
+database.
+
+The script finds every object by query: each port's buffer, the register's
+net at its input, the reset nets after the reset pins' buffers, and the free
+spare cells (section 8.4). For each output it takes the nearest spare NAND2
+and inverter toward the reset pin and runs a branch of the reset net to the
+NAND2 through spare BUFx3 cells at every other cluster, the first within
+100 um of the pin's buffer. The ECO's signal nets keep three times the
+layers' spacing. It reconnects only spares, destroys only the wires of the
+nets it touches, and routes those on M2 to M7 with every other net's wires
+held as they are; the grid, M8, M9, fill and the clock tree stay. It refuses
+to write a database in which a cell was added, removed, resized or moved.
+
+The ECO has its own sign-off configuration, ``fkns_eco``, with the top's
+limits, a ``[frozen]`` table on the frozen top's final layout (placement,
+base layers, pins, pin order, outline and clock tree kept), the patched RTL
+and bench, and the synthesized patched RTL for equivalence. The own checks
+run on its layout with ``ECO_CHECK=1``, and ``make eco-compare`` sets each
+endpoint's slack beside the frozen top's.

@@ -3,12 +3,13 @@ Constraints of the gated handshake outputs (release 1.4)
 The bounds from rst_n and presetn reach only the reset synchronizers' first
 stages. The paths from the two resets to in_ready, out_valid and pready are
 timed to those outputs' budgets in each mode's period, from input delays
-that count from the mean clock arrival. The mode files source the patched
-copy.
+that count from the mean clock arrival; only a reset's fall is timed to
+them, since its rise cannot pass the gates. The mode files source the
+patched copy.
 
 --- a/constraints/fkns/fkns.sdc
 +++ b/constraints/fkns/fkns.sdc
-@@ -178,26 +178,34 @@
+@@ -178,26 +178,40 @@
  # Asynchronous inputs
  # ==============================================================================
  
@@ -53,6 +54,12 @@ copy.
  # The synchronizers' first stages may sample presetn in any cycle.
 -set_false_path -hold -from [get_ports presetn]
 +set_false_path -hold -from [get_ports presetn] -to $apb_reset_first
++
++# A reset's rise cannot reach its gated outputs: the registers behind the
++# gates are held low by the synchronous reset for the minimum reset length,
++# which the testbench asserts at each rise. Only the fall is timed.
++set_false_path -rise_from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
++set_false_path -rise_from [get_ports presetn] -to [get_ports pready]
  
  # ==============================================================================
  # Crossings between pclk and clk

@@ -146,6 +146,26 @@ proc nearest_spare {kind point {within {}}} {
   return $best
 }
 
+# The nearest free spare that lies no farther from the source than the
+# point does, so that a branch from the source does not pass the point (the
+# gate beyond out_valid's buffer cost 45 ps); the nearest of all where none
+# does
+proc nearest_spare_toward {kind point source} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [free_spares $kind] {
+    set here [inst_point $inst]
+    if {[distance $here $source] > [distance $point $source]} continue
+    set away [distance $here $point]
+    if {$away < $best_distance} {
+      set best $inst
+      set best_distance $away
+    }
+  }
+  if {$best eq ""} { return [nearest_spare $kind $point] }
+  return $best
+}
+
 # ==============================================================================
 # Edits
 # ==============================================================================
@@ -233,13 +253,14 @@ proc reset_branch {source tag target} {
 }
 
 # The port's buffer takes the register's value NAND the reset branch,
-# inverted, from a spare pair beside it. The register's net keeps its other
-# loads.
+# inverted, from a spare pair near it on the reset's side. The register's
+# net keeps its other loads.
 proc gate_output {port reset_net tag} {
   set buffer   [port_buffer $port OUTPUT]
   set data_net [[$buffer findITerm A] getNet]
   set place    [inst_point $buffer]
-  set nand     [nearest_spare nand $place]
+  set source   [inst_point [net_driver $reset_net]]
+  set nand     [nearest_spare_toward nand $place $source]
   set inverter [nearest_spare inv [inst_point $nand]]
   set branch   [reset_branch $reset_net $tag [inst_point $nand]]
 
