@@ -23,6 +23,13 @@ Patch
   ``out_valid`` in ``func`` and ``capture`` at SS, 10 ns less the 4.5 ns
   budget in ``shift``, and 10 ns less the 4.5 ns APB budget to ``pready`` in
   every mode.
+* Only a reset's fall is timed to its gated outputs
+  (``set_false_path -rise_from`` the reset ``-to`` the outputs). Its rise
+  cannot pass the gates, since the registers behind them are held low by the
+  synchronous reset for the minimum reset length, which the bench asserts at
+  each rise (run record Reset-gated handshake checks). This line came after
+  the first whole sign-off run of the ECO, whose worst edge at the outputs
+  was the reset's rise (run record ECO layout).
 * No exception exceeds 0.941 ns, and each has its reason in a comment.
 
 Early sign-off
@@ -38,6 +45,10 @@ build/fkns_eco/synth.v``) on the synthesized patched RTL::
         fail input_delay/shift: presetn, rst_n: [0, 0] ns as written at SS (min at most 0, max at least 4.5)
         fail input_delay/capture: presetn, rst_n: [0, 0] ns as written at SS (min at most 0, max at least 4.5)
   figures: timed_endpoints=21334 exceptions=16 excepted_endpoints=592 max_delays_ns=0.941 multicycles=11
+
+This run was made before the rise-only lines above; with them the early run
+gives the same three items (``make eco-early``), and the pending rows below
+turn its verdict into SIGNOFF PARTIAL.
 
 Once a reset has a timed path, sign-off holds it to the limits' budget for
 every other port, an input delay of at least 4.5 ns. In release 1.3 the
