@@ -296,9 +296,11 @@ HANDOFF_DIR    ?= $(BUILD)/handoff$(CHECK_TAG)
 HANDOFF_MODES  := func shift capture
 HANDOFF_BAD    := $(HANDOFF_DIR)/negative
 
-# SRAMs of each level, for the constraints sessions
+# SRAMs and clocks of each level, for the sessions in OpenROAD
 HANDOFF_MACROS_$(PART) := fakeram_256x128
 HANDOFF_MACROS_$(TOP)  := fakeram_256x128 fakeram7_256x256
+HANDOFF_CLOCKS_$(PART) := clk
+HANDOFF_CLOCKS_$(TOP)  := clk pclk
 
 .PHONY: handoff handoff-negative
 
@@ -311,9 +313,20 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v _chains.
 handoff_session = mkdir -p $(2)/logs && \
   $(call layout,$(1),handoff,$(2),$(4),logs/$(3),HANDOFF_DB=$(HANDOFF_SOURCE)/$(call check_folder,$(1))/eco.odb $(5))
 
-# $(call handoff_readback,LEVEL,FOLDER)
+# The views are timed back in OpenROAD, sign-off's timer, because the
+# router's timer drives a load behind a resistive wire with less effective
+# capacitance (flow/lib/handoff_sdc.tcl).
+# $(call handoff_timer,LEVEL,FOLDER,LOG,BELOW,SETTINGS)
+handoff_timer = mkdir -p $(2)/logs && \
+  BUILD_DIR=$(2) THREADS=$(THREADS) HANDOFF_STEP=readback HANDOFF_LEVEL=$(1) HANDOFF_BELOW='$(4)' \
+  HANDOFF_MACROS='$(HANDOFF_MACROS_$(1))' HANDOFF_CLOCKS='$(HANDOFF_CLOCKS_$(1))' $(5) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/handoff_sdc.tcl > $(2)/logs/$(3).log 2>&1 \
+  && sh $(TOOLS_DIR)check_layout_log.sh $(2)/logs/$(3).log \
+  || { tail -n 30 $(2)/logs/$(3).log; false; }
+
+# $(call handoff_readback,LEVEL,FOLDER,BELOW)
 handoff_readback = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
-                     ( $(call handoff_session,$(1),$(2),readback_$(corner)_$(mode),$(2)/$(1)_$(mode)_$(corner).sdc,HANDOFF_STEP=readback CORNERS=$(corner) HANDOFF_MODE=$(mode)) ) &&)) \
+                     ( $(call handoff_timer,$(1),$(2),readback_$(corner)_$(mode),$(3),CORNERS=$(corner) HANDOFF_MODE=$(mode)) ) &&)) \
                    ( $(call handoff_session,$(1),$(2),readback_supplies,$(2)/$(1)_func_SS.sdc,HANDOFF_STEP=supplies CORNERS=SS) )
 
 # $(call handoff_rules,LEVEL,EXTRA_INPUTS,GDS_CELLS)
@@ -357,7 +370,7 @@ $(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/hando
 	  > $(HANDOFF_DIR)/$(1)/logs/readback_files.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log; false; }
 	@cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log
-	@$$(call handoff_readback,$(1),$(HANDOFF_DIR)/$(1))
+	@$$(call handoff_readback,$(1),$(HANDOFF_DIR)/$(1),$(3))
 	@grep -h '^readback:' $(HANDOFF_DIR)/$(1)/logs/readback_*.log
 	@echo "readback passed: files, GDS, and every view in fresh timer sessions at $(VIEW_CORNERS) in $(HANDOFF_MODES)" > $$@
 
@@ -433,7 +446,9 @@ handoff_files_fail = ! $(PYTHON) scripts/handoff_readback.py check $(PART) $(HAN
                      && grep -q -E '$(2)' $(HANDOFF_BAD)/$(1).log && echo "  $(1): $$(grep -m 1 -E '$(2)' $(HANDOFF_BAD)/$(1).log)"
 
 # $(call handoff_timer_fail,CASE,STEP,MODE,PATTERN)
-handoff_timer_fail = ! ( $(call handoff_session,$(PART),$(HANDOFF_BAD)/$(1)/$(PART),$(2),$(HANDOFF_BAD)/$(1)/$(PART)/$(PART)_$(3)_TT.sdc,HANDOFF_STEP=$(2) CORNERS=TT HANDOFF_MODE=$(3)) ) > /dev/null \
+handoff_timer_fail = ! ( $(if $(filter readback,$(2)), \
+                         $(call handoff_timer,$(PART),$(HANDOFF_BAD)/$(1)/$(PART),$(2),,CORNERS=TT HANDOFF_MODE=$(3)), \
+                         $(call handoff_session,$(PART),$(HANDOFF_BAD)/$(1)/$(PART),$(2),$(HANDOFF_BAD)/$(1)/$(PART)/$(PART)_$(3)_TT.sdc,HANDOFF_STEP=$(2) CORNERS=TT HANDOFF_MODE=$(3))) ) > /dev/null \
                      && grep -q -E '$(4)' $(HANDOFF_BAD)/$(1)/$(PART)/logs/$(2).log \
                      && echo "  $(1): $$(grep -m 1 -E '$(4)' $(HANDOFF_BAD)/$(1)/$(PART)/logs/$(2).log)"
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl   Top-level views, constraints and view readback
+# handoff.tcl   Top-level views and supply netlist readback
 # ------------------------------------------------------------------------------
 
 # The session's partition views are those of the hand-off folder beside this
@@ -75,10 +75,6 @@ switch $::env(HANDOFF_STEP) {
       write_netlists $block
       write_scan_chains $block
     }
-  }
-  readback {
-    read_kit_lef $macros
-    read_back_views $block [lindex $corners 0] $::env(HANDOFF_MODE) [list $part_dir/$partition.lef] {clk pclk}
   }
   supplies {
     read_kit_lef $macros

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl   Partition netlists, scan order, constraints and readback
+# handoff.tcl   Partition netlists, scan order and supply readback
 # ------------------------------------------------------------------------------
 
 # The partition's LEF, timing views and their parasitics are the ones that the
@@ -14,10 +14,6 @@ switch $::env(HANDOFF_STEP) {
     read_final_layout
     write_netlists $block
     write_scan_chains $block
-  }
-  readback {
-    read_kit_lef $macros
-    read_back_views $block [lindex $corners 0] $::env(HANDOFF_MODE) {} {clk}
   }
   supplies {
     read_kit_lef $macros

@@ -388,7 +388,11 @@ proc check_annotation {spef} {
     if {$pin ne ""} {
       set net [$pin net]
     } elseif {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet -of_objects [get_ports $name]]
+      # The timer finds no net of a port, so it is found by the port's name.
+      set net [get_nets -quiet $name]
+      if {$net eq "" || $name ni [bit_names [get_ports -quiet -of_objects $net]]} {
+        readback_fail "$spef: no net of the name of port $name"
+      }
     } else {
       readback_fail "$spef: unannotated driver $name is not in the netlist"
     }
@@ -406,7 +410,7 @@ proc check_annotation {spef} {
 # One corner and one mode: the level's own timing view and parasitics at that
 # corner, its LEF and netlist, and the constraints of that mode. The session's
 # libraries are the kit's at that corner and those of the blocks below the
-# level, read by the level's setup.
+# level.
 proc read_back_views {block corner mode lefs clocks} {
   global build_dir
   set master [read_back_lef $block $lefs]
@@ -418,7 +422,8 @@ proc read_back_views {block corner mode lefs clocks} {
   read_verilog [need_view $build_dir/$block.v]
   link_design $block
   set ports [bit_names [get_ports *]]
-  set lib_pins [bit_names [get_lib_pins -of_objects $cell]]
+  # The timer lists each bus of the view whole and bit by bit.
+  set lib_pins [bit_names [lmap pin [get_lib_pins -of_objects $cell] { if {[$pin is_bus]} continue; set pin }]]
   if {$lib_pins ne $ports} {
     readback_fail "the timing view's pins differ from the netlist's ports" \
       [list "only in the view: [lrange [missing_from $lib_pins $ports] 0 9]" \
@@ -461,9 +466,10 @@ proc read_back_views {block corner mode lefs clocks} {
 proc write_endpoint_slacks {path} {
   set slacks {}
   foreach {column side} {0 max 1 min} {
-    sta::with_output_to_variable text {
-      report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4
-    }
+    # The timer runs the report in a scope of its own, so the side goes in
+    # as a value.
+    sta::with_output_to_variable text \
+      [list report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4]
     foreach line [split $text "\n"] {
       if {[regexp {^(\S+)(?: \(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
         if {![dict exists $slacks $pin]} { dict set slacks $pin {- -} }
