@@ -39,7 +39,7 @@ byte (``report.json`` and every ``timing/MODE/CORNER/sta.tsv``).
 Sign-off's side was timed in a session set up as its timing script sets up
 the slack check at FF: its libraries, ``layout/final.odb``, its
 ``parasitics/FF.spef`` read before and after the constraints, the source
-constraints with the helper, propagated clocks and on-chip variation. It
+constraints with sign-off's reference-pin procedures, propagated clocks and on-chip variation. It
 gives sign-off's 8.404 ps worst hold and the 28.210 ps that sign-off's rows
 hold for this endpoint. Both reports come from ``report_checks -path_delay
 min -to u_profile.u_subsea.u_macro/ce_in -fields {slew cap input_pins}
