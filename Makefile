@@ -949,11 +949,12 @@ test:
 # the partition first, since the top's run needs the partition's. The own
 # checks then run on the same layouts and sign-off results, and every one of
 # them runs even after a failure, which fails the target at the end.
-OWN_CHECKS := slvt scan flat-timing clock-slew wire-widths ir-instances check-floorplan check-top-floorplan xcheck pin-plan-check
+OWN_CHECKS := slvt scan flat-timing clock-slew wire-widths ir-instances check-floorplan check-top-floorplan xcheck pin-plan-check handoff-compare
 
 # The ECO is judged as a level of its own: its sign-off run, beside the
 # frozen top's, then its hand-off and the own checks that read the top, with
-# ECO_CHECK=1, and the script's refusals.
+# ECO_CHECK=1, and the script's refusals. The partition's hand-off views are
+# the frozen ones, copied with their dates, so that make finds them current.
 ECO_OWN_CHECKS := slvt scan-top flat-timing clock-slew wire-widths ir-instances check-top-floorplan xcheck pin-plan-check handoff-compare
 
 signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds handoff $(BUILD)/$(PART)/pin_start.def $(BUILD)/$(TOP)/pin_start.def \
@@ -969,6 +970,7 @@ signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds handoff $(BUILD)/$
 	done; \
 	wait $$eco_run || failed="$$failed $(ECO)"; \
 	cat $(SIGNOFF_OUT)/$(ECO).log; \
+	rm -rf $(BUILD)/handoff_eco && mkdir -p $(BUILD)/handoff_eco && cp -a $(BUILD)/handoff/$(PART) $(BUILD)/handoff_eco/; \
 	$(MAKE) --no-print-directory handoff ECO_CHECK=1 || failed="$$failed $(ECO):handoff"; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check ECO_CHECK=1 || failed="$$failed $(ECO):$$check"; \
