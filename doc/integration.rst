@@ -1096,14 +1096,19 @@ KLayout reads each GDS and finds its top cell, with the partition placed in the
 top. It also checks the chain order against the chains traced in the netlist
 (section 6.1), the spare cell file against the netlist and the final DEF, and
 that each constraint file was written for its own level, mode and corner.
-Fresh timer sessions then read the views back, one for each corner and mode.
-Each reads the LEF, the timing view and SPEF of its corner, the netlist and
+Fresh timer sessions then read the views back, one for each corner and mode,
+in OpenROAD, the timer that sign-off uses (from release 1.4; the router's
+timer drives an SRAM pin behind a resistive wire with less effective
+capacitance, which read hold at FF 0.574 ps optimistic at the top). Each
+reads the LEF, the timing view and SPEF of its corner, the netlist and
 the constraints of its mode and corner, and fails unless the LEF holds one
 block with ``VDD``, ``VSS`` and obstructions, the timing view's pins and the
 LEF's signal pins equal the netlist's ports, every loaded net has parasitics,
 the clocks are those of the level, and no port or endpoint is left untimed. One
 more session links the netlist with supplies and fails unless every supply pin
-of every cell is on the net of its name. ``make handoff-negative`` spoils one
+of every cell is on the net of its name. ``make handoff-compare`` sets every endpoint's slack of the readback beside
+sign-off's and fails where a worst slack reads 0.5 ps or more above it; it is
+one of ``make signoff``'s own checks. ``make handoff-negative`` spoils one
 view at a time in copies of the partition's views and passes only when each of
 the 25 spoiled copies fails for its reason. The copies have a missing timing
 view, an empty SPEF, constraint files that source another file or name an
@@ -1274,6 +1279,9 @@ ps) and 37.32 ps at the top (37.82 ps), and hold at FF 13.54 ps (13.53 ps)
 and 8.98 ps (8.40 ps). The partition's readback is nowhere more optimistic
 than sign-off by 0.07 ps or more; the top's hold at FF is, by 0.574 ps, at the
 input pins of the west column's profile SRAMs (Hand-off readback, 1.3).
+Timed in OpenROAD, the same views read every worst slack of both levels
+within 0.0005 ps of sign-off's, the partition's shift setup aside, which
+sign-off does not check (Hand-off readback trace, 1.4).
 
 9 Estimates
 ===========
@@ -1300,9 +1308,10 @@ The following items are open:
 * Release 1.3 changes the insertion delays of both levels at every corner,
   the partition pins' lead and the chain order of both levels (sections 2.1
   and 6.1); the pins, pin order, outline and port budgets are release 1.1's.
-* The top's hand-off readback of release 1.3 reads hold at FF 0.574 ps more
-  optimistic than sign-off, at the input pins of the west column's profile
-  SRAMs (section 8.3); the chip should time with sign-off's margins there.
+* The router's timer reads hold at FF up to 0.61 ps more optimistic than
+  sign-off at the SRAMs' input pins of the top, from the effective load of
+  their drivers (section 8.2); the readback therefore runs in OpenROAD, and
+  a chip timed in the router's timer should keep that margin there.
 * The router's extraction and sign-off's differ by 9.1% in the partition's
   capacitance in release 1.1 (78.82 against 72.23 pF) and by 9.2% in release
   1.0 (section 8.3). Neither has been checked against a third extraction, and
