@@ -215,7 +215,8 @@ def read_spare_rows(path):
 
 
 # Each spare of the netlist with its cell and the tie nets on its pins, each
-# input of a spare on a net that a spare tie cell drives
+# input of a spare on a net that a spare tie cell drives, or "used" for a
+# spare whose inputs are all on other nets and whose output drives a net
 def netlist_spares(path, level):
     modules = scan_flush.read_netlists([path])
     if level not in modules:
@@ -235,8 +236,13 @@ def netlist_spares(path, level):
             faults.append(f"{instance.name}: no Liberty for {instance.master}")
             continue
         nets = {net for bits in instance.pins.values() for net in bits if spare_view.SPARE_NET.match(net)}
-        for pin in cell.inputs():
-            net = (instance.pins.get(pin) or [None])[0]
+        inputs = [(pin, (instance.pins.get(pin) or [None])[0]) for pin in cell.inputs()]
+        outputs = [net for pin, bits in instance.pins.items() if pin not in cell.inputs() for net in bits if net]
+        used = bool(inputs) and all(net and net not in driven for _, net in inputs) and bool(outputs)
+        if used:
+            spares[instance.name] = (instance.master, spare_view.USED)
+            continue
+        for pin, net in inputs:
             if net not in driven:
                 faults.append(f"{instance.name}/{pin} is on {net or 'no net'}, not on a spare tie net")
         spares[instance.name] = (instance.master, ",".join(sorted(nets)))
@@ -273,8 +279,9 @@ def check_spares(folder, level, def_path):
         faults.append(f"{name}: {len(differing)} of {len(rows)} spare rows disagree with the netlist or the DEF, first {differing[0]}")
     if not faults:
         clusters = {instance.split("_")[1] for instance in rows}
+        used = sum(1 for row in rows.values() if row[3] == spare_view.USED)
         print(f"{name}: {len(rows)} spares in {len(clusters)} clusters, each as the netlist and the DEF have it, "
-              "inputs on spare tie nets")
+              f"inputs on spare tie nets, {used} in use")
     return faults
 
 

@@ -6,7 +6,9 @@
 
 Writes OUT, one row for each spare cell of the level's final DEF: instance,
 cell, place of its origin in um, and the tie nets on its inputs (for a tie
-cell, the net that it drives). Spares are known by their names alone."""
+cell, the net that it drives), or "used" for a spare that an ECO has wired
+into the logic, whose inputs are all on other nets and whose output drives
+one. Spares are known by their names alone."""
 
 import re
 import sys
@@ -15,6 +17,7 @@ from pathlib import Path
 SPARE = re.compile(r"^spare_\d+_[a-z]+\d+$")
 SPARE_NET = re.compile(r"^spare_\d+_low\d+$")
 COLUMNS = ["instance", "cell", "x_um", "y_um", "tie_net"]
+USED = "used"
 
 
 class ViewError(Exception):
@@ -49,10 +52,14 @@ def read_def(path):
 
 def spare_rows(components, pins):
     ties = {}
+    wired = set()
     for net, members in pins.items():
         for instance, _ in members:
-            if SPARE.match(instance) and SPARE_NET.match(net):
-                ties.setdefault(instance, set()).add(net)
+            if SPARE.match(instance):
+                if SPARE_NET.match(net):
+                    ties.setdefault(instance, set()).add(net)
+                else:
+                    wired.add(instance)
     rows = []
     for name in sorted(components):
         if not SPARE.match(name):
@@ -60,9 +67,12 @@ def spare_rows(components, pins):
         master, x, y, status = components[name]
         if status != "FIXED":
             raise ViewError(f"{name} is {status}, not FIXED")
-        if name not in ties:
-            raise ViewError(f"{name} is on no tie net")
-        rows.append((name, master, f"{x:.3f}", f"{y:.3f}", ",".join(sorted(ties[name]))))
+        if name in ties:
+            rows.append((name, master, f"{x:.3f}", f"{y:.3f}", ",".join(sorted(ties[name]))))
+        elif name in wired:
+            rows.append((name, master, f"{x:.3f}", f"{y:.3f}", USED))
+        else:
+            raise ViewError(f"{name} is on no net")
     if not rows:
         raise ViewError("no spare cells")
     return rows

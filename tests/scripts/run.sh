@@ -736,6 +736,21 @@ expect wires-net-count 2 "NETS says 4, 3 found" widths "$wires/count.def"
 sed '/^NETS 3 ;/,/^END NETS/{/^NETS 3 ;/!{/^END NETS/!d}}; s/^NETS 3 ;/NETS 0 ;/' "$wires/good.def" > "$wires/empty.def"
 expect wires-empty-nets 2 "the NETS section is empty" widths "$wires/empty.def"
 
+# ==============================================================================
+# Spare view with spares in use
+# ==============================================================================
+
+# A spare that an ECO wired into the logic is listed as used; one on no net
+# at all fails.
+spares=tests/scripts/spares/eco.def
+expect spares-used 0 "^spares: 3 cells of fkns in 1 clusters" \
+  python3 scripts/spare_view.py fkns "$spares" "$work/spares.tsv"
+holds spares-used-row "$work/spares.tsv" "^spare_00_inv0	INVx1_ASAP7_75t_R	1.000	1.080	used$"
+holds spares-tied-row "$work/spares.tsv" "^spare_00_buf0	BUFx3_ASAP7_75t_R	2.000	1.080	spare_00_low0$"
+sed 's/ ( spare_00_inv0 A )//; s/ ( spare_00_inv0 Y )//' "$spares" > "$work/spares_open.def"
+expect spares-open 1 "spare_00_inv0 is on no net" \
+  python3 scripts/spare_view.py fkns "$work/spares_open.def" "$work/spares_open.tsv"
+
 echo
 if [ "$failed" -eq 0 ]; then echo "all cases as expected"; else echo "$failed cases not as expected"; fi
 [ "$failed" -eq 0 ]
