@@ -76,3 +76,6 @@ as-drawn-1.2,fkns with fkns_part,flat (risers as drawn),0.0065,,0.0122,,,,as-dra
 partition-clock-1.3,fkns_part,sign-off (extracted),0.033,,0.0135,,0,9972.3,partition-clock-1.3.rst
 top-clock-1.3,fkns,sign-off (extracted),0.038,,0.0084,,0,3557.3,top-clock-1.3.rst
 top-clock-1.3-flat-timing,fkns with fkns_part,flat (extracted),0.0237,,0.0090,,,,top-clock-1.3.rst
+eco-early-1.4,fkns_eco,early (synthesized netlist),,,,,,,eco-constraints-1.4.rst
+eco-layout-1.4-first,fkns_eco,ECO route (router's timing),-0.2521,,,,0,3557.3,eco-layout-1.4.rst
+eco-layout-1.4,fkns_eco,sign-off (extracted),-0.0687,-0.0687,0.0084,,0,3557.3,eco-layout-1.4.rst
