@@ -699,11 +699,127 @@ The following also stay open in release 1.3:
 6 Release 1.4
 =============
 
-Release 1.4 is a metal-only ECO of release 1.3's top, in which spare cells
-gate the handshake outputs ``in_ready`` and ``out_valid`` with ``rst_n``, and
-``pready`` with ``presetn``, at the top level, signed off under a
-configuration of its own (``fkns_eco``), with its RTL, testbench and
-constraint changes kept as patches in ``eco/`` that make applies to a copy in
-``build/eco``.
+6.1 Changes
+-----------
 
-(figures to follow from the release run)
+Release 1.4 is the content of commit 5f39583. It is a metal-only ECO of
+release 1.3's top: ``in_ready`` and ``out_valid`` become their registers AND
+``rst_n``, and ``pready`` its register AND ``presetn``, at the top level, so
+that no transfer completes while the logic behind a port is in reset
+(specification, sections 7.2 and 12; interface, section 7.3). Release 1.3's
+RTL, bench, constraints and scripts are unchanged, and ``make`` rebuilds both
+of its levels. The RTL, constraint, design-file and bench changes are the
+patches in ``eco/``, applied to a copy in ``build/eco``. The ECO script
+reconnects twelve spare cells on the frozen top's final database and routes
+only the nets it touches, with every other wire held (run record ECO layout).
+The ECO has its own sign-off configuration, ``fkns_eco``, with the top's
+limits and a ``[frozen]`` table. The partition's layout and views are
+release 1.3's.
+
+Release 1.4 changes the interface at the resets: the three handshake outputs
+fall with their reset pins, the only combinational paths from an input to an
+output, and the neighbours' stream logic and the APB master must be reset by
+the same assertion (integration notes, section 3). The hand-off readback
+times the views in OpenROAD, sign-off's timer, in which the top's hold at FF
+is no longer optimistic (run record Hand-off readback trace). The README is
+back to the short form, and the records and generated files name no build
+folder's absolute path.
+
+6.2 Targets
+-----------
+
+Release 1.4 has targets of its own, against release 1.3, given in the
+following table. The figures are those of the release run (run record
+Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 34 16
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4 (target)
+     - State
+   * - ``in_ready`` and ``out_valid`` after ``rst_n`` falls
+     - high for up to four to five ``clk`` cycles
+     - low within 524 ps (``in_ready``) and 562 ps (``out_valid``) at SS;
+       ``in_ready`` meets its 533 ps budget (+9.0 ps), ``out_valid`` misses
+       its 493 ps by 68.7 ps in ``func`` and ``capture``; over 5 ns to spare
+       in ``shift`` (timed to each output's budget in every mode)
+     - ``in_ready`` met, ``out_valid`` open
+   * - ``pready`` after ``presetn`` falls
+     - can complete an access for up to two ``pclk`` cycles
+     - low within 297 ps at SS, against 5.47 ns
+     - met
+   * - cells added, removed, resized or moved at the top (sign-off's frozen
+       check)
+     - none
+     - 0, 0, 0 and 0; 12 spares reconnected, 28 nets routed again (none)
+     - met
+   * - base layers, pins, pin order, outline, clock tree of the top
+     - release 1.3
+     - unchanged: frozen check 6 of 6 (unchanged)
+     - met
+   * - partition layouts and the frozen top
+     - release 1.3
+     - the release run's final DEFs of both equal release 1.3's release run's
+       byte for byte (identical)
+     - met
+   * - setup and hold, every mode at SS and FF, top and flat
+     - top +38/+8 ps, flat +24/+9 ps
+     - ECO setup -68.7 ps (``out_valid``), +39.0 ps elsewhere, hold +8.4 ps;
+       flat -127.3 ps on ``rst_n`` to ``out_valid`` and ``in_ready``, every
+       other path met; 42 endpoint items of release 1.3 more than 2 ps
+       worse (up to -4.8 ps setup, -5.9 ps hold), the synchronizers' first
+       stages +63.6 ps at SS (every slack at least 0; no other endpoint more
+       than 2 ps worse)
+     - open
+   * - equivalence of the ECO netlist
+     - none
+     - equal to the synthesized patched RTL (4,955 registers, 120 outputs
+       proved) and to the patched RTL (4,482 registers proved, 473 on
+       20,000 random cycles, as in release 1.3)
+     - met
+   * - testbench
+     - release 1.3's checks
+     - every check kept; seven new checks in every run fail in four runs on
+       release 1.3's RTL and pass on the patched RTL and the ECO netlist
+     - met
+   * - hand-off readback against sign-off, SS and FF
+     - top hold at FF 0.574 ps optimistic
+     - nowhere optimistic by 0.5 ps or more at either level; every worst
+       slack within 0.0005 ps (``make handoff-compare``)
+     - met
+   * - README
+     - 30 kB, three pictures, four target tables
+     - 9.6 kB, one picture, the statement of work's table
+     - met
+
+6.3 Left open
+-------------
+
+* ``rst_n`` to ``out_valid`` misses its budget by 68.7 ps at SS in ``func``
+  and ``capture`` (flat timing 127.3 ps with on-chip variation on the
+  reference register's clock). Six layouts of the branches were tried: the
+  615 um from the west-edge pin need three spare BUFx3 stages and the gates,
+  562 ps at SS against 493 ps, and the spares hold no stronger buffer (run
+  record ECO layout).
+* Sign-off's sdc check holds the two reset pins to the limits' 4.5 ns input
+  budget once their assertion reaches an output. The resets are asynchronous
+  and have no clock-relative budget in the specification; held to it, no
+  constraint could time their paths (run record Constraints of the ECO). The
+  item stands in the pending list as a misstatement of the limits, so
+  ``fkns_eco`` is not signed off under the release bars.
+* 42 endpoint items of release 1.3 are more than 2 ps worse in the ECO's
+  sign-off run (up to -4.8 ps of setup and -5.9 ps of hold, every slack
+  positive), from the coupling of the new wires and of the nets routed again.
+* The bench's ``reset_both`` run gives ``presetn`` pulses of 10 ns, shorter
+  than the specification's minimum, in 72 of its 146 APB resets; the new
+  check at the reset's rise judges only resets of the minimum length (run
+  record Reset-gated handshake checks).
+* Release 1.3's open items stay: partition clock network power 3.79 mW
+  against 2.60 mW and block logic power 78.81 mW against 74.05 mW, top clock
+  power 2.446 mW against 2.40 mW, three partition hold classes above release
+  1.2's, the partitions' registers 14.8 ps before the strip under
+  ``u_part0`` at SS, and the older items of section 5.4 (``in_ready`` after
+  ``rst_n`` aside, which this release takes up).

@@ -2780,6 +2780,15 @@ nets it touches, and routes those on M2 to M7 with every other net's wires
 held as they are; the grid, M8, M9, fill and the clock tree stay. It refuses
 to write a database in which a cell was added, removed, resized or moved.
 
+.. figure:: images/fkns_eco.png
+   :width: 100%
+
+   The ECO over the top's outline (``make eco-picture``, release 1.4): the
+   new nets in green, the reset nets that the branches leave from in cyan,
+   and the twelve spare cells taken in red, along the south strip to
+   ``in_ready``, up the west column and along the north strip to
+   ``out_valid``, and beside the west pins for ``pready``.
+
 The ECO has its own sign-off configuration, ``fkns_eco``, with the top's
 limits, a ``[frozen]`` table on the frozen top's final layout (placement,
 base layers, pins, pin order, outline and clock tree kept), the patched RTL
