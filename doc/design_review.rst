@@ -707,6 +707,15 @@ shift from the guidance of its tile edge (Veranda-FKNS specification, section
 The stuck bits and the start-word probe are in the testbench's memory models
 and are not part of the design.
 
+Release 1.4's bench patch (``eco/04-reset-handshake-checks.patch``, applied to
+a copy) adds seven checks to every run of the top-level bench: no stream beat
+and no APB access while its reset is low, the gated outputs low just after
+each reset falls, and low as each reset of at least its minimum length rises.
+They fail in ``reset_core``, ``reset_apb``, ``reset_both`` and ``framing`` on
+release 1.3's RTL, and pass in every run on the patched RTL, in the
+four-state simulator and on the ECO's netlist (run record Reset-gated
+handshake checks).
+
 The sign-off command's coverage and mutation checks pass at both levels in
 the whole runs at 32 (``runs/edge32-signoff.rst``). The mutation check draws
 30 mutants over all modules and 20 more in control logic, and its results are
