@@ -79,3 +79,7 @@ top-clock-1.3-flat-timing,fkns with fkns_part,flat (extracted),0.0237,,0.0090,,,
 eco-early-1.4,fkns_eco,early (synthesized netlist),,,,,,,eco-constraints-1.4.rst
 eco-layout-1.4-first,fkns_eco,ECO route (router's timing),-0.2521,,,,0,3557.3,eco-layout-1.4.rst
 eco-layout-1.4,fkns_eco,sign-off (extracted),-0.0687,-0.0687,0.0084,,0,3557.3,eco-layout-1.4.rst
+release-1.4,fkns_part,sign-off (extracted),0.0329,,0.0135,,0,9972.3,release-1.4.rst
+release-1.4,fkns,sign-off (extracted),0.0378,,0.0084,,0,3557.3,release-1.4.rst
+release-1.4,fkns_eco,sign-off (extracted),-0.0687,-0.0687,0.0084,,0,3557.3,release-1.4.rst
+release-1.4-flat-timing-eco,fkns_eco with fkns_part,flat (extracted),-0.1273,,0.0090,,,,release-1.4.rst
