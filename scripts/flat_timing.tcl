@@ -142,8 +142,8 @@ puts "flat: $top_module with [llength $partitions] copies of $part_module\
 # The port budgets count from the mean clock arrival at the top's own
 # registers, as in the top's sign-off, where the partitions are abstracts.
 # While the constraints are read, all_registers therefore leaves out the
-# partitions' registers, which the helper that picks the reference pin would
-# otherwise count. Both names of the command are covered, since the helper
+# partitions' registers, which the procedure that picks the reference pin would
+# otherwise count. Both names of the command are covered, since the procedure
 # calls one or the other depending on the timer.
 set register_commands [lmap command {::all_registers ::sta::all_registers} {
   if {[info commands $command] eq ""} continue
