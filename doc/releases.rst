@@ -792,7 +792,7 @@ Release 1.4).
      - met
    * - README
      - 30 kB, three pictures, four target tables
-     - 9.6 kB, one picture, the statement of work's table
+     - 11.3 kB, one picture, the statement of work's table
      - met
 
 6.3 Left open
