@@ -38,8 +38,11 @@ release 1.3's partition and top as ``make`` rebuilds them:
   the moved cell.
 
 * CI (``.ci/run``) passed 26 of 26 steps with an empty HOME on fresh clones
-  of commit 0c44108 (25.4 minutes, beside a sign-off run) and of the release
-  commit 5f39583 (26.6 minutes, beside the release run).
+  of commit 0c44108 (25.4 minutes, beside a sign-off run), of the release
+  commit 5f39583 (26.6 minutes, beside the release run) and of commit
+  9f45d57, whose later commits change documents only (23.8 minutes alone on
+  the machine, above the 20 minutes that CI aims at; the ECO's steps take
+  1.4 of them).
 
 2. Release run
 ==============
