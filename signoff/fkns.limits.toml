@@ -59,6 +59,21 @@ uncertainty_ns = [0.008, 0.028]
 # Ports
 # ------------------------------------------------------------------------------
 
+# asynchronous resets, west edge: each may fall at any time and is
+# synchronized inside, so it has no budget against a clock; its input delay
+# counts from the mean clock arrival of its domain, its paths to the
+# synchronizers keep the maximum delay above, and the outputs that it clears
+# are timed to their own budgets
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "shift", "capture"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name     = "presetn"
+modes    = ["func", "shift", "capture"]
+input_ns = [0.0, 0.0]
+
 # input stream, south edge
 [[timing.port]]
 name      = "in_*"
