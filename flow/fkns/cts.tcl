@@ -5,6 +5,7 @@
 source flow/fkns/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/reset_paths.tcl
 source flow/lib/scan.tcl
 source flow/lib/clock_groups.tcl
 
@@ -553,6 +554,34 @@ clock_tree_synthesis \
 unset_clock_groups -asynchronous -name clock_build
 dict for {group root} $group_roots { delete_clock [get_clocks clock_$group] }
 
+# Without balancing, the builder can hang a strip group's whole tree from its
+# root buffer through one lone buffer, a level without fanout that cost
+# north1 about 40 ps at SS on one layout, beyond what the ECO stage's trim
+# can take back. Such a buffer is taken out, and its loads hang from the
+# root buffer.
+dict for {group root} $group_roots {
+  if {![regexp {^(south|north)[0-3]$} $group]} continue
+  set loads [lmap iterm [[[[$db_block findInst $root] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} continue
+  set top [[lindex $loads 0] getInst]
+  set top_net [[$top findITerm Y] getNet]
+  set below [lmap iterm [$top_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $below] != 1} continue
+  set lone [[lindex $below 0] getInst]
+  if {![string match BUF* [[$lone getMaster] getName]]} continue
+  set lone_name [$lone getName]
+  set lone_net [[$lone findITerm Y] getNet]
+  set moved [lmap iterm [$lone_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  foreach iterm $moved { $iterm disconnect; $iterm connect $top_net }
+  [$lone findITerm A] disconnect
+  odb::dbInst_destroy $lone
+  odb::dbNet_destroy $lone_net
+  puts "clock: lone buffer $lone_name of $group taken out, [llength $moved] loads moved to [$top getName]"
+}
+
 global_connect
 detailed_placement
 
@@ -594,4 +623,5 @@ estimate_parasitics -placement
 check_supplies {VDD VSS} bumps
 
 write_timing_reports cts
+report_reset_paths cts
 save_stage cts

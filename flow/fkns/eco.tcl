@@ -9,6 +9,7 @@
 source flow/fkns/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/reset_paths.tcl
 source flow/lib/fill.tcl
 
 set ::clock_tree_built 1
@@ -306,5 +307,6 @@ write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco.electrical.rpt
 write_timing_reports eco
+report_reset_paths eco
 save_stage eco
 write_def $build_dir/final.def

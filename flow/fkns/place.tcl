@@ -8,6 +8,7 @@ source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/reset_paths.tcl
 
 load_stage pdn $::env(SDC)
 
@@ -92,8 +93,10 @@ foreach part_name $parts {
 # reset synchronizers, the pclk end's and the clk end's, are fenced beside the
 # APB pins on the west edge, at a third of the fence's area in cells. The paths
 # that leave the fence cross between the clocks, and their bound of one core
-# period holds with the fence.
-set apb_patterns {u_apb.* u_apb_reset_sync.* u_bridge_reset_sync.*}
+# period holds with the fence. The core reset synchronizer joins them, since
+# rst_n's pin lies in the fence's span and its bound keeps only about 500 ps
+# after the mean clock arrival.
+set apb_patterns {u_apb.* u_apb_reset_sync.* u_bridge_reset_sync.* u_core_reset_sync.*}
 set apb_members {}
 set apb_area 0.0
 foreach inst [$db_block getInsts] {
@@ -157,6 +160,86 @@ foreach index {16 17 18 19} {
 # for slew, capacitance and fanout, then legal rows.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# ==============================================================================
+# Reset paths
+# ==============================================================================
+
+# Each gated output's AND gate stands beside its port buffer. rst_n's input
+# buffer stands at its pin in the APB fence and drives three loads: the core
+# synchronizer's own buffer in the fence, and two branches of repeaters, west
+# of the fence and along the west edge, then along the middle of the south
+# and north strips to the gates of in_ready and out_valid. The repeaters are
+# spaced and sized at SS, and the repair may not touch any of these cells.
+set reset_repeater BUFx12f_ASAP7_75t_SL
+set reset_spacing  100.0
+set row_height     0.27
+
+set core_box  [$db_block getCoreArea]
+set core_x0   [reset_microns [$core_box xMin]]
+set core_y0   [reset_microns [$core_box yMin]]
+set core_y1   [reset_microns [$core_box yMax]]
+set fence_x1  [expr {[reset_microns $apb_x0] + $apb_width}]
+set fence_y1  [expr {[reset_microns $apb_y0] + $apb_height}]
+set fence     [$db_block findGroup apb_fence]
+
+set reset_input   [reset_port_buffer rst_n]
+set reset_net     [reset_buffer_net $reset_input Y]
+set apb_reset_net [reset_buffer_net [reset_port_buffer presetn] Y]
+lassign [reset_gate in_ready  $reset_net]     ready_gate  ready_input  ready_buffer
+lassign [reset_gate out_valid $reset_net]     valid_gate  valid_input  valid_buffer
+lassign [reset_gate pready    $apb_reset_net] pready_gate pready_input pready_buffer
+
+# rst_n's input buffer and pready's buffer and gate join the fence at their pins
+set reset_pin_y  [lindex [reset_centre [$db_block findBTerm rst_n]] 1]
+set pready_pin_y [lindex [reset_centre [$db_block findBTerm pready]] 1]
+$reset_input swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+reset_move $reset_input  [expr {$core_x0 + 1.0}] $reset_pin_y
+reset_move $pready_buffer [expr {$core_x0 + 1.0}] $pready_pin_y
+reset_move $pready_gate   [expr {$core_x0 + 3.0}] $pready_pin_y
+foreach inst [list $reset_input $pready_buffer $pready_gate] { $fence addInst $inst }
+
+# the core synchronizer's first stage gets its own buffer
+set first_stage [lindex [lmap inst [$db_block getInsts] {
+  if {![string match {u_core_reset_sync.first_stage*} [$inst getName]]} continue
+  set inst
+}] 0]
+if {$first_stage eq ""} { error "the core reset synchronizer's first stage not found" }
+lassign [reset_centre $first_stage] x y
+set sync_buffer [reset_cell reset_sync_buffer BUFx2_ASAP7_75t_R $x $y]
+$fence addInst $sync_buffer
+set first_input [$first_stage findITerm D]
+$first_input disconnect
+[$sync_buffer findITerm A] connect $reset_net
+set sync_net [odb::dbNet_create $db_block reset_sync_net]
+[$sync_buffer findITerm Y] connect $sync_net
+$first_input connect $sync_net
+
+# gates one row inside their port buffers, which are sized for the port's
+# load, since the repair left one of them a hold buffer
+foreach inst [list $ready_buffer $valid_buffer] {
+  $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+}
+lassign [reset_centre $reset_input] start_x start_y
+lassign [reset_centre $ready_buffer] ready_x ready_y
+lassign [reset_centre $valid_buffer] valid_x valid_y
+reset_move $ready_gate $ready_x [expr {$core_y0 + 1.5 * $row_height}]
+reset_move $valid_gate $valid_x [expr {$core_y1 - 1.5 * $row_height}]
+
+set south_y [expr {$core_y0 + $strip_height / 2.0}]
+set north_y [expr {$core_y1 - $strip_height / 4.0}]
+set east_x  [expr {$fence_x1 + 2.5}]
+set ready_cells [build_reset_branch in_ready $reset_net $ready_input \
+  [list $start_x $start_y $east_x $start_y $east_x $south_y $ready_x $south_y $ready_x [expr {$core_y0 + 1.5 * $row_height}]] \
+  $reset_repeater $reset_spacing [expr {$east_x - $start_x}]]
+set valid_cells [build_reset_branch out_valid $reset_net $valid_input \
+  [list $start_x $start_y $start_x $north_y $valid_x $north_y $valid_x [expr {$core_y1 - 1.5 * $row_height}]] \
+  $reset_repeater $reset_spacing [expr {$fence_y1 + 1.5 - $start_y}]]
+
+set reset_cells [concat [list $reset_input $sync_buffer $ready_gate $valid_gate $pready_gate $ready_buffer $valid_buffer] \
+  $ready_cells $valid_cells]
+hold_reset_cells $reset_cells
+global_connect
+
 # The partitions' chains leave by scan_out 0 to 3, which functional mode holds
 # low, and port buffering passes over such a port, so each gets its buffer here.
 foreach chain {0 1 2 3} {
@@ -167,6 +250,7 @@ foreach chain {0 1 2 3} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_reset_cells $reset_cells
 check_placement -verbose
 
 # Setup repair on placed wires. The report before it keeps the figure of the
@@ -187,4 +271,5 @@ check_macros
 check_supplies {VDD VSS} bumps
 
 write_timing_reports place
+report_reset_paths place
 save_stage place

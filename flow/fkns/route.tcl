@@ -5,6 +5,7 @@
 source flow/fkns/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/reset_paths.tcl
 source flow/lib/fill.tcl
 source flow/lib/outline.tcl
 source flow/lib/spares.tcl
@@ -82,4 +83,5 @@ check_placement -verbose
 
 check_supplies {VDD VSS} bumps
 write_timing_reports route
+report_reset_paths route
 save_stage route
