@@ -76,4 +76,3 @@ check_placement -verbose
 check_supplies {VDD VSS}
 write_timing_reports route
 save_stage route
-write_def $build_dir/final.def
