@@ -16,24 +16,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 PART := fkns_part
 TOP  := fkns
-ECO  := fkns_eco
-
-# The own checks run on the ECO's layout with ECO_CHECK=1, which takes the
-# top's database, constraints, RTL, sign-off run and hand-off from the ECO,
-# and writes their results beside those of the frozen design.
-ECO_SRC     := build/eco
-ECO_CHECK   ?=
-CHECK_TAG    = $(if $(ECO_CHECK),_eco)
-TOP_FOLDER   = $(if $(ECO_CHECK),$(ECO),$(TOP))
-TOP_SDC_DIR  = $(if $(ECO_CHECK),$(ECO_SRC)/constraints/$(TOP),constraints/$(TOP))
-TOP_DESIGN   = $(if $(ECO_CHECK),$(ECO_SRC)/designs/$(TOP).json,designs/$(TOP).json)
-# $(call check_folder,LEVEL)
-check_folder = $(if $(filter $(TOP),$(1)),$(TOP_FOLDER),$(1))
-# $(call level_sdc_dir,LEVEL)
-level_sdc_dir = $(if $(filter $(TOP),$(1)),$(TOP_SDC_DIR),constraints/$(1))
-# $(call level_sdc_files,LEVEL)
-level_sdc_files = $(if $(filter $(TOP),$(1)),$(wildcard $(TOP_SDC_DIR)/*.sdc),$(call sdc_files,$(1)))
-
 # The partition's views for the top come from its routed layout, whose LEF
 # and GDS the top's are built with.
 PART_VIEW_STAGE ?= eco
@@ -50,8 +32,9 @@ all: place
 
 rtl_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
 sdc_files = $(wildcard constraints/$(1)/*.sdc)
-# The spare cells go in at routing, so the stages before it don't follow them
-flow_lib  = $(filter-out flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/spares.tcl flow/lib/extract.tcl,$(wildcard flow/lib/*.tcl))
+# The spare cells go in at routing, so the stages before it don't follow them.
+# Only the top's stages read the reset branches' procedures.
+flow_lib  = $(filter-out flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl flow/lib/spares.tcl flow/lib/extract.tcl flow/lib/reset_paths.tcl,$(wildcard flow/lib/*.tcl))
 
 # A stamp holds the sums of a step's inputs and is rewritten only when they
 # change, so that a step runs again when the contents of its inputs change,
@@ -117,10 +100,10 @@ $(eval $(call stage_rules,$(PART),eco,$(BUILD)/$(PART)/route.odb,free))
 
 $(eval $(call stage_rules,$(TOP),floorplan,$(BUILD)/$(TOP)/synth.v $(BUILD)/$(PART)/$(PART).lef $(addprefix $(BUILD)/$(PART)/$(PART)_,$(addsuffix .lib,$(VIEW_CORNERS)))))
 $(eval $(call stage_rules,$(TOP),pdn,$(BUILD)/$(TOP)/floorplan.odb))
-$(eval $(call stage_rules,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb flow/$(TOP)/pin_plan.tsv))
-$(eval $(call stage_rules,$(TOP),cts,$(BUILD)/$(TOP)/place.odb,free))
-$(eval $(call stage_rules,$(TOP),route,$(BUILD)/$(TOP)/cts.odb flow/lib/spares.tcl,free))
-$(eval $(call stage_rules,$(TOP),eco,$(BUILD)/$(TOP)/route.odb,free))
+$(eval $(call stage_rules,$(TOP),place,$(BUILD)/$(TOP)/pdn.odb flow/$(TOP)/pin_plan.tsv flow/lib/reset_paths.tcl))
+$(eval $(call stage_rules,$(TOP),cts,$(BUILD)/$(TOP)/place.odb flow/lib/reset_paths.tcl,free))
+$(eval $(call stage_rules,$(TOP),route,$(BUILD)/$(TOP)/cts.odb flow/lib/spares.tcl flow/lib/reset_paths.tcl,free))
+$(eval $(call stage_rules,$(TOP),eco,$(BUILD)/$(TOP)/route.odb flow/lib/reset_paths.tcl,free))
 
 place: $(BUILD)/$(PART)/place.odb
 top-place: $(BUILD)/$(TOP)/place.odb
@@ -229,7 +212,7 @@ $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/extract.inputs
 endef
 
 $(eval $(call extract_rules,$(PART),$(KIT_DIR)/lef/fakeram_256x128.lef))
-$(eval $(call extract_rules,$(TOP),$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x256.lef $(BUILD)/$(PART)/$(PART).lef))
+$(eval $(call extract_rules,$(TOP),$(TOP_LEFS)))
 
 .PHONY: parasitics
 parasitics: $(BUILD)/$(PART)/final.spef $(BUILD)/$(TOP)/final.spef
@@ -271,6 +254,19 @@ clock-picture: $(CLOCK_PICTURE_SOURCE)/$(TOP)/final.def $(CLOCK_PICTURE_SOURCE)/
 	@$(call clock_picture,$(TOP),$(TOP_CLOCK_PICTURE),1800,PARTITION_LEF=$(CLOCK_PICTURE_SOURCE)/$(PART)/$(PART).lef)
 	@$(call clock_picture,$(PART),$(PART_CLOCK_PICTURE),900)
 
+# The reset branches, their repeaters and the three gates over the top's
+# layout, for the documents
+RESET_PICTURE ?= doc/images/$(TOP)_reset.png
+
+.PHONY: reset-picture
+reset-picture: $(BUILD)/$(TOP)/final.def $(BUILD)/$(PART)/$(PART).lef
+	rm -f $(RESET_PICTURE)
+	@LAYOUT_DEF=$(BUILD)/$(TOP)/final.def PARTITION_LEF=$(BUILD)/$(PART)/$(PART).lef PICTURE=$(RESET_PICTURE) \
+	  PICTURE_WIDTH=1800 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads $(THREADS) -gui \
+	  scripts/reset_picture.tcl > $(BUILD)/$(TOP)/reset_picture.log 2>&1; \
+	test -s $(RESET_PICTURE) || { tail -n 5 $(BUILD)/$(TOP)/reset_picture.log; false; }
+	@grep '^reset picture:' $(BUILD)/$(TOP)/reset_picture.log
+
 # ==============================================================================
 # Hand-off views
 # ==============================================================================
@@ -292,7 +288,7 @@ clock-picture: $(CLOCK_PICTURE_SOURCE)/$(TOP)/final.def $(CLOCK_PICTURE_SOURCE)/
 # HANDOFF_SOURCE can name another build folder, whose databases and partition
 # views are then taken as they stand.
 HANDOFF_SOURCE ?= $(BUILD)
-HANDOFF_DIR    ?= $(BUILD)/handoff$(CHECK_TAG)
+HANDOFF_DIR    ?= $(BUILD)/handoff
 HANDOFF_MODES  := func shift capture
 HANDOFF_BAD    := $(HANDOFF_DIR)/negative
 
@@ -311,7 +307,7 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _pg.v _chains.
 
 # $(call handoff_session,LEVEL,FOLDER,LOG,SDC,SETTINGS)
 handoff_session = mkdir -p $(2)/logs && \
-  $(call layout,$(1),handoff,$(2),$(4),logs/$(3),HANDOFF_DB=$(HANDOFF_SOURCE)/$(call check_folder,$(1))/eco.odb $(5))
+  $(call layout,$(1),handoff,$(2),$(4),logs/$(3),HANDOFF_DB=$(HANDOFF_SOURCE)/$(1)/eco.odb $(5))
 
 # The views are timed back in OpenROAD, sign-off's timer, because the
 # router's timer drives a load behind a resistive wire with less effective
@@ -331,19 +327,19 @@ handoff_readback = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MOD
 
 # $(call handoff_rules,LEVEL,EXTRA_INPUTS,GDS_CELLS)
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/logs/handoff.inputs: $(HANDOFF_SOURCE)/$(call check_folder,$(1))/eco.odb $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.def flow/$(1)/setup.tcl flow/$(1)/handoff.tcl flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl $(flow_lib) $(call level_sdc_files,$(1)) $(2) FORCE
+$(HANDOFF_DIR)/$(1)/logs/handoff.inputs: $(HANDOFF_SOURCE)/$(1)/eco.odb $(HANDOFF_SOURCE)/$(1)/final.def flow/$(1)/setup.tcl flow/$(1)/handoff.tcl flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl $(flow_lib) $(call sdc_files,$(1)) $(2) FORCE
 	$$(write_stamp)
 
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_SOURCE)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
 # The spare cells, from the final DEF that the routing repair writes
-$(HANDOFF_DIR)/$(1)/$(1)_spares.tsv: $(HANDOFF_SOURCE)/$(call check_folder,$(1))/eco.odb scripts/spare_view.py
+$(HANDOFF_DIR)/$(1)/$(1)_spares.tsv: $(HANDOFF_SOURCE)/$(1)/eco.odb scripts/spare_view.py
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/spare_view.py $(1) $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.def $$@
+	@$(PYTHON) scripts/spare_view.py $(1) $(HANDOFF_SOURCE)/$(1)/final.def $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.spef
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
@@ -352,8 +348,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE)/$(call check_folder,$(1))/fin
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/$(1)/logs/handoff.inputs $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
 	@echo "hand-off: $(1) constraints of $$*"
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	@BUILD_DIR=$(HANDOFF_DIR)/$(1) THREADS=$(THREADS) SDC=$(call level_sdc_dir,$(1))/$$(firstword $$(subst _, ,$$*)).sdc \
-	  HANDOFF_DEF=$(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.def HANDOFF_LEVEL=$(1) HANDOFF_MACROS='$(HANDOFF_MACROS_$(1))' HANDOFF_BELOW='$(3)' \
+	@BUILD_DIR=$(HANDOFF_DIR)/$(1) THREADS=$(THREADS) SDC=constraints/$(1)/$$(firstword $$(subst _, ,$$*)).sdc \
+	  HANDOFF_DEF=$(HANDOFF_SOURCE)/$(1)/final.def HANDOFF_LEVEL=$(1) HANDOFF_MACROS='$(HANDOFF_MACROS_$(1))' HANDOFF_BELOW='$(3)' \
 	  HANDOFF_MODE=$$(firstword $$(subst _, ,$$*)) CORNERS=$$(lastword $$(subst _, ,$$*)) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/constraints_$$*.log 2>&1 \
 	  && sh $(TOOLS_DIR)check_layout_log.sh $(HANDOFF_DIR)/$(1)/logs/constraints_$$*.log \
@@ -366,7 +362,7 @@ $(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/hando
 	@mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	@$(PYTHON) scripts/handoff_readback.py check $(1) $(HANDOFF_DIR)/$(1) --corners $(VIEW_CORNERS) \
 	  --modes $(HANDOFF_MODES) --cells $(3) --below $(foreach cell,$(3),$(HANDOFF_DIR)/$(cell)/$(cell).v) \
-	  --def $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.def \
+	  --def $(HANDOFF_SOURCE)/$(1)/final.def \
 	  > $(HANDOFF_DIR)/$(1)/logs/readback_files.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log; false; }
 	@cat $(HANDOFF_DIR)/$(1)/logs/readback_files.log
@@ -375,8 +371,8 @@ $(HANDOFF_DIR)/$(1)/logs/readback.pass: $(call handoff_views,$(1)) scripts/hando
 	@echo "readback passed: files, GDS, and every view in fresh timer sessions at $(VIEW_CORNERS) in $(HANDOFF_MODES)" > $$@
 
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(HANDOFF_DIR)/$(1)/logs/readback.pass scripts/handoff_manifest.py
-	@$(PYTHON) scripts/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) --source $(HANDOFF_SOURCE)/$(call check_folder,$(1))/eco.odb \
-	  --source $(HANDOFF_SOURCE)/$(call check_folder,$(1))/final.def
+	@$(PYTHON) scripts/handoff_manifest.py $(1) $(HANDOFF_DIR)/$(1) --source $(HANDOFF_SOURCE)/$(1)/eco.odb \
+	  --source $(HANDOFF_SOURCE)/$(1)/final.def
 endef
 
 # The partition's LEF and Liberty, as the top reads them. They must come from
@@ -400,7 +396,7 @@ $(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(PART)/$(PART)_pg.v $(HANDOFF_D
 # the bumps, and the netlists.
 $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)/logs/handoff.inputs $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.spef
 	@echo "hand-off: $(TOP) views at $*"
-	@$(call handoff_session,$(TOP),$(HANDOFF_DIR)/$(TOP),corner_$*,$(TOP_SDC_DIR)/$(TOP).sdc,HANDOFF_STEP=corner CORNERS=$*)
+	@$(call handoff_session,$(TOP),$(HANDOFF_DIR)/$(TOP),corner_$*,constraints/$(TOP)/$(TOP).sdc,HANDOFF_STEP=corner CORNERS=$*)
 
 $(addprefix $(HANDOFF_DIR)/$(TOP)/$(TOP),.lef .v _pg.v _chains.tsv): $(HANDOFF_DIR)/$(TOP)/$(TOP)_SS.lib
 
@@ -418,9 +414,8 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF_DIR)/$(PART)/logs/readback.pass $(HANDOFF_DIR)/$(TOP)/logs/readback.pass scripts/handoff_compare.py
 	@failed=0; \
-	for pair in $(PART):$(PART) $(TOP):$(TOP_FOLDER); do \
-	  level=$${pair%%:*}; run=$${pair#*:}; \
-	  $(PYTHON) scripts/handoff_compare.py $$level $(HANDOFF_DIR)/$$level $(HANDOFF_SIGNOFF)/$$run \
+	for level in $(PART) $(TOP); do \
+	  $(PYTHON) scripts/handoff_compare.py $$level $(HANDOFF_DIR)/$$level $(HANDOFF_SIGNOFF)/$$level \
 	    --corners $(VIEW_CORNERS) --modes $(HANDOFF_MODES) > $(HANDOFF_DIR)/$$level/logs/against_signoff.txt 2>&1 || failed=1; \
 	  grep -v '^note' $(HANDOFF_DIR)/$$level/logs/against_signoff.txt; \
 	done; \
@@ -510,119 +505,6 @@ handoff-negative: $(HANDOFF_DIR)/$(PART)/logs/readback.pass
 	@echo "hand-off readback failed on every spoiled view, as it must"
 
 # ==============================================================================
-# ECO of the top (release 1.4)
-# ==============================================================================
-
-# Release 1.3's RTL, bench and constraints stay as they are. The ECO's
-# changes are the patches in eco/, applied in order to a copy of the files
-# that they touch in build/eco, which the ECO's sign-off configuration and
-# checks read. The copy's paths are fixed, as the configuration's are.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY    := rtl/$(TOP).sv $(wildcard tb/*.sv tb/*.svh) $(call sdc_files,$(TOP)) designs/$(TOP).json
-ECO_MODES   := func shift capture free
-ECO_SDC     := $(addprefix $(ECO_SRC)/constraints/$(TOP)/,$(addsuffix .sdc,$(ECO_MODES) $(TOP)))
-
-.PHONY: eco eco-copy eco-early eco-negative eco-picture
-
-$(BUILD)/eco.inputs: $(ECO_PATCHES) $(ECO_COPY) FORCE
-	$(write_stamp)
-
-$(ECO_SRC)/patched: $(BUILD)/eco.inputs
-	@echo "eco: patching a copy in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_COPY) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_SRC)/patch.log 2>&1 \
-	    || { cat $(ECO_SRC)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-$(ECO_SRC)/rtl/$(TOP).sv $(ECO_SRC)/designs/$(TOP).json $(ECO_SDC): $(ECO_SRC)/patched
-
-eco-copy: $(ECO_SRC)/patched
-
-# The patched top level, synthesized as release 1.3's was, against the
-# partition's views
-$(BUILD)/$(ECO)/files.txt: $(ECO_SRC)/designs/$(TOP).json
-	@mkdir -p $(@D)
-	@$(PYTHON) scripts/design_files.py $< > $@
-
-$(BUILD)/$(ECO)/synth.inputs: $(BUILD)/$(ECO)/files.txt $(ECO_SRC)/rtl/$(TOP).sv $(call rtl_files,$(TOP)) tools/synth.tcl $(ECO_SDC) $(BUILD)/$(PART)/$(PART)_SS.lib FORCE
-	$(write_stamp)
-
-$(BUILD)/$(ECO)/synth.v: $(BUILD)/$(ECO)/synth.inputs
-	@echo "synthesis: $(ECO)"
-	@rm -rf $(BUILD)/$(ECO)/stages
-	@$(call synthesize,$(TOP),$(BUILD)/$(ECO),$(ECO_SRC)/constraints/$(TOP)/func.sdc,$(BUILD)/$(ECO)/files.txt,$(PART),$(BUILD)/$(PART)/$(PART)_SS.lib)
-	@$(PYTHON) scripts/check_cells.py $(BUILD)/$(ECO)/synth.v | tee $(BUILD)/$(ECO)/cells.txt
-
-# The ECO script on the frozen top's final database, at the thread count of
-# the frozen layouts. It writes its database, netlist and DEF as a stage does.
-$(BUILD)/$(ECO)/eco.inputs: $(BUILD)/$(TOP)/eco.odb flow/$(ECO)/eco.tcl flow/$(TOP)/setup.tcl $(flow_lib) $(ECO_SDC) FORCE
-	$(write_stamp)
-
-$(BUILD)/$(ECO)/eco.odb: $(BUILD)/$(ECO)/eco.inputs
-	@echo "layout: $(ECO) eco"
-	@mkdir -p $(BUILD)/$(ECO)/reports
-	@$(call layout,$(ECO),eco,$(BUILD)/$(ECO),$(ECO_SRC)/constraints/$(TOP)/func.sdc,,ECO_BASE=$(BUILD)/$(TOP)/eco.odb)
-
-# The GDS keeps the design's own name, fkns.
-$(BUILD)/$(ECO)/gds.inputs: $(BUILD)/$(ECO)/eco.odb $(KIT_DIR)/KLayout/asap7.lyt $(KIT_LEFS) $(TOP_LEFS) $(KIT_GDS) $(BUILD)/$(PART)/final.gds FORCE
-	$(write_stamp)
-
-$(BUILD)/$(ECO)/final.gds: $(BUILD)/$(ECO)/gds.inputs
-	@echo "gds: $(ECO)"
-	@$(call merge_gds,$(TOP),$(BUILD)/$(ECO),$(TOP_LEFS),$(BUILD)/$(PART)/final.gds)
-
-$(eval $(call extract_rules,$(ECO),$(TOP_LEFS)))
-
-eco: $(BUILD)/$(ECO)/final.gds $(BUILD)/$(ECO)/final.spef
-
-# The ECO script must refuse to finish where it would need a new cell (spare
-# buffers out of reach) and where a cell has moved (its own case hook), each
-# for that reason.
-# $(call eco_bad_run,CASE,SETTINGS)
-eco_bad_run = rm -rf $(BUILD)/$(ECO)_$(1) && mkdir -p $(BUILD)/$(ECO)_$(1)/reports && \
-  ! ( $(call layout,$(ECO),eco,$(BUILD)/$(ECO)_$(1),$(ECO_SRC)/constraints/$(TOP)/func.sdc,,ECO_BASE=$(BUILD)/$(TOP)/eco.odb $(2)) ) > /dev/null
-
-eco-negative: $(BUILD)/$(TOP)/eco.odb $(ECO_SDC)
-	@echo "ECO with every spare buffer out of reach (must fail)"
-	@$(call eco_bad_run,reach,ECO_REACH=20 ECO_FIRST_REACH=20)
-	@grep -m 1 'the change would need a new cell' $(BUILD)/$(ECO)_reach/eco.log
-	@echo "ECO with a cell moved (must fail)"
-	@$(call eco_bad_run,moved,ECO_CASE_MOVE=1)
-	@grep -m 1 -A 1 'the ECO would add, remove, resize or move cells' $(BUILD)/$(ECO)_moved/eco.log
-	@test ! -e $(BUILD)/$(ECO)_reach/final.def && test ! -e $(BUILD)/$(ECO)_moved/final.def
-	@echo "the ECO script refused both, as it must"
-
-# Each endpoint's slack in the ECO's sign-off run against the frozen top's,
-# in every mode at SS and FF. The gated outputs and the reset synchronizers'
-# first stages, whose paths the ECO changes, are allowed and listed.
-ECO_ALLOW := in_ready out_valid pready u_core_reset_sync.first_stage* u_apb_reset_sync.first_stage* u_bridge_reset_sync.first_stage*
-
-.PHONY: eco-compare
-eco-compare:
-	@$(PYTHON) scripts/eco_compare.py $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_OUT)/$(ECO) --modes func shift capture \
-	  --corners SS FF --allow $(foreach pattern,$(ECO_ALLOW),'$(pattern)') > $(BUILD)/eco_compare.txt 2>&1; \
-	status=$$?; grep -v '^  .* (allowed)$$' $(BUILD)/eco_compare.txt | head -n 40; exit $$status
-
-# The ECO's nets and spare cells over the top's layout, for the documents
-ECO_PICTURE ?= doc/images/$(ECO).png
-
-eco-picture: $(BUILD)/$(ECO)/final.def $(BUILD)/$(PART)/$(PART).lef
-	rm -f $(ECO_PICTURE)
-	@LAYOUT_DEF=$(BUILD)/$(ECO)/final.def PARTITION_LEF=$(BUILD)/$(PART)/$(PART).lef PICTURE=$(ECO_PICTURE) \
-	  PICTURE_WIDTH=1800 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads $(THREADS) -gui \
-	  scripts/eco_picture.tcl > $(BUILD)/$(ECO)/eco_picture.log 2>&1; \
-	test -s $(ECO_PICTURE) || { tail -n 5 $(BUILD)/$(ECO)/eco_picture.log; false; }
-	@grep '^eco picture:' $(BUILD)/$(ECO)/eco_picture.log
-
-# Constraints, exceptions and crossings of the patched top before any routing
-eco-early: $(BUILD)/$(ECO)/synth.v
-	signoff run signoff/$(ECO).toml --early $(BUILD)/$(ECO)/synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO).early
-
-# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -641,28 +523,19 @@ PIN_SITE_LEF := $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 $(BUILD)/%/pin_start.def: flow/%/pin_plan.tsv $(BUILD)/%/floorplan.odb scripts/pin_plan.py
 	@$(PYTHON) scripts/pin_plan.py start $< --cells $(BUILD)/$*/floorplan.def --lef $(PIN_SITE_LEF) --out $@
 
-pin-plan-check: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP_FOLDER)/eco.odb $(HANDOFF_DIR)/$(PART)/$(PART).lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef
+pin-plan-check: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb $(HANDOFF_DIR)/$(PART)/$(PART).lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef
 	@failed=0; \
 	$(PYTHON) scripts/pin_plan.py check flow/$(PART)/pin_plan.tsv --def $(BUILD)/$(PART)/final.def \
 	  --view $(HANDOFF_DIR)/$(PART)/$(PART).lef --lef $(PIN_SITE_LEF) || failed=1; \
-	$(PYTHON) scripts/pin_plan.py check flow/$(TOP)/pin_plan.tsv --def $(BUILD)/$(TOP_FOLDER)/final.def \
+	$(PYTHON) scripts/pin_plan.py check flow/$(TOP)/pin_plan.tsv --def $(BUILD)/$(TOP)/final.def \
 	  --view $(HANDOFF_DIR)/$(TOP)/$(TOP).lef --lef $(PIN_SITE_LEF) || failed=1; \
 	exit $$failed
 
 check-floorplan: $(BUILD)/$(PART)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(PART) $(BUILD)/$(PART)
 
-# The ECO's layout is judged as placed by its final DEF.
-ifeq ($(ECO_CHECK),)
 check-top-floorplan: $(BUILD)/$(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(TOP) $(BUILD)/$(TOP)
-else
-check-top-floorplan: $(BUILD)/$(ECO)/eco.odb $(BUILD)/$(TOP)/floorplan.odb
-	@mkdir -p $(BUILD)/$(ECO)_floorplan
-	@ln -sf ../$(TOP)/floorplan.def $(BUILD)/$(ECO)_floorplan/floorplan.def
-	@ln -sf ../$(ECO)/final.def $(BUILD)/$(ECO)_floorplan/place.def
-	$(PYTHON) scripts/check_floorplan.py $(TOP) $(BUILD)/$(ECO)_floorplan
-endif
 
 # Every routed wire of both final layouts at its layer's default width, the
 # only width that sign-off's extractor reads, from this build or from the
@@ -672,14 +545,14 @@ WIRE_WIDTH_SOURCE ?= $(BUILD)
 WIRE_WIDTH_LEF    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: wire-widths
-wire-widths: $(WIRE_WIDTH_SOURCE)/$(PART)/final.def $(WIRE_WIDTH_SOURCE)/$(TOP_FOLDER)/final.def
+wire-widths: $(WIRE_WIDTH_SOURCE)/$(PART)/final.def $(WIRE_WIDTH_SOURCE)/$(TOP)/final.def
 	$(PYTHON) scripts/check_wire_widths.py $^ --lef $(WIRE_WIDTH_LEF)
 
 # Threshold flavours of the final netlists, repair and tree buffers included
-slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP_FOLDER)/eco.odb
+slvt: $(BUILD)/$(PART)/eco.odb $(BUILD)/$(TOP)/eco.odb
 	$(PYTHON) scripts/check_cells.py $(BUILD)/$(PART)/eco.v --max-slvt 25 > $(BUILD)/$(PART)/eco_cells.txt
-	$(PYTHON) scripts/check_cells.py $(BUILD)/$(TOP_FOLDER)/eco.v  --max-slvt 25 > $(BUILD)/$(TOP_FOLDER)/eco_cells.txt
-	@tail -n 4 $(BUILD)/$(PART)/eco_cells.txt $(BUILD)/$(TOP_FOLDER)/eco_cells.txt
+	$(PYTHON) scripts/check_cells.py $(BUILD)/$(TOP)/eco.v  --max-slvt 25 > $(BUILD)/$(TOP)/eco_cells.txt
+	@tail -n 4 $(BUILD)/$(PART)/eco_cells.txt $(BUILD)/$(TOP)/eco_cells.txt
 
 # Hold buffers of the final netlists by chain end and cause, from this build or
 # from the folder of another (HOLD_SOURCE)
@@ -701,10 +574,10 @@ hold-classes:
 # Drop at each partition instance, from the last sign-off run of each level and
 # a solve of the top's grid on the top run's database
 ir-instances:
-	rm -rf $(BUILD)/ir_instances$(CHECK_TAG)
-	$(PYTHON) scripts/ir_instances.py --part $(SIGNOFF_OUT)/$(PART) --top $(SIGNOFF_OUT)/$(TOP_FOLDER) \
-	  --def $(SIGNOFF_OUT)/$(TOP_FOLDER)/layout/final.def --lef $(BUILD)/$(PART)/$(PART).lef \
-	  --work $(BUILD)/ir_instances$(CHECK_TAG) --threads $(THREADS) --out $(BUILD)/ir_instances$(CHECK_TAG).txt
+	rm -rf $(BUILD)/ir_instances
+	$(PYTHON) scripts/ir_instances.py --part $(SIGNOFF_OUT)/$(PART) --top $(SIGNOFF_OUT)/$(TOP) \
+	  --def $(SIGNOFF_OUT)/$(TOP)/layout/final.def --lef $(BUILD)/$(PART)/$(PART).lef \
+	  --work $(BUILD)/ir_instances --threads $(THREADS) --out $(BUILD)/ir_instances.txt
 
 # The short testbench runs on the RTL at a tile edge of 64, which stays legal;
 # outside the checks of every landing
@@ -726,7 +599,7 @@ script-cases:
 # random pattern. The broken copy has one chain cut in the middle, and its
 # target passes only when the flush fails on that chain alone. The top is
 # simulated with the partition netlist whose views it was built with.
-SCAN_DIR    := $(BUILD)/scan$(CHECK_TAG)
+SCAN_DIR    := $(BUILD)/scan
 SCAN_STAGE  ?= eco
 SCAN_BROKEN := 2
 
@@ -757,11 +630,11 @@ scan-part: $(BUILD)/$(PART)/$(SCAN_STAGE).odb
 	  --log $(PART)=$(BUILD)/$(PART)/cts.log $(BUILD)/$(PART)/$(SCAN_STAGE).v
 	@$(call scan_flush,$(SCAN_DIR)/$(PART),$(PART)_scan_tb)
 
-scan-top: $(BUILD)/$(TOP_FOLDER)/$(SCAN_STAGE).odb $(BUILD)/$(PART)/$(PART_VIEW_STAGE).odb
-	@echo "scan flush: $(TOP_FOLDER) after $(SCAN_STAGE), with $(PART) after $(PART_VIEW_STAGE)"
+scan-top: $(BUILD)/$(TOP)/$(SCAN_STAGE).odb $(BUILD)/$(PART)/$(PART_VIEW_STAGE).odb
+	@echo "scan flush: $(TOP) after $(SCAN_STAGE), with $(PART) after $(PART_VIEW_STAGE)"
 	@$(PYTHON) scripts/scan_flush.py prepare --top $(TOP) --bench $(TOP)_scan_tb --dir $(SCAN_DIR)/$(TOP) \
 	  --log $(TOP)=$(BUILD)/$(TOP)/cts.log --log $(PART)=$(BUILD)/$(PART)/cts.log \
-	  $(BUILD)/$(TOP_FOLDER)/$(SCAN_STAGE).v $(BUILD)/$(PART)/$(PART_VIEW_STAGE).v
+	  $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(PART)/$(PART_VIEW_STAGE).v
 	@$(call scan_flush,$(SCAN_DIR)/$(TOP),$(TOP)_scan_tb)
 
 scan: scan-part scan-top
@@ -772,11 +645,11 @@ scan: scan-part scan-top
 
 # Both levels' final netlists and parasitics, from their sign-off runs, are
 # timed flat in every mode at the slow and fast corners.
-FLAT_TOP_DIR  ?= $(SIGNOFF_OUT)/$(TOP_FOLDER)
+FLAT_TOP_DIR  ?= $(SIGNOFF_OUT)/$(TOP)
 FLAT_PART_DIR ?= $(SIGNOFF_OUT)/$(PART)
-FLAT_DIR      := $(BUILD)/flat$(CHECK_TAG)
+FLAT_DIR      := $(BUILD)/flat
 # Each mode's constraints of the top, which flat timing reads
-export FLAT_SDC_DIR = $(TOP_SDC_DIR)
+export FLAT_SDC_DIR = constraints/$(TOP)
 FLAT_RUNS     := $(foreach mode,func shift capture,$(foreach corner,SS FF,$(mode)_$(corner)))
 FLAT_BAD      := $(FLAT_DIR)/negative
 
@@ -892,10 +765,10 @@ clock-tree: $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(C
 # folder of the same runs on other parasitics, whose slews must then agree
 # within 0.5 ps at every pin.
 CLOCK_SLEW_SOURCE  ?= $(BUILD)
-CLOCK_SLEW_DB      ?= $(CLOCK_SLEW_SOURCE)/$(call check_folder,$(1))/eco.odb
-CLOCK_SLEW_SPEF    ?= $(CLOCK_SLEW_SOURCE)/$(call check_folder,$(1))/final.spef
-CLOCK_SLEW_SDC     ?= $(if $(and $(ECO_CHECK),$(filter $(TOP),$(1))),$(TOP_SDC_DIR)/$(3).sdc)
-CLOCK_SLEW_DIR     ?= $(BUILD)/clock_slew$(CHECK_TAG)
+CLOCK_SLEW_DB      ?= $(CLOCK_SLEW_SOURCE)/$(1)/eco.odb
+CLOCK_SLEW_SPEF    ?= $(CLOCK_SLEW_SOURCE)/$(1)/final.spef
+CLOCK_SLEW_SDC     ?=
+CLOCK_SLEW_DIR     ?= $(BUILD)/clock_slew
 CLOCK_SLEW_AGAINST ?=
 CLOCK_SLEW_MODES   := func shift capture
 CLOCK_SLEW_RUNS    := $(foreach level,$(PART) $(TOP),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(CLOCK_SLEW_MODES),$(level)_$(corner)_$(mode))))
@@ -919,14 +792,14 @@ clock-slew: $(addprefix $(CLOCK_SLEW_DIR)/,$(addsuffix .txt,$(CLOCK_SLEW_RUNS)))
 # Four-state check of the top after reset
 # ==============================================================================
 
-XCHECK_DIR := $(BUILD)/xcheck$(CHECK_TAG)
+XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_TOP := fkns_xcheck_tb
 
 .PHONY: xcheck xcheck-no-reset
 
-$(XCHECK_DIR)/files.f: $(TOP_DESIGN) FORCE
+$(XCHECK_DIR)/files.f: designs/$(TOP).json FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN)) $(wildcard tb/macros/*.sv) tests/xcheck/$(XCHECK_TOP).sv > $@
+	@printf '%s\n' $(shell $(PYTHON) scripts/design_files.py designs/$(TOP).json) $(wildcard tb/macros/*.sv) tests/xcheck/$(XCHECK_TOP).sv > $@
 
 xcheck: $(XCHECK_DIR)/files.f
 	@$(call simulate,$<,$(XCHECK_TOP),1,$(simulate_timescale),$(XCHECK_DIR)/xcheck.log)
@@ -951,32 +824,13 @@ test:
 # them runs even after a failure, which fails the target at the end.
 OWN_CHECKS := slvt scan flat-timing clock-slew wire-widths ir-instances check-floorplan check-top-floorplan xcheck pin-plan-check handoff-compare
 
-# The ECO is judged as a level of its own: its sign-off run, beside the
-# frozen top's, then its hand-off and the own checks that read the top, with
-# ECO_CHECK=1, and the script's refusals. The partition's hand-off views are
-# the frozen ones, copied with their dates, so that make finds them current.
-ECO_OWN_CHECKS := slvt scan-top flat-timing clock-slew wire-widths ir-instances check-top-floorplan xcheck pin-plan-check handoff-compare
-
-signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds handoff $(BUILD)/$(PART)/pin_start.def $(BUILD)/$(TOP)/pin_start.def \
-         $(BUILD)/$(ECO)/final.gds $(BUILD)/$(ECO)/final.spef $(BUILD)/$(ECO)/synth.v
+signoff: $(BUILD)/$(PART)/final.gds $(BUILD)/$(TOP)/final.gds handoff $(BUILD)/$(PART)/pin_start.def $(BUILD)/$(TOP)/pin_start.def
 	@failed=""; \
 	signoff run signoff/$(PART).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PART) || failed="$$failed $(PART)"; \
-	mkdir -p $(SIGNOFF_OUT); \
-	( signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(ECO) \
-	    > $(SIGNOFF_OUT)/$(ECO).log 2>&1 ) & eco_run=$$!; \
 	signoff run signoff/$(TOP).toml  $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)  || failed="$$failed $(TOP)"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	wait $$eco_run || failed="$$failed $(ECO)"; \
-	cat $(SIGNOFF_OUT)/$(ECO).log; \
-	rm -rf $(BUILD)/handoff_eco && mkdir -p $(BUILD)/handoff_eco && cp -a $(BUILD)/handoff/$(PART) $(BUILD)/handoff_eco/; \
-	$(MAKE) --no-print-directory handoff ECO_CHECK=1 || failed="$$failed $(ECO):handoff"; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check ECO_CHECK=1 || failed="$$failed $(ECO):$$check"; \
-	done; \
-	$(MAKE) --no-print-directory eco-compare || failed="$$failed eco-compare"; \
-	$(MAKE) --no-print-directory eco-negative || failed="$$failed eco-negative"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

@@ -39,10 +39,6 @@ step() {
 
 step signoff-top-bench  signoff run signoff/fkns.toml      --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns
 step signoff-part-bench signoff run signoff/fkns_part.toml --only lock,design,bench,coverage,mutants -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_part
-
-# The ECO's patched copy of the top level, bench and constraints
-step eco-copy           make eco-copy
-step signoff-eco-bench  signoff run signoff/fkns_eco.toml  --only lock,design,bench -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_eco
 step model-tests        python3 -m pytest -q model
 step xcheck             make xcheck
 step xcheck-no-reset    make xcheck-no-reset
@@ -80,8 +76,6 @@ step scan-broken         make scan-broken
 step top-synth   make views build/fkns/synth.v
 step part-early  signoff run signoff/fkns_part.toml --early build/fkns_part/place.def -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_part.early
 step top-early   signoff run signoff/fkns.toml      --early build/fkns/synth.v        -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns.early
-step eco-synth   make build/fkns_eco/synth.v
-step eco-early   signoff run signoff/fkns_eco.toml  --early build/fkns_eco/synth.v    -j "$SIGNOFF_CORES" --out build/ci/signoff/fkns_eco.early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_picture.tcl    PNG of the ECO's wires and cells over the top's layout
+# reset_picture.tcl  PNG of the reset branches over the top's layout
 # ============================================================================
 
 # Any error would leave the viewer waiting for input, so the whole script is
@@ -42,52 +42,52 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 
 # ============================================================================
-# ECO objects
+# Reset branches
 # ============================================================================
 
-# Found by query: the nets that the ECO made (eco_*), the reset nets that
-# its branches leave from, the registers' nets that its gates take, and the
-# spare cells that now drive a net.
-proc driven_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { return "" }
-  set net [$iterm getNet]
-  expr {$net eq "NULL" ? "" : [$net getName]}
+# Found by query: the repeaters' and the synchronizer buffer's nets
+# (reset_*), the net that rst_n's input buffer drives, and the three gates,
+# which drive their outputs' port buffers.
+proc port_buffer {block port} {
+  [lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst
 }
 
-set count [dict create new 0 source 0 spare 0]
-foreach net [$block getNets] {
-  if {[string match eco_* [$net getName]]} {
-    gui::highlight_net [$net getName] 0
-    dict incr count new
-  }
+proc input_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+  return $net
 }
-foreach port {rst_n presetn} {
-  set net [[$block findBTerm $port] getNet]
+
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [driven_net [$iterm getInst] Y]
-    if {$name ne ""} {
-      gui::highlight_net $name 2
-      dict incr count source
-    }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "[$net getName] has no driver"
+}
+
+set count [dict create branch 0 source 0 cell 0]
+foreach net [$block getNets] {
+  if {[string match reset_* [$net getName]]} {
+    gui::highlight_net [$net getName] 0
+    dict incr count branch
   }
 }
-set spares {}
+gui::highlight_net [[input_net [port_buffer $block rst_n] Y] getName] 2
+dict incr count source
+set marked {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [string match spare_*_tie* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      gui::highlight_inst [$inst getName] 4
-      lappend spares $inst
-      dict incr count spare
-      break
-    }
-  }
+  if {[string match reset_* [$inst getName]]} { lappend marked $inst }
+}
+foreach port {in_ready out_valid pready} {
+  lappend marked [net_driver [input_net [port_buffer $block $port] A]]
+}
+foreach inst $marked {
+  gui::highlight_inst [$inst getName] 4
+  dict incr count cell
 }
 dict for {kind number} $count {
-  puts "eco picture: $number $kind"
-  if {$number == 0} { error "no ECO objects of kind $kind" }
+  puts "reset picture: $number $kind"
+  if {$number == 0} { error "no reset objects of kind $kind" }
 }
 
 # ============================================================================
@@ -101,7 +101,7 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set margin 24.0
 
-foreach inst $spares {
+foreach inst $marked {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -125,9 +125,9 @@ foreach port {rst_n pready presetn in_ready out_valid} {
 
 set x [expr {$die_x0 + 2}]
 foreach {colour text} {
-  green  "new nets (branches, gate outputs)"
-  cyan   "reset nets the branches leave from"
-  red    "+ spare cells taken"
+  green  "reset branches and the synchronizer's buffer"
+  cyan   "rst_n after its input buffer"
+  red    "+ repeaters, buffers and gates"
 } {
   gui::add_label $x [expr {$die_y0 - 10}] $text "top left" $colour 12
   set x [expr {$x + 260}]
@@ -141,7 +141,7 @@ save_image -width $::env(PICTURE_WIDTH) -area [list [expr {$die_x0 - 40}] [expr 
   $::env(PICTURE)
 
 } message]} {
-  puts stderr "eco picture: $message"
+  puts stderr "reset picture: $message"
   exit 1
 }
 exit
