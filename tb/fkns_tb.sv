@@ -218,6 +218,16 @@ module fkns_tb;
   int          reset_beats;
   logic [31:0] random_state;
 
+  longint      core_reset_start_ps;
+  int          core_resets;
+  int          core_resets_at_minimum;
+  int          core_reset_shortest;
+  longint      apb_reset_start_ps;
+  int          apb_resets;
+  int          apb_resets_at_minimum;
+  longint      apb_reset_shortest_ps;
+  int          apb_reset_accesses;
+
   initial begin
     clk             = 1'b0;
     pclk            = 1'b0;
@@ -236,6 +246,16 @@ module fkns_tb;
     rst_high_cycles = 0;
     reset_beats     = 0;
     random_state    = 32'h2545_F491;
+
+    core_reset_start_ps    = 0;
+    core_resets            = 0;
+    core_resets_at_minimum = 0;
+    core_reset_shortest    = 0;
+    apb_reset_start_ps     = 0;
+    apb_resets             = 0;
+    apb_resets_at_minimum  = 0;
+    apb_reset_shortest_ps  = 0;
+    apb_reset_accesses     = 0;
   end
 
   function automatic logic [31:0] next_random();
@@ -257,6 +277,21 @@ module fkns_tb;
         return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  function automatic longint pclk_period_ps();
+    return longint'(PCLK_PERIOD_NS * 1000.0);
+  endfunction
+
+  function automatic longint apb_reset_minimum_ps();
+    longint clk_bound;
+    clk_bound = longint'(APB_RESET_CLK) * (clk_high_ps + clk_low_ps);
+    return (clk_bound > APB_RESET_PCLK * pclk_period_ps()) ? clk_bound
+                                                           : APB_RESET_PCLK * pclk_period_ps();
   endfunction
 
   task automatic report(input string text);
@@ -343,6 +378,74 @@ module fkns_tb;
       else if (in_ready && !may_accept)
         report("in_ready high while the input is disabled");
     end
+  end
+
+  // No transfer at either port or at the APB slave while its reset is low,
+  // from the first time step after the reset falls.
+  always @(posedge clk) begin
+    if (!rst_n && in_valid === 1'b1 && in_ready !== 1'b0)
+      report($sformatf("input beat with in_ready %b during the core reset", in_ready));
+    if (!rst_n && out_valid !== 1'b0 && out_ready === 1'b1)
+      report($sformatf("output beat with out_valid %b during the core reset", out_valid));
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && psel === 1'b1 && penable === 1'b1) begin
+      apb_reset_accesses++;
+      if (pready !== 1'b0)
+        report($sformatf("APB access ended with pready %b during the APB reset", pready));
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_start_ps = now_ps();
+    #1ps;
+    if (!rst_n && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      report($sformatf("in_ready %b, out_valid %b just after rst_n fell", in_ready, out_valid));
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_start_ps = now_ps();
+    #1ps;
+    if (!presetn && pready !== 1'b0)
+      report($sformatf("pready %b just after presetn fell", pready));
+  end
+
+  // The registers behind the reset gates can only be seen at the pins, so
+  // they are judged just after the reset rises, before the next clock edge.
+  // Every reset is judged. The bench gives no reset shorter than its minimum
+  // length, and reports one if it does, since the registers need only be
+  // clear at the end of a reset of that length.
+  always @(posedge rst_n) begin
+    longint length_ps;
+    length_ps = now_ps() - core_reset_start_ps;
+    core_resets++;
+    if (rst_low_cycles == CORE_RESET_CLK)
+      core_resets_at_minimum++;
+    if (core_resets == 1 || rst_low_cycles < core_reset_shortest)
+      core_reset_shortest = rst_low_cycles;
+    if (rst_low_cycles < CORE_RESET_CLK || length_ps < CORE_RESET_PCLK * pclk_period_ps())
+      report($sformatf("core reset of %0d clk cycles (%0d ps), shorter than its minimum",
+                       rst_low_cycles, length_ps));
+    #1ps;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0)
+      report($sformatf("in_ready %b, out_valid %b as rst_n rose", in_ready, out_valid));
+  end
+
+  always @(posedge presetn) begin
+    longint length_ps;
+    length_ps = now_ps() - apb_reset_start_ps;
+    apb_resets++;
+    if (length_ps == apb_reset_minimum_ps())
+      apb_resets_at_minimum++;
+    if (apb_resets == 1 || length_ps < apb_reset_shortest_ps)
+      apb_reset_shortest_ps = length_ps;
+    if (length_ps < apb_reset_minimum_ps())
+      report($sformatf("APB reset of %0d ps, shorter than its minimum of %0d ps", length_ps,
+                       apb_reset_minimum_ps()));
+    #1ps;
+    if (pready !== 1'b0)
+      report($sformatf("pready %b as presetn rose", pready));
   end
 
   initial begin
@@ -454,17 +557,21 @@ module fkns_tb;
     presetn = 1'b1;
   endtask
 
+  // Both resets fall together. The APB reset either lasts its minimum and
+  // ends first, or with apb_longer ends one pclk period after the core reset.
+  // The wait is for the rising edge of rst_n, because a level test made in
+  // the time step where rst_n falls would pass before it has fallen.
   task automatic pulse_both_resets(input bit apb_longer);
     fork
       pulse_core_reset();
       begin
+        #1ps;
         if (apb_longer) begin
           presetn = 1'b0;
-          wait (rst_n === 1'b1);
+          @(posedge rst_n);
           #(PCLK_PERIOD_NS * 1ns);
           presetn = 1'b1;
         end else begin
-          #1ps;
           pulse_apb_reset();
         end
       end
@@ -596,6 +703,12 @@ module fkns_tb;
     int unsigned total;
     total = errors + source.errors + sink.errors + apb.errors;
     $display("FIGURE cycles %0d", cycle);
+    $display("NOTE tb: %0d core resets, shortest %0d clk cycles, %0d at the minimum of %0d",
+             core_resets, core_reset_shortest, core_resets_at_minimum, CORE_RESET_CLK);
+    $display("NOTE tb: %0d APB resets, shortest %0d ps, %0d at the minimum of %0d ps",
+             apb_resets, apb_reset_shortest_ps, apb_resets_at_minimum, apb_reset_minimum_ps());
+    $display("NOTE tb: %0d pclk edges in an APB reset met an access in its access phase",
+             apb_reset_accesses);
     $display("run %s seed %0d: %0d tiles and %0d APB transfers checked, %0d errors", test_name,
              seed, sink.tiles_received, apb.transfers, total);
     if (total == 0)

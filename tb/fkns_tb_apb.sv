@@ -20,20 +20,22 @@ module fkns_tb_apb (
   int unsigned starts;
   int unsigned timeout_cycles;
   bit          reset_seen;
+  bit          synchronous_reset;
   realtime     end_time;
 
   initial begin
-    psel           = 1'b0;
-    penable        = 1'b0;
-    pwrite         = 1'b0;
-    paddr          = '0;
-    pwdata         = '0;
-    errors         = 0;
-    transfers      = 0;
-    starts         = 0;
-    timeout_cycles = 400;
-    reset_seen     = 1'b0;
-    end_time       = 0.0;
+    psel              = 1'b0;
+    penable           = 1'b0;
+    pwrite            = 1'b0;
+    paddr             = '0;
+    pwdata            = '0;
+    errors            = 0;
+    transfers         = 0;
+    starts            = 0;
+    timeout_cycles    = 400;
+    reset_seen        = 1'b0;
+    synchronous_reset = 1'b0;
+    end_time          = 0.0;
   end
 
   task automatic report(input string text);
@@ -43,11 +45,16 @@ module fkns_tb_apb (
   endtask
 
   // The master is reset with the slave, so a falling presetn ends the
-  // transfer at once, as a real master's asynchronous reset would.
+  // transfer at once, as a real master's asynchronous reset would. With
+  // synchronous_reset set, the master acts on presetn only at pclk edges, so
+  // psel and penable stay asserted through the first edge of the reset and
+  // the transfer ends there as aborted.
   always @(negedge presetn) begin
     reset_seen = 1'b1;
-    psel       = 1'b0;
-    penable    = 1'b0;
+    if (!synchronous_reset) begin
+      psel    = 1'b0;
+      penable = 1'b0;
+    end
   end
 
   // Outputs change one picosecond after the pclk edge, which keeps them

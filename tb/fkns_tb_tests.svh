@@ -119,7 +119,9 @@
   // transfer with OKAY and its effect or with PSLVERR, and a profile write
   // that ends with PSLVERR leaves the old or the new entry. The APB reset ends
   // the transfer at once, and a write may or may not take effect. The first
-  // access after the reset starts in its first pclk cycle.
+  // access after the reset starts in its first pclk cycle. Both resets
+  // together are given twice in each cycle, once with the APB reset at its
+  // minimum length and once with it ending after the core reset.
   task automatic step_reset_through_transfer(input int kind, input bit write, input int entry,
                                              input string what);
     logic [15:0] address;
@@ -139,6 +141,9 @@
     bit          finished;
     int unsigned started;
     int          length;
+    int          orders;
+    int          step;
+    bit          apb_longer;
     int          okay_count;
     int          error_count;
     int          abort_count;
@@ -167,8 +172,13 @@
     if (!profile_target)
       apb.write(NOISE_SHIFT_ADDR, 32'h7);
 
-    for (int step = 0; step <= length + 1; step++) begin
-      label = $sformatf("%s, reset at clk %0d of %0d", what, step, length);
+    orders = (kind == 2) ? 2 : 1;
+    for (int trial = 0; trial < orders * (length + 2); trial++) begin
+      step       = trial / orders;
+      apb_longer = (trial % orders) == 1;
+      label      = $sformatf("%s, reset at clk %0d of %0d", what, step, length);
+      if (kind == 2)
+        label = {label, apb_longer ? ", APB reset ending last" : ", APB reset at its minimum"};
 
       if (profile_target) begin
         old_value       = profile[entry];
@@ -190,7 +200,7 @@
           case (kind)
             0:       pulse_core_reset();
             1:       begin #1ps; pulse_apb_reset(); end
-            default: pulse_both_resets(step[0]);
+            default: pulse_both_resets(apb_longer);
           endcase
         end
       join
@@ -280,8 +290,8 @@
       end
     end
 
-    $display("NOTE %0t tb: %s: %0d OKAY, %0d PSLVERR, %0d aborted over %0d steps", $time,
-             what, okay_count, error_count, abort_count, length + 2);
+    $display("NOTE %0t tb: %s: %0d OKAY, %0d PSLVERR, %0d aborted in %0d resets, clk 0 to %0d",
+             $time, what, okay_count, error_count, abort_count, orders * (length + 2), length + 1);
   endtask
 
   // ==========================================================================
@@ -576,6 +586,10 @@
     int          choice;
     int unsigned started;
 
+    // The master of this run keeps psel and penable through the first pclk
+    // edge of each APB reset, so that pready at that edge is judged.
+    apb.synchronous_reset = 1'b1;
+
     bring_up("reset_apb");
     total       = int'(cfg[CFG_TILES]);
     cycle_limit = cycle + 300000;
@@ -623,6 +637,8 @@
 
     step_reset_through_transfer(1, 1'b1, 0, "APB reset through a write");
     step_reset_through_transfer(1, 1'b0, 0, "APB reset through a read");
+    if (apb_reset_accesses == 0)
+      report("reset_apb: no APB reset met an access in its access phase at a pclk edge");
   endtask
 
   // ==========================================================================
