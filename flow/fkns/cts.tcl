@@ -609,11 +609,11 @@ detailed_placement
 # Repair
 # ==============================================================================
 
-# The partitions' views come from their placed database, so the top's hold
-# keeps the same 6 ps in hand as theirs.
+# Hold is repaired at the ECO stage alone, after the trim. Repaired here as
+# well, it padded paths into groups whose trees the trim then took 25 to 40
+# ps earlier, and the top took 454 hold buffers against 295.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6
 detailed_placement
 check_placement -verbose
 

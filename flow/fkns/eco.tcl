@@ -30,6 +30,11 @@ read_spef $build_dir/route.spef
 # Stage trim
 # ==============================================================================
 
+# The trim may take stage cells out, and the repair below adds cells, so the
+# routes of the nets that both touch are updated in one incremental session.
+remove_fillers
+global_route -start_incremental
+
 # Each group's stage was sized from trees measured on an earlier layout, and a
 # tree built anew can come 30 ps off as the builder picks another number of
 # levels. The stages are therefore trimmed here, on the extracted layout, by
@@ -78,11 +83,23 @@ proc sink_arrivals {root} {
 }
 
 proc stage_insts {prefix} {
-  set insts {}
-  for {set index 0} {[set inst [[ord::get_db_block] findInst ${prefix}_$index]] ne "NULL"} {incr index} {
-    lappend insts $inst
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> index]} { lappend found [list $index $inst] }
   }
-  return $insts
+  lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }
+}
+
+# Takes a stage cell out of its chain: its loads move to its input net.
+proc bypass_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  foreach iterm $loads { $iterm disconnect; $iterm connect $input }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Flavours of the stage cells that bring the arrivals nearest the wanted
@@ -200,6 +217,7 @@ proc tree_flavour {root from to} {
 # The stage of a group or a later set, with its tree in a faster flavour
 # where the stage alone would leave it more than 'late' ps after the aim at SS
 proc trim_group {name insts want late {window {}}} {
+  global flavour_delay
   set root [[lindex $insts end] getName]
   set now [sink_arrivals $root]
   lassign [fastest_change $insts] fastest_ss fastest_ff
@@ -210,6 +228,25 @@ proc trim_group {name insts want late {window {}}} {
     set now [sink_arrivals $root]
     puts [format "clock: tree of %s from %s to %s, %d buffers, from %.1f/%.1f ps to %.1f/%.1f ps at SS/FF" \
       $name $from $to $swapped {*}$before {*}$now]
+  }
+
+  # A tree that the builder made a level deeper than the stage was sized for
+  # leaves the group late at either corner in every flavour; at FF that pads
+  # every path into the group for hold. The chain's first cells are then
+  # taken out, down to the root's own cell, and the arrivals are counted on
+  # from the table.
+  while {[llength $insts] > 1} {
+    lassign [fastest_change $insts] fastest_ss fastest_ff
+    if {[lindex $now 0] + $fastest_ss <= [lindex $want 0] + $late &&
+        [lindex $now 1] + $fastest_ff <= [lindex $want 1] + $late} break
+    set first [lindex $insts 0]
+    regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$first getMaster] getName] -> family flavour
+    lassign [dict get $flavour_delay $family $flavour] cut_ss cut_ff
+    set first_name [$first getName]
+    bypass_cell $first
+    set insts [lrange $insts 1 end]
+    set now [list [expr {[lindex $now 0] - $cut_ss}] [expr {[lindex $now 1] - $cut_ff}]]
+    puts [format "clock: stage cell %s of %s taken out, arrivals now about %.1f/%.1f ps at SS/FF" $first_name $name {*}$now]
   }
   trim_stage $name $insts $now $want $window
 }
@@ -280,8 +317,6 @@ dict for {name entry} [dict get $targets later] {
 
 # Scan enable and other wide nets are mended for slew with the extracted
 # wires, which the earlier stages only estimated.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 15
 # The top keeps 20 ps of setup in hand. Its port paths are timed against
 # the register nearest the mean arrival, which sign-off and flat timing pick
