@@ -4,39 +4,20 @@ fkns,bench_power_from_ns,41148
 fkns,bench_power_to_ns,66201
 fkns,bench_samples_per_kcycle,2461
 fkns,bench_tile_interval,1664
-fkns,cell_area_um2,3557.29
+fkns,cell_area_um2,3571.06
 fkns,core_area_um2,185924
 fkns,die_area_um2,187091
-fkns,excepted_endpoints,608
-fkns,exceptions,16
-fkns,hold_slack_ns,0.008404
+fkns,excepted_endpoints,617
+fkns,exceptions,18
+fkns,hold_slack_ns,0.007469
 fkns,max_delays_ns,0.941
 fkns,multicycles,11
 fkns,period_ns,0.941
-fkns,power_mw,212.862
-fkns,setup_slack_ns,0.037819
-fkns,synth_cells,18092
-fkns,timed_endpoints,36260
-fkns,wire_length_um,348801
-fkns_eco,bench_cycles,76722
-fkns_eco,bench_power_from_ns,41148
-fkns_eco,bench_power_to_ns,66201
-fkns_eco,bench_samples_per_kcycle,2461
-fkns_eco,bench_tile_interval,1664
-fkns_eco,cell_area_um2,3557.29
-fkns_eco,core_area_um2,185924
-fkns_eco,die_area_um2,187091
-fkns_eco,excepted_endpoints,617
-fkns_eco,exceptions,18
-fkns_eco,hold_slack_ns,0.008404
-fkns_eco,max_delays_ns,0.941
-fkns_eco,multicycles,11
-fkns_eco,period_ns,0.941
-fkns_eco,power_mw,212.862
-fkns_eco,setup_slack_ns,-0.068668
-fkns_eco,synth_cells,18067
-fkns_eco,timed_endpoints,36260
-fkns_eco,wire_length_um,349987
+fkns,power_mw,212.773
+fkns,setup_slack_ns,0.064873
+fkns,synth_cells,18067
+fkns,timed_endpoints,36263
+fkns,wire_length_um,342615
 fkns_part,bench_cycles,76722
 fkns_part,bench_power_from_ns,41148
 fkns_part,bench_power_to_ns,66201
