@@ -83,3 +83,11 @@ release-1.4,fkns_part,sign-off (extracted),0.0329,,0.0135,,0,9972.3,release-1.4.
 release-1.4,fkns,sign-off (extracted),0.0378,,0.0084,,0,3557.3,release-1.4.rst
 release-1.4,fkns_eco,sign-off (extracted),-0.0687,-0.0687,0.0084,,0,3557.3,release-1.4.rst
 release-1.4-flat-timing-eco,fkns_eco with fkns_part,flat (extracted),-0.1273,,0.0090,,,,release-1.4.rst
+early-constraints-1.5,fkns,early (synthesized netlist),,,,,,,early-constraints-1.5.rst
+reset-branches-1.5-gr,fkns,global route trial (placed),,,,,,,reset-branches-1.5.rst
+reset-branches-1.5-v2,fkns,sign-off (extracted),0.0149,,0.0065,,0,3582.2,reset-branches-1.5.rst
+reset-branches-1.5-v3,fkns,sign-off (extracted),0.0649,,0.0075,,0,3571.1,reset-branches-1.5.rst
+reset-branches-1.5-flat,fkns with fkns_part,flat (extracted),0.0251,,0.0075,,,,reset-branches-1.5.rst
+release-1.5,fkns_part,sign-off (extracted),0.0329,,0.0135,,0,9972.3,release-1.5.rst
+release-1.5,fkns,sign-off (extracted),0.0649,,0.0075,,0,3571.1,release-1.5.rst
+release-1.5-flat-timing,fkns with fkns_part,flat (extracted),0.0251,,0.0075,,,,release-1.5.rst
