@@ -892,3 +892,126 @@ are given in the following table.
      - lesser
      - Each new check is only shown to fail on release 1.3's RTL.
      - Run record Reset-gated handshake checks.
+
+8 Release 1.5
+=============
+
+The plan of release 1.5 (the gates of release 1.4 in the top's RTL,
+constraints and testbench, and the top laid out again with the reset paths
+designed in) was reviewed against the statement of work, the plan, the
+locked limits and the project as released 1.4, by reading only. The reading
+covered the ECO patches, the top's constraints, RTL, floorplan, placement and
+clock scripts, the sign-off configurations, the pending list, the ECO and
+release records, the interface and integration notes, and the testbench's
+reset runs. Five serious faults and several lesser ones were shown, and the
+plan was fixed for all of them. The findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Flat timing applies on-chip variation to the clock of the register
+       that the port budgets count from (about 438 ps at SS), and sign-off
+       does not. On release 1.4's layout ``rst_n`` to ``out_valid`` read
+       -68.7 ps in sign-off and -127.3 ps in flat timing, and ``in_ready``
+       passed sign-off at +9.0 ps and failed flat timing. A sign-off aim of
+       +30 ps would leave flat timing near -29 ps.
+     - serious
+     - Flat timing binds. Each gated output is designed for at least +60 ps
+       of sign-off slack at SS, with branches of strong repeaters that the
+       repair may not touch.
+     - Flat timing of the 1.5 top at SS and FF in every mode, and sign-off's
+       slack check (run records Reset branches of the top and Release 1.5).
+   * - F2
+     - With ``rst_n``'s input delay counted from the mean arrival, the bound
+       of 941 ps to the core synchronizer's first stage keeps only about
+       500 ps (+63.6 ps in release 1.4). The placement fence held the APB
+       synchronizers beside their pins, but not ``u_core_reset_sync``.
+     - serious
+     - The core synchronizer joins the APB fence at the ``rst_n`` pin, and
+       its first stage has its own buffer, apart from the branches.
+     - Sign-off's slack check on the bound, and flat timing (run records
+       Reset branches of the top and Release 1.5).
+   * - F3
+     - The rise false path rested on checks that cannot fail on release
+       1.3's RTL: both rise checks and the ``pclk``-edge APB check passed
+       there, the bench's master gave the edge check no failing case, and
+       ``reset_both`` gave 72 of 146 APB resets of 10 ns, which the rise check
+       did not judge.
+     - serious
+     - ``reset_both`` gives every APB reset at least 4 ``pclk``, some exactly
+       4, in each cycle of a transfer between the clocks; the rise checks
+       judge every reset; ``reset_apb``'s master keeps ``psel`` and
+       ``penable`` through ``presetn``'s fall; the bad-input runs are
+       repeated on release 1.5.
+     - Run record Reset checks of the top-level bench, release 1.5.
+   * - F4
+     - Laying out the top again re-stitches its scan chains on the new tree
+       and changes its spare clusters, which the plan did not list as
+       interface changes, although test patterns must be generated again.
+     - serious
+     - The top's new chain order and spare-cell view are listed as interface
+       changes of release 1.5.
+     - The integration notes' interface changes and the releases document.
+   * - F5
+     - The clock-power bound was release 1.3's measured 2.446 mW, which
+       missed its own 2.40 mW target; the partitions' lead window was left as
+       "1.3's or better" with 1.3 at -14.8 ps against -15 ps; and the
+       insertion contract could be waived by publishing a new figure.
+     - serious
+     - 2.40 mW stays the open target with 2.446 mW as the bound; the window
+       is stated (-15 to +35 ps at SS, at most +17.6 ps at FF) and the ECO
+       stage's trim keeps 4 to 7 ps in hand for its reading; a new insertion
+       delay is published only after three missed attempts.
+     - ``make clock-tree`` and sign-off's power by group (run record
+       Release 1.5).
+   * - F6
+     - ``presetn``'s new limits entry gives ``pready``'s fall the APB period
+       less its output budget, which needs a stated reason.
+     - lesser
+     - The reason stands in the limits and in the plan.
+     - The limits file's comment on the two resets.
+   * - F7
+     - The resets could instead be held inactive by case analysis in
+       ``shift`` and ``capture``.
+     - lesser
+     - Allowed; not taken, since the fall is timed to each output's budget
+       in every mode.
+     - Sign-off's slack check in ``shift`` and ``capture``.
+   * - F8
+     - The plan's section on the ports still said that the handshake outputs
+       come from flip-flops.
+     - lesser
+     - Corrected: the three gated outputs are the only combinational paths
+       from an input to an output.
+     - The specification's and the interface's port sections.
+   * - F9
+     - Releases before 1.5 fail the current lock check, since the limits
+       changed.
+     - lesser
+     - The releases document says so.
+     - The releases document, section on rebuilding releases.
+   * - F10
+     - The launch margin at FF above each partition minimum input delay, and
+       the top's hold buffer count, had no bound of their own.
+     - lesser
+     - At least 4 ps at FF, and at most release 1.3's 295 hold buffers,
+       reported by class.
+     - Flat timing across the partition edges and ``make hold-classes`` (run
+       record Release 1.5).
+
+Sign-off's mutant draw of the release 1.5 top has one survivor more than
+release 1.4's, in the control draw: ``state == RUN`` held at 1 in the gain
+unit's ``done`` register (``rtl/part_gain.sv``, u_part0). It is equivalent.
+``step`` is cleared on the edge that enters ``RUN`` and counts on the edge
+that leaves it at ``FINAL_STEP``, and it holds outside ``RUN``, so it equals
+``FINAL_STEP`` only in ``RUN``, and ``done`` takes the same value with or
+without the state term. The other six survivors are those of release 1.3,
+argued above.
