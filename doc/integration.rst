@@ -41,6 +41,24 @@ checkout of it rebuilt both levels byte for byte to the same netlists and DEFs
 and gave SIGNOFF PASS at both levels (Release 1.0, section 1), with the same
 figures.
 
+Release 1.5 takes the reset gates of the handshake outputs, which release 1.4
+added as a metal-only ECO of release 1.3's top, into the top's RTL,
+constraints and testbench, and lays the top out again from its own scripts
+with the reset paths designed in (Veranda-FKNS specification, section 12).
+The partition is release 1.3's, byte for byte, and the top's pins, pin order
+and outline are release 1.3's. Release 1.5 changes the interface as follows:
+
+* The bounds from each reset's fall to its gated outputs are those of the
+  release 1.5 layout (section 3).
+* The top's scan chains are stitched again on its new clock tree, so the
+  order of the flops in chains 16 to 19 is new, and test patterns must be
+  generated again (section 6.1).
+* The top's spare clusters are placed again, so its spare cell file is new
+  (section 8.1).
+
+The condition of use at the resets is kept (section 3), and the top's
+insertion delay stays within 15 ps of release 1.3's (section 2.1).
+
 1 Outline and pins
 ==================
 
@@ -217,8 +235,10 @@ meaning and protocol are given in the Veranda-FKNS interface, sections 1 to 4.
      - 2
      -
 
-The block has 303 signal pins. No output has a combinational path from an
-input, and ``in_ready``, ``out_valid`` and ``out_data`` come from flip-flops.
+The block has 303 signal pins. ``out_data`` and every other output come from
+flip-flops, except ``in_ready``, ``out_valid`` and ``pready``, which are
+gated by their resets at the pins. These three are the only combinational
+paths from an input to an output (section 3).
 
 2 Clocks
 ========
@@ -351,13 +371,16 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
      - 189.2
      - 144.3
 
-Releases 1.1 and 1.2 held the top's insertion delay of ``clk`` within 15 ps
-of release 1.1's; release 1.3 does not. The partition's insertion delay fell
-from 344.2 to 218.1 ps at SS with its designed distribution, and the top's
-from 802.1 to 410.6 ps with the delay line gone and the stages matched to the
-new partition. The insertion delay of ``pclk`` is 64.0 ps at SS, since the
-APB slave and its synchronizers are fenced beside their pins (release 1.2:
-169.8 ps, with the slave spread over the west column).
+Releases 1.1 and 1.2 held the top's insertion delay of ``clk`` within 15 ps of
+release 1.1's; release 1.3 does not. Release 1.5 holds release 1.3's, with
+411.2, 315.5 and 263.4 ps at SS, TT and FF (run record Release 1.5), so the
+chip balances its registers to the release 1.3 figures of the table. The
+partition's insertion delay fell from 344.2 to 218.1 ps at SS with its
+designed distribution, and the top's from 802.1 to 410.6 ps with the delay
+line gone and the stages matched to the new partition. The insertion delay of
+``pclk`` is 64.0 ps at SS, since the APB slave and its synchronizers are
+fenced beside their pins (release 1.2: 169.8 ps, with the slave spread over
+the west column).
 
 How far each partition pin leads the top's registers is given in the
 following table, from the clock tree report of the release 1.3 layouts with
@@ -396,11 +419,13 @@ CLOCK_PARASITICS=signoff``). The last column is that of release 1.2.
 The same report gives the partitions' registers after the top's strip
 registers beside them, group by group, which must be within -15 to +35 ps at
 SS and at most +17.6 ps at FF (Veranda-FKNS specification, section 9.2).
-Release 1.3 gives -14.8 to +4.0 ps at SS and -5.0 to +15.8 ps at FF. Flat
-timing of both levels absorbs the rest. Its paths across the partitions'
-edges keep at least 119.5 ps of setup slack at SS and 44.5 ps of hold slack
-at FF in every mode, and every partition budget of section 9.3 of the
-specification at least 10.7 ps at FF (run record Release 1.3).
+Release 1.3 gives -14.8 to +4.0 ps at SS and -5.0 to +15.8 ps at FF, and
+release 1.5 -9.0 to +14.5 ps at SS and at most +16.6 ps at FF (run record
+Release 1.5). Flat timing of both levels absorbs the rest. In release 1.3 its
+paths across the partitions' edges keep at least 119.5 ps of setup slack at SS
+and 44.5 ps of hold slack at FF in every mode, and every partition budget of
+section 9.3 of the specification at least 10.7 ps at FF (run record Release
+1.3).
 
 Further clock figures of release 1.1 are given in the following table,
 beside those of release 1.0. The skew and slew come from the clock check of
@@ -511,14 +536,15 @@ specification, section 7.2, and the first access after each reset is described
 in the Veranda-FKNS interface, section 7.2. The tester holds both resets
 inactive in ``shift`` and ``capture``.
 
-Release 1.4 changes the interface at the resets. ``in_ready`` and
-``out_valid`` fall with ``rst_n``, and ``pready`` with ``presetn``, in any
-phase of the clock: within 524, 562 and 297 ps of the pin's fall at SS, and
-292, 303 and 144 ps at FF (Veranda-FKNS interface, section 7.3). Before, they
-followed the synchronized reset four to five ``clk`` cycles, or up to two
-``pclk`` cycles, later. These are now the block's only combinational paths
-from an input to an output. The fall can land inside the neighbours' setup
-and hold window, so it is a condition of use that the front end's and the
+``in_ready`` and ``out_valid`` fall with ``rst_n``, and ``pready`` with
+``presetn``, in any phase of the clock. In the release 1.5 layout they fall
+within 281.4, 290.4 and 187.6 ps of the pin's fall at SS, and 193.4, 198.9
+and 89.3 ps at FF (Veranda-FKNS interface, section 7.3). Release 1.4's were
+524, 562 and 297 ps at SS, and before release 1.4 the outputs followed the
+synchronized reset four to five ``clk`` cycles, or up to two ``pclk``
+cycles, later. These are the block's only combinational paths from an input
+to an output. The fall can land inside the neighbours' setup and hold
+window, so it is a condition of use that the front end's and the
 classifier's stream logic are reset by the same assertion of ``rst_n``, and
 the APB master by the same assertion of ``presetn``. The outputs rise only
 at a clock edge after the reset ends, since the minimum lengths clear their
@@ -627,12 +653,15 @@ edge.
 ``scan_in`` reaches only scan inputs while ``scan_en`` is low, so its paths get
 six core periods in ``func`` and ``capture``. The resets are asynchronous and
 ask nothing of the chip but their minimum lengths (section 3). Inside, each
-reaches the first stage of its synchronizers within one core period. From
-release 1.4 each reset's fall is also timed to its gated outputs, from an
-input delay of 0 at the reference of section 2.2 to each output's budget, and
-its rise, which cannot pass the gates, is not (constraints of the ECO,
-``eco/02-reset-constraints.patch``). ``out_valid`` misses that budget by
-69 ps at SS (section 10).
+reaches the first stage of its synchronizers within one core period, a
+bound that ignores clock latency. Each reset's input delay counts from the
+reference of section 2.2 of its own clock, with a minimum of 0 and a maximum
+of 1 ps, and its fall is timed to its gated outputs as an ordinary path to
+each output's budget in each mode's period (constraints of ``fkns``). The
+rise cannot pass the gates, because the registers behind them are held low
+by the synchronous reset, and it is a false path, which the testbench's
+checks at every reset's rise prove. Every such path is within its budget in
+the release 1.5 layout (Veranda-FKNS interface, section 7.3).
 
 6 Test
 ======
@@ -680,6 +709,14 @@ and test patterns must be generated from the release 1.3 netlists or chain
 order files (``LEVEL_chains.tsv``); the chain counts, ports and lengths are
 unchanged. The scan flush passes on all 20 chains of both release 1.3 final
 netlists.
+
+Release 1.5 lays the top out again, and the top's chains 16 to 19 are
+stitched again on its new clock tree before hold repair. Their new order is
+an interface change of release 1.5, and test patterns must be generated again
+from the release 1.5 top's netlist or chain order file (``fkns_chains.tsv``).
+The partition's chains are release 1.3's. The top keeps its four chains and
+4,955 flops, and the scan flush passes on all 20 chains of the release 1.5
+netlists (run record Release 1.5).
 
 Release 1.2 builds a new clock distribution at the top, and the top's chains
 16 to 19 are stitched again on it before hold repair, as in release 1.1. Their
@@ -1050,11 +1087,13 @@ committed.
 The partition's LEF, timing views and SPEF are the ones that the top was built
 and signed off with. The top's are written the same way, one corner a session.
 
-Release 1.4's top views come from the ECO's layout: ``make handoff
-ECO_CHECK=1`` writes them into ``build/handoff_eco/`` with the patched
-constraints, whose reset lines are new (section 5), and the top's timing views
-gain arcs from ``rst_n`` to ``in_ready`` and ``out_valid`` and from
-``presetn`` to ``pready``. The partition's views are release 1.3's.
+From release 1.5 the top's views come from the top's own layout, which
+carries the reset gates, and its constraint files carry the reset lines of
+section 5. The top's timing views hold arcs from ``rst_n`` to ``in_ready``
+and ``out_valid`` and from ``presetn`` to ``pready``. The partition's views
+are release 1.3's. The top's spare clusters were placed again with its new
+layout, so its spare cell file is new in release 1.5, with 210 spares in 21
+clusters (run record Release 1.5).
 
 The spare cell file has one row for every cell of the level's spare clusters,
 the tie cells included (Veranda-FKNS specification, section 8.4). Its first
@@ -1106,22 +1145,25 @@ block with ``VDD``, ``VSS`` and obstructions, the timing view's pins and the
 LEF's signal pins equal the netlist's ports, every loaded net has parasitics,
 the clocks are those of the level, and no port or endpoint is left untimed. One
 more session links the netlist with supplies and fails unless every supply pin
-of every cell is on the net of its name. ``make handoff-compare`` sets every endpoint's slack of the readback beside
-sign-off's and fails where a worst slack reads 0.5 ps or more above it; it is
-one of ``make signoff``'s own checks. ``make handoff-negative`` spoils one
-view at a time in copies of the partition's views and passes only when each of
-the 25 spoiled copies fails for its reason. The copies have a missing timing
-view, an empty SPEF, constraint files that source another file or name an
-absolute path, a GDS with a renamed top cell, a GDS, timing view, LEF, netlist,
-SPEF, constraint file and netlist with supplies each cut short, a LEF without
-its power pin, a LEF and a timing view each with a renamed pin, a SPEF with one
-net left out, a constraint file with an extra clock, a netlist with supplies
-whose VDD pins are joined to VSS, a chain order with two neighbouring rows
-exchanged, the ``func`` constraints of FF in place of those of TT, a spare cell
-file with half its rows left out, one whose cells name another threshold
-flavour, ``shift`` constraints that hold a clock gate's test enable at 1, a
-clocked register named as a spare flip-flop, and a spare flip-flop with its
-tied clock under another name.
+of every cell is on the net of its name. ``make handoff-compare`` sets every
+endpoint's slack of the readback beside sign-off's and fails where a worst
+slack reads 0.5 ps or more above it; it is one of ``make signoff``'s own
+checks, and in release 1.5 it compares the views of the release 1.5 top with
+that top's sign-off run, whose worst slacks it reads equal in every mode and
+corner (run record Release 1.5).
+``make handoff-negative`` spoils one view at a time in copies of the
+partition's views and passes only when each of the 25 spoiled copies fails for
+its reason. The copies have a missing timing view, an empty SPEF, constraint
+files that source another file or name an absolute path, a GDS with a renamed
+top cell, a GDS, timing view, LEF, netlist, SPEF, constraint file and netlist
+with supplies each cut short, a LEF without its power pin, a LEF and a timing
+view each with a renamed pin, a SPEF with one net left out, a constraint file
+with an extra clock, a netlist with supplies whose VDD pins are joined to VSS,
+a chain order with two neighbouring rows exchanged, the ``func`` constraints
+of FF in place of those of TT, a spare cell file with half its rows left out,
+one whose cells name another threshold flavour, ``shift`` constraints that
+hold a clock gate's test enable at 1, a clocked register named as a spare
+flip-flop, and a spare flip-flop with its tied clock under another name.
 
 ``make handoff`` in the release run built both levels' views from the
 release 1.1 layouts, and every readback passed (Release 1.1). Its manifests
@@ -1301,13 +1343,11 @@ them and are estimates:
 
 The following items are open:
 
-* Release 1.4's ``rst_n`` to ``out_valid`` misses its budget by 69 ps at SS
-  in ``func`` and ``capture`` (section 5); the assertion reaches the pin
-  562 ps after ``rst_n`` falls. The spares hold no stronger buffer than
-  BUFx3 (releases document, section 6).
 * Release 1.3 changes the insertion delays of both levels at every corner,
   the partition pins' lead and the chain order of both levels (sections 2.1
   and 6.1); the pins, pin order, outline and port budgets are release 1.1's.
+  Release 1.5 keeps the top's insertion delays within 15 ps of release
+  1.3's, and changes the top's chain order and spare cell file again.
 * The router's timer reads hold at FF up to 0.61 ps more optimistic than
   sign-off at the SRAMs' input pins of the top, from the effective load of
   their drivers (section 8.2); the readback therefore runs in OpenROAD, and
@@ -1323,7 +1363,9 @@ The following items are open:
 * The writer of the top's timing views notes that it leaves out exceptions
   given with ``-through`` or ``-to``. The top's constraints bound the paths
   between ``clk`` and ``pclk`` with such exceptions, so the views may be
-  tighter there than the constraints.
+  tighter there than the constraints. The resets' bounds to their
+  synchronizers' first stages and the false paths of their rise to the gated
+  outputs are given with ``-to`` as well.
 * Two edits follow the timer's output in each constraint file. The units are
   put ahead of the first command, and the library name is taken out of every
   ``set_driving_cell``, which would otherwise name the SS library at every

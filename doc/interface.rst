@@ -47,12 +47,12 @@ external delay given in the following table.
      - asynchronous
      - synchronized inside
 
-The ports are listed in the following table. Every output comes from a
-flip-flop through its port buffer, except the three handshake outputs, which
-are gated by their resets (release 1.4): ``in_ready`` and ``out_valid`` are
-their flip-flops AND ``rst_n``, and ``pready`` is its flip-flop AND
-``presetn``. Those are the only combinational paths from an input to an
-output (section 7.3).
+The ports are listed in the following table. ``out_data`` and every other
+output come from a flip-flop through a port buffer, except the three
+handshake outputs, which are gated by their resets at the pins.
+``in_ready`` and ``out_valid`` are their flip-flops AND ``rst_n``, and
+``pready`` is its flip-flop AND ``presetn``. These three are the only
+combinational paths from an input to an output (section 7.3).
 
 .. list-table::
    :header-rows: 1
@@ -779,14 +779,14 @@ is carried out normally if the core has left reset when its request reaches the
 7.3 Handshake outputs at a reset's assertion
 --------------------------------------------
 
-From release 1.4 the three handshake outputs fall with their reset pins, in
-any phase of the clock, and do not wait for the synchronized reset to reach
-their registers. The bounds from the pin's fall to the output's fall are
-given in the following table, measured on the release 1.4 layout with the
-project's extraction. The outputs' registers are cleared by the synchronous
-reset well within the minimum reset lengths (Veranda-FKNS specification,
-section 7.3), so no output rises as its reset ends; each rises only at a
-clock edge after that.
+The three handshake outputs fall with their reset pins, in any phase of the
+clock, and do not wait for the synchronized reset to reach their registers.
+The bounds from the pin's fall to the output's fall are given in the
+following table, measured in ``func`` on the release 1.5 layout with its
+final extraction (run record Release 1.5). The budget is the period of the
+output's clock less the output's external delay and the clock uncertainty,
+counted from the reset's fall at the mean clock arrival. Every bound is
+within its budget at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -798,20 +798,20 @@ clock edge after that.
      - FF
    * - ``rst_n`` falls to ``in_ready`` falls
      - 533 ps
-     - 524 ps
-     - 292 ps
+     - 281.4 ps
+     - 193.4 ps
    * - ``rst_n`` falls to ``out_valid`` falls
      - 493 ps
-     - 562 ps
-     - 303 ps
+     - 290.4 ps
+     - 198.9 ps
    * - ``presetn`` falls to ``pready`` falls
      - 5.47 ns
-     - 297 ps
-     - 144 ps
+     - 187.6 ps
+     - 89.3 ps
 
-The budget is the core period less the output's budget and the clock
-uncertainty, counted from the reset's fall at the mean clock arrival.
-``out_valid`` misses it by 69 ps at SS (releases document, section 6).
+The outputs' registers are cleared by the synchronous reset well within the
+minimum reset lengths (Veranda-FKNS specification, section 7.3), so no output
+rises as its reset ends. Each rises only at a clock edge after that.
 
 The fall is asynchronous, so it can land inside a neighbour's setup and hold
 window. It is a condition of use that the front end's and the classifier's

@@ -56,22 +56,39 @@ The releases are given in the following table.
        buffers in the block; partition logic power 17.63 mW, block logic
        78.81 mW
    * - 1.4
-     - to follow
-     - to follow
-     - to follow
+     - 5f39583
+     - the same command (run record Release 1.4)
+     - SIGNOFF PASS for the partition and the frozen top, both release 1.3's
+       byte for byte; the ECO of the handshake outputs (``fkns_eco``) not
+       signed off, with ``rst_n`` to ``out_valid`` at -68.7 ps at SS and the
+       resets' input budget; 12 spare cells reconnected; block power
+       212.86 mW
+   * - 1.5
+     - ab91302
+     - the same command (run record Release 1.5)
+     - SIGNOFF PASS at both levels; reset gates in the top's RTL, ``rst_n`` to
+       ``in_ready`` and ``out_valid`` within 281.4 and 290.4 ps at SS; top
+       laid out again, its clock at 411.2/315.5/263.4 ps; 346 hold buffers
+       at the top; partition release 1.3's
 
 1.1 Rebuilding a release
 ------------------------
 
-Releases 1.0 to 1.3 are rebuilt from their own commits: ``git checkout
-7814cb9`` (1.0), ``git checkout e6e2a49`` (1.1), ``git checkout ec837e0``
-(1.2) or ``git checkout ae7e363`` (1.3) in a fresh clone, then ``make
-signoff SIGNOFF_FLAGS=--release THREADS=8``. The layouts repeat exactly at
-that thread count, and the sign-off record of each commit holds its figures.
+Releases 1.0 to 1.4 are rebuilt by ``make`` from their own commits: ``git
+checkout 7814cb9`` (1.0), ``git checkout e6e2a49`` (1.1), ``git checkout
+ec837e0`` (1.2), ``git checkout ae7e363`` (1.3) or ``git checkout 5f39583``
+(1.4) in a fresh clone, then ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8``. The layouts repeat exactly at that thread count, and the
+sign-off record of each commit holds its figures. Release 1.4's commit also
+applies its ECO to a copy and signs it off with its own configuration, and
+its run ends with the ECO's failed checks (run record Release 1.4).
+
 The lock check of a rebuild compares the project with the locked limits of
-today, whose die-area ceilings were set to the outline at 32 after release
-1.0, so a rebuild of 1.0 reports its two limits files as changed and nothing
-else.
+today, so it differs for each of these releases. From release 1.5
+the top's limits give ``rst_n`` and ``presetn`` entries of their own, and the
+ECO's limits of release 1.4 are no longer locked. The die-area ceilings were
+also set to the outline at 32 after release 1.0, so a rebuild of 1.0 differs
+in the partition's limits as well.
 
 2 Release 1.0
 =============
@@ -823,3 +840,246 @@ Release 1.4).
   1.2's, the partitions' registers 14.8 ps before the strip under
   ``u_part0`` at SS, and the older items of section 5.4 (``in_ready`` after
   ``rst_n`` aside, which this release takes up).
+
+Release 1.5 takes up the ``out_valid`` bound, the resets' input budget, the
+bench's short APB resets and the partitions' lead at ``u_part0``, and its top
+carries the gates in its own RTL and layout, with no ECO beside a frozen top.
+
+7 Release 1.5
+=============
+
+7.1 Changes
+-----------
+
+Release 1.5 is the content of commit ab91302. It takes release 1.4's
+gates of ``in_ready``, ``out_valid`` and ``pready`` into the top's RTL,
+constraints and testbench, and lays the top out again from its committed
+scripts with the reset paths designed in (specification, sections 7.2 and
+12). The partition is release 1.3's, byte for byte. The top's pins, pin order
+and outline are release 1.3's, placed from the pin plan. The ECO
+configuration ``fkns_eco``, its patches, its locked limits, its make targets
+and its CI steps have left the project. RTL freeze stands, and the gates are
+its one functional change, with the reset fault of release 1.3 (section 5.4)
+and the ECO's miss (section 6.3) as their reasons. The plan of the release
+was reviewed by reading (design review, section 8).
+
+The locked limits now give ``rst_n`` and ``presetn`` an entry of their own,
+ahead of the top's catch-all, with an input delay of at least 0 from the mean
+clock arrival, in place of the 4.5 ns input budget that held back release
+1.4's ECO. Sign-off also wants a budget against the mean arrival to lie above
+it, so each reset's maximum input delay is 1 ps and its minimum 0. The reset
+bounds reach only the synchronizers' first stages, each reset's fall is
+timed to its gated outputs in each mode's period, and its rise is a false
+path that the bench's rise checks prove. On the synthesized top, sign-off's
+early run passes sdc (33 of 33), constrained (26 of 26) and exceptions (3 of
+3), with 18 exceptions over 601 endpoints and no maximum delay above
+0.941 ns (run record Early constraint run, release 1.5).
+
+In the placement stage each gate stands beside its port buffer, ``rst_n``'s
+input buffer and ``u_core_reset_sync`` stand in the APB fence at the pin,
+and the synchronizer's first stage has its own buffer. Two branches of
+BUFx12f repeaters run from the input buffer, 6 to ``in_ready`` over 539 um
+along the south strip and 7 to ``out_valid`` over 613 um up the west edge
+and along the north strip. Every one of these cells is held from the repair.
+The clock stage takes out a lone buffer that the tree builder puts under a
+strip group's root, the ECO stage's trim may take out the first cells of a
+stage that is late at either corner, and hold is repaired at the ECO stage
+alone (run record Reset branches of the top, release 1.5).
+
+The bench keeps every check of releases 1.3 and 1.4. In ``reset_both`` none
+of the 292 APB resets is shorter than 4 ``pclk``, and 146 last exactly 4
+(40 ns). The rise checks judge every reset. In ``reset_apb`` the master
+keeps ``psel`` and ``penable`` through the first ``pclk`` edge of each APB
+reset, so that the ``pclk``-edge check meets an access at 110 edges. All 12
+runs pass on the release 1.5 RTL in both simulators, and each new check
+fails on its bad input (run record Reset checks of the top-level bench,
+release 1.5).
+
+Release 1.5 changes the interface in the following (integration notes,
+sections 3, 6.1 and 8.1):
+
+* the bounds from each reset's fall to its gated outputs,
+* the order of the top's scan chains, which are stitched again on the new
+  tree, so test patterns must be generated again,
+* the top's spare cell file, since its spare clusters are placed again.
+
+The condition of use at the resets is kept. The neighbours' stream logic and
+the APB master are reset by the same assertion, and the outputs rise only at
+a clock edge after the reset ends (interface, section 7.3).
+
+The release run on a fresh clone of commit ab91302 gave SIGNOFF PASS for
+``fkns_part`` and ``fkns`` under the release bars, and every own check
+passed (run record Release 1.5).
+
+7.2 Targets
+-----------
+
+Release 1.5 has targets of its own, against release 1.4, given in the
+following table. The figures are those of run record Release 1.5. The reset
+paths are timed in OpenROAD on the final layout's extraction in ``func``,
+the clock figures come from ``make clock-tree`` and the hold buffers from
+``make hold-classes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 32 16
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5 (target)
+     - State
+   * - ``rst_n`` falls to ``out_valid`` falls, SS, ``func`` and
+       ``capture``
+     - 562 ps; sign-off -68.7 ps, flat timing -127.3 ps
+     - 290.4 ps; slack +142.3 ps with flat timing's variation on the
+       reference register's clock, about +201 ps without it (flat timing at
+       least 0; sign-off aim at least +60 ps)
+     - aim met; flat timing passes
+   * - ``rst_n`` falls to ``in_ready`` falls, SS
+     - 524 ps; sign-off +9.0 ps, flat timing failed
+     - 281.4 ps; slack +191.3 ps with the same variation, about +250 ps
+       without it (flat timing at least 0; sign-off aim at least +60 ps)
+     - aim met; flat timing passes
+   * - ``rst_n`` to the core synchronizer's first stage, SS
+     - +63.6 ps
+     - +413.0 ps in sign-off at SS and +610.6 ps at FF in every mode;
+       synchronizer in the APB fence at the pin (at least 0 in sign-off and
+       flat timing)
+     - met; flat timing passes
+   * - ``presetn`` falls to ``pready`` falls
+     - slack +5.12 ns
+     - 187.6 ps at SS against 5.47 ns (slack at least 0)
+     - met
+   * - sign-off's early checks on the synthesized top
+     - sdc 30 of 33 (the resets' input budget)
+     - sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 (all pass)
+     - met
+   * - sign-off of the top
+     - ``fkns`` (frozen release 1.3) PASS; ``fkns_eco`` not signed off
+     - SIGNOFF PASS under the release bars, with the corrected limits
+       (SIGNOFF PASS under the release bars)
+     - met
+   * - flat timing, every mode, SS and FF
+     - fails on the two reset paths
+     - passes in every mode at SS and FF: setup +25.1 ps, hold +7.5 ps;
+       across the partitions' edges +141.0 and +40.5 ps (passes)
+     - met
+   * - partition
+     - release 1.3
+     - release 1.3's layouts byte for byte (identical)
+     - met
+   * - top pins, pin order, outline
+     - release 1.3
+     - placed from the pin plan; the pin plan check passes (identical)
+     - met
+   * - top insertion delay at SS, TT, FF
+     - 410.6, 315.1, 263.1 ps
+     - 411.2, 315.5, 263.4 ps (each within 15 ps)
+     - met
+   * - partition registers after the top's strip registers
+     - SS -14.8 to +4.0 ps, FF at most +15.8 ps
+     - SS -9.0 to +14.5 ps, FF at most +16.6 ps at ``south3`` (SS -15 to
+       +35 ps, FF at most +17.6 ps)
+     - met
+   * - earliest launch at FF above each partition minimum input delay
+     - at least 10.7 ps
+     - at least 8.5 ps, at ``cfg_power_shift`` into ``u_part3`` (at least
+       4 ps)
+     - met
+   * - top setup and hold in sign-off
+     - +38/+8 ps (frozen top)
+     - +64.9/+7.5 ps, against release 1.3's +38/+8 ps (at least 0,
+       reported against release 1.3)
+     - met
+   * - top hold buffers, and by class
+     - 295
+     - 346: scan-in links 15, data inputs 142, SRAM pins 19, logic 170
+       (at most 295)
+     - missed (open)
+   * - top clock network power at SS
+     - 2.446 mW (target 2.40 mW open)
+     - 2.348 mW, below the 2.40 mW target of release 1.3 as well (at most
+       2.446 mW)
+     - met
+   * - testbench
+     - release 1.3's checks and release 1.4's patch
+     - every check kept in the bench; 292 APB resets in ``reset_both``, none
+       below 4 ``pclk`` and 146 at exactly 4; rise checks on every reset;
+       110 ``pclk`` edges met an access in ``reset_apb``; bad-input runs
+       recorded; 12 of 12 runs pass in both simulators
+     - met
+   * - hand-off readback against sign-off
+     - within 0.5 ps at both levels
+     - no worst slack of the readback 0.5 ps or more above sign-off's at
+       either level; the top's all equal to sign-off's (the same, on the
+       release 1.5 top)
+     - met
+   * - chain order and spare cell file of the top
+     - release 1.3's
+     - new, listed as interface changes; 4 chains of 4,955 flops and 210
+       spares in 21 clusters, which the hand-off files check
+     - met
+
+Of the own checks on the final layout, the scan flush (20 of 20 chains), the
+wire widths, both floorplan checks, XCHECK and the hand-off files pass, and
+the top's SLVT share is 7.7% (run record Release 1.5).
+
+7.3 Left open
+-------------
+
+Release 1.5 misses one target of its own, with the attempts made (run
+record Reset branches of the top, release 1.5).
+
+* Top hold buffers (346 against 295). The new placement moved the clock
+  groups' sinks, and the tree builder gave two groups a level more than
+  release 1.3's. The clock stage's hold repair padded paths into groups that
+  the ECO stage's trim then moved 25 to 40 ps earlier (454 buffers). Hold
+  repaired at the ECO stage alone, after the trim, gave 392. The tree of
+  ``west_regs`` then stayed 11.8 ps late at FF in its fastest flavours and
+  padded 93 paths into it, and the trim that takes out the first cells of
+  such a stage gave 346. The rest above release 1.3's is on paths into the
+  register unit's later set (71 against 14), which still comes 4.7 ps after
+  its aim at FF, and into the profile unit (43 against 28). Two attempts
+  were made; a third needs another layout of the top and another release
+  run, which this release did not take.
+
+Sign-off's mutant draw has one survivor more than release 1.4's, the gain
+unit's run state held on in its ``done`` register, which is equivalent
+(design review, section 8).
+
+The following weaknesses of the bench were found in its record (run record
+Reset checks of the top-level bench, release 1.5):
+
+* ``reset_core`` and ``reset_both`` with seed 4 stop on the design's
+  assertion ``part_gain: broadcast slot 6 seen where 6 was due`` in
+  ``u_part0`` at 68,266 ns, during a core reset in traffic. Release 1.4's
+  bench stops there in the same way. The cause has not been diagnosed.
+* The master of ``reset_apb`` keeps ``psel`` and ``penable`` through one
+  ``pclk`` edge of the reset. A master with a two-flop reset synchronizer
+  would keep them through two or three edges, which no run gives.
+* A core reset at step 0 of the sweeps falls between ``clk`` edges and
+  lasts 59.4 ns, less than 64 full periods, although 64 edges sample it low.
+* The runs at a tile edge of 64 were not repeated with this bench, and its
+  record ran neither gate simulation, coverage nor mutants, which are left
+  to sign-off's release run.
+
+Release 1.3's open items that the partition and the design carry stay:
+
+* The partition's clock network power (3.79 mW against 2.60 mW). The
+  block's logic power (78.73 mW against 74.05 mW) stays
+  open with it, since the four partitions alone draw 70.52 mW of logic.
+* Three partition hold classes above release 1.2's (scan-in links, port
+  registers and data inputs on parted branches).
+* The block is 2.0 times the cell estimate of the statement of work at the
+  smallest accepted tile edge (specification, section 2.3).
+* The SRAMs have typical timing views only, so paths and power that touch
+  them are estimates.
+* Each bump is fed by sign-off at the middle of each of its seven M9
+  fingers, in place of the plan's feed points where M9 straps cross the bump
+  square (specification, section 10).
+* The top-level runs never start a gain pass at sweep word 1, and two
+  saturation mutants of the engine are caught only by the partition-alone
+  bench (design review, section 6).
+* Sign-off's equivalence check of the partition rests some compare points,
+  in the engine's twiddle multipliers, on random cycles rather than a full
+  proof.

@@ -172,6 +172,13 @@ f0c9b30) and of the first synthesis at 32 (commit 30f9df9).
      - 18,191
      - 18,105
 
+The top's ports are listed in the Veranda-FKNS interface, section 1.
+``out_data`` and every other output of the top come from a flip-flop through
+a port buffer, except the three handshake outputs. ``in_ready`` and
+``out_valid`` are their registers AND ``rst_n``, and ``pready`` is its
+register AND ``presetn`` (section 7.2). These three are the only
+combinational paths from an input to an output.
+
 2.2 Partition
 -------------
 
@@ -1764,18 +1771,21 @@ FIFO is empty after a reset. The partitions hold ``ld_free``, ``ul_valid`` and
 ``err_credit`` low while they are in reset.
 
 A core reset reaches the ingress and the egress through the synchronizer and
-two stages. From release 1.4 ``in_ready`` and ``out_valid`` are therefore
-qualified by ``rst_n`` at the pins, and ``pready`` by ``presetn``: each port
-is its register AND its reset, so it falls with the reset pin in any phase of
-the clock (within 524, 562 and 297 ps at SS; interface, section 7.3), and no
-transfer completes while its reset is low. The registers keep their values
-until the reset reaches them, and what the ingress takes or the egress lets
-go in those cycles belongs to the tile that the reset discards. The minimum
-reset lengths clear every register behind the three gates before the reset
-ends, so the outputs rise only at a clock edge after it. The gates are two
-spare cells each, wired by a metal-only change of release 1.3's top
-(section 12). The busy flip-flops of the
-ingress and the egress have no reset, because they copy state that is reset.
+two stages. ``in_ready`` and ``out_valid`` are therefore qualified by
+``rst_n`` at the pins, and ``pready`` by ``presetn``. Each port is its
+register AND its reset, so it falls with the reset pin in any phase of the
+clock, and no transfer completes while its reset is low. The bounds from the
+pin's fall are given in the Veranda-FKNS interface, section 7.3. The
+registers keep their values until the reset reaches them, and what the
+ingress takes or the egress lets go in those cycles belongs to the tile that
+the reset discards. The minimum reset lengths clear every register behind
+the three gates before the reset ends, so the outputs rise only at a clock
+edge after it. The testbench asserts that each of these registers is low at
+every rise of its reset, which is the proof of the false path on the rise in
+the constraints. The gates are in the top's RTL, one AND2 at each port, and
+their reset paths are designed in the layout (section 12). The busy
+flip-flops of the ingress and the egress have no reset, because they copy
+state that is reset.
 
 The outcome of each reset is given in the following table.
 
@@ -2197,7 +2207,9 @@ unit about 35 ps at SS, within sign-off's limit of 47 ps from the mean for
 port registers. Release 1.2 did the same with 148 buffers at their leaves.
 
 The APB slave and its two reset synchronizers are fenced beside the APB pins
-on the west edge, so that ``pclk``'s tree stays short (64.0 ps at SS).
+on the west edge, so that ``pclk``'s tree stays short (64.0 ps at SS). The
+core reset synchronizer stands in the same fence beside the ``rst_n`` pin
+(section 12).
 
 9.2 Register groups
 -------------------
@@ -2228,6 +2240,16 @@ from the last cell of its stage. During the build each group's root carries a
 clock of its own, unrelated to the others, and the builder runs without
 timing, so that it neither buffers the trunk again nor delays one group to
 suit another, and a group's latency follows its place and size.
+
+The builder can hang a strip group from its root through one lone buffer,
+which makes the group later than its stage was sized for and out of the
+trim's reach. The clock stage takes such a buffer out. A tree that the
+builder makes a level deeper than its stage allows can leave the group late
+at either corner even in the fastest flavours, so the ECO stage's trim then
+takes out the first cells of that stage before it trims the rest. Hold is
+repaired at the ECO stage alone, after the trim, because a repair at the
+clock stage pads paths into groups that the trim later moves earlier (run
+record Reset branches of the top, release 1.5).
 
 9.3 Minimum input delays of a partition
 ---------------------------------------
@@ -2756,42 +2778,102 @@ pins, because the timer passes no rising edge through a gate whose test enable
 is held at 1. The spare flip-flops, whose clock is tied low, are listed as
 spares by name.
 
-12 ECO of release 1.4
-=====================
+12 Reset paths of the top
+=========================
 
-Release 1.4 takes the gating of the handshake outputs (section 7.2) as an
-ECO of release 1.3's top, whose base layers stay as released. Release 1.3's
-RTL, testbench, constraints and scripts are unchanged, so ``make`` still
-rebuilds both of its levels byte for byte at 8 threads. The RTL, constraint,
-design-file and testbench changes are the patches in ``eco/``, which ``make
-eco-copy`` applies in order to a copy of the files they touch in
-``build/eco``. The patched top is synthesized as release 1.3's was, and the
-ECO script (``flow/fkns_eco/eco.tcl``) edits the frozen top's final
-database.
+The three gates of section 7.2 are in the top's RTL, and synthesis gives one
+AND2 at each port. A reset's fall must reach each gated output within that
+output's budget in each mode's period, counted from the fall at the mean
+clock arrival: 533 ps to ``in_ready`` and 493 ps to ``out_valid`` in
+``func`` and ``capture``, and 5.47 ns from ``presetn`` to ``pready``
+(Veranda-FKNS interface, section 7.3). ``rst_n`` enters at the west edge,
+about 540 um from ``in_ready`` at the south edge and about 615 um from
+``out_valid`` at the north edge. The paths are therefore designed in the
+placement stage rather than left to the repair.
 
-The script finds every object by query: each port's buffer, the register's
-net at its input, the reset nets after the reset pins' buffers, and the free
-spare cells (section 8.4). For each output it takes the nearest spare NAND2
-and inverter toward the reset pin and runs a branch of the reset net to the
-NAND2 through spare BUFx3 cells at every other cluster, the first within
-100 um of the pin's buffer. The ECO's signal nets keep three times the
-layers' spacing. It reconnects only spares, destroys only the wires of the
-nets it touches, and routes those on M2 to M7 with every other net's wires
-held as they are; the grid, M8, M9, fill and the clock tree stay. It refuses
-to write a database in which a cell was added, removed, resized or moved.
+Flat timing applies the 5% derates to the clock of the register that the
+budgets count from, on both sides, which takes about 51 ps of these paths'
+slack at SS. Sign-off applies no such difference. Each core path is therefore
+designed for at least +60 ps of sign-off slack at SS, so that flat timing
+passes too. A BUFx3 takes 100 to 148 ps at SS to drive 173 um of M6 and the
+next input (run record ECO layout), and at that rate 615 um costs 355 to 530
+ps in wire stages alone. A BUFx12f stage over 87 um reads 52 ps at SS on the
+placed wire estimate, near the least delay per um for that cell, and 31 to 33
+ps on the global routes (run record Reset branches of the top, release 1.5).
+The branches are built from SLVT BUFx12f repeaters about 87 um apart.
 
-.. figure:: images/fkns_eco.png
+Every cell is found by query after the ports are buffered, and placed as
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Cell
+     - Place
+     - Reason
+   * - gate of ``in_ready`` and of ``out_valid``
+     - one row inside its port buffer
+     - keeps the wire from the gate to the port's buffer short
+   * - port buffers of ``in_ready`` and ``out_valid`` (BUFx6f)
+     - at their pins
+     - sized for the port's 10 fF; the repair had left the one of
+       ``in_ready`` a hold buffer (HB1xp67, 71 ps)
+   * - ``pready``'s port buffer and gate
+     - in the APB fence at the pin
+     - ``presetn``'s pin lies a few um away in the same pin group, so no
+       branch is needed
+   * - ``rst_n``'s input buffer (BUFx4f)
+     - at its pin, in the APB fence
+     - drives the synchronizer's buffer and the two branches
+   * - ``u_core_reset_sync``
+     - in the APB fence, beside the ``rst_n`` pin
+     - its bound of 941 ps counts from the mean clock arrival and keeps
+       only about 500 ps at SS
+   * - buffer of the synchronizer's first stage (BUFx2)
+     - beside the first stage, in the fence
+     - keeps the branches' load off the first stage
+   * - branch to ``in_ready``: 6 BUFx12f, 539 um
+     - east of the fence, down to the middle of the south strip, then east
+       along it to the gate
+     - the top's east-west wiring runs in the strips (section 8.1)
+   * - branch to ``out_valid``: 7 BUFx12f, 613 um
+     - up the west edge beside the profile SRAMs, then east along the upper
+       quarter of the north strip to the gate
+     - as above, and the west edge leads from the pin to the north strip
+
+The first repeater of each branch stands just outside the fence. The gates,
+the port buffers, the input buffer, the synchronizer's buffer and the
+repeaters, with their output nets, are kept from resizing and removal, and
+each is held in place once legal, so the repair at every stage leaves them
+as placed. Each stage reports these cells and the reset paths, and stops if
+a branch cell has been freed.
+
+The bounds of the layout are given in the Veranda-FKNS interface, section
+7.3. At SS in ``func`` the fall to ``in_ready`` keeps +191.3 ps of slack and
+the fall to ``out_valid`` +142.3 ps with the reference register's on-chip
+variation that flat timing applies, and about +250 and +201 ps without it,
+as sign-off times them. The bound from ``rst_n`` to the core synchronizer's
+first stage keeps +413.0 ps in sign-off at SS and +610.6 ps at FF, against
++63.6 ps at SS in release 1.4 (run record Release 1.5).
+
+.. figure:: images/fkns_reset.png
    :width: 100%
 
-   The ECO over the top's outline (``make eco-picture``, release 1.4): the
-   new nets in green, the reset nets that the branches leave from in cyan,
-   and the twelve spare cells taken in red, along the south strip to
-   ``in_ready``, up the west column and along the north strip to
-   ``out_valid``, and beside the west pins for ``pready``.
+   The reset paths over the top's outline, drawn from the final layout by
+   ``make reset-picture`` (run record Release 1.5): the two branches and the
+   net of the synchronizer's buffer in green, ``rst_n`` after its input
+   buffer in cyan, and the repeaters, buffers and gates marked in red. The
+   branch to ``in_ready`` runs down to the south strip and along it, and the
+   branch to ``out_valid`` up the west edge and along the north strip.
 
-The ECO has its own sign-off configuration, ``fkns_eco``, with the top's
-limits, a ``[frozen]`` table on the frozen top's final layout (placement,
-base layers, pins, pin order, outline and clock tree kept), the patched RTL
-and bench, and the synthesized patched RTL for equivalence. The own checks
-run on its layout with ``ECO_CHECK=1``, and ``make eco-compare`` sets each
-endpoint's slack beside the frozen top's.
+Release 1.4 made the same gates as a metal-only ECO of release 1.3's top. It
+wired spare NAND2 and inverter cells as the gates and three spare BUFx3 as
+the repeaters of each branch, with its RTL, constraint and testbench changes
+as patches to a copy of the design and a sign-off configuration of its own.
+Its ``out_valid`` path read 562 ps at SS against 493 ps, since the spare
+clusters held no stronger buffer (run record ECO layout). Release 1.5 lays
+the top out again from its own scripts with the paths designed in, and the
+ECO's configuration, patches, limits, make targets and CI steps have left the
+project. The partition is release 1.3's, and the top's pins, pin order and
+outline are those of the pin plan (section 8.1), as in release 1.3.
