@@ -19,8 +19,11 @@ release run:
 * The bench's runs on the gated RTL, with and without the bad inputs (run
   record Reset checks of the top-level bench, release 1.5).
 
-* CI (``.ci/run``) passed 22 of 22 steps with an empty HOME on a fresh clone
-  of the release commit ab91302, in 24.6 minutes beside the release run.
+* CI (``.ci/run``) passed 22 of 22 steps with an empty HOME on fresh clones
+  of the release commit ab91302, in 24.6 minutes beside the release run,
+  and of commit 40b69c3, whose later commits change documents and records
+  only, in 20.8 minutes alone on the machine, just above the 20 minutes
+  that CI aims at.
 
 2. Release run
 ==============
