@@ -1039,9 +1039,11 @@ record Reset branches of the top, release 1.5).
   padded 93 paths into it, and the trim that takes out the first cells of
   such a stage gave 346. The rest above release 1.3's is on paths into the
   register unit's later set (71 against 14), which still comes 4.7 ps after
-  its aim at FF, and into the profile unit (43 against 28). Two attempts
-  were made; a third needs another layout of the top and another release
-  run, which this release did not take.
+  its aim at FF, and into the profile unit (43 against 28). A third
+  attempt, on a trial of the same routed database after the release run,
+  took the ECO stage's hold margin from 6 to 3 ps, since the partitions'
+  views now read back within 0.5 ps of sign-off, and gave 278. It was not
+  signed off, and it is left for the next layout of the top.
 
 Sign-off's mutant draw has one survivor more than release 1.4's, the gain
 unit's run state held on in its ``done`` register, which is equivalent

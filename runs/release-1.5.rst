@@ -121,8 +121,9 @@ routing and 139 at the ECO stage).
 5. Left open
 ============
 
-* Top hold buffers 346 against 295, after two attempts (run record Reset
-  branches of the top, release 1.5).
+* Top hold buffers 346 against 295, after two attempts in the layout and a
+  third on a trial that was not signed off (278 with a hold margin of 3 ps
+  at the ECO stage; run record Reset branches of the top, release 1.5).
 * The bench's weaknesses found in its record (seed 4 stops on the gain
   unit's broadcast-slot assertion, as with release 1.4's bench; the APB
   master holds ``psel`` and ``penable`` through one ``pclk`` edge only).

@@ -124,7 +124,16 @@ builder gave two trees a level more than release 1.3's.
   either corner in its fastest flavours (one BUFx2 here), and then trims the
   rest: -8.0/+4.7 ps from the aim, and 346 hold buffers.
 
-The hold figure is a release target (at most 295), which the count above
+* A third attempt, after the release run, took the ECO stage's hold margin
+  from 6 to 3 ps on a trial of the same routed database. The 6 ps were kept
+  while the partitions' views came from their placed database; they now
+  come from the routed one and read back within 0.5 ps of sign-off. The
+  trial gave 278 hold buffers (scan-in links 14, data inputs 129, SRAM pins
+  5, logic 130) with no negative hold slack in the stage's own timing. It
+  was not signed off and is not in release 1.5, whose layout would need
+  another release run.
+
+The hold figure is a release target (at most 295), which release 1.5's 346
 misses; the run record Release 1.5 gives the count by class from the release
 run.
 
