@@ -79,10 +79,21 @@ module fkns (
     core_reset_west <= core_reset_sync;
   end
 
+  // The profile unit enters reset two cycles after the other regions and
+  // leaves it with them. Its broadcast reaches u_part0's gain unit over two
+  // registers, and that unit enters reset four cycles after the regions (one
+  // control stage and the partition's three), so the broadcast runs until
+  // the gain unit is in reset.
+  logic [1:0] profile_reset_hold;
+
+  always_ff @(posedge clk) begin
+    profile_reset_hold <= {profile_reset_hold[0], core_reset_west};
+  end
+
   always_ff @(posedge clk) begin
     core_rst_n    <= core_reset_west;
     regs_rst_n    <= core_reset_west;
-    profile_rst_n <= core_reset_west;
+    profile_rst_n <= core_reset_west || (|profile_reset_hold);
     mbist_rst_n   <= core_reset_west;
     ingress_rst_n <= core_reset_west;
     egress_rst_n  <= core_reset_west;
