@@ -219,6 +219,7 @@ module fkns_tb;
   logic [31:0] random_state;
 
   longint      core_reset_start_ps;
+  longint      core_reset_end_cycle;
   int          core_resets;
   int          core_resets_at_minimum;
   int          core_reset_shortest;
@@ -248,6 +249,7 @@ module fkns_tb;
     random_state    = 32'h2545_F491;
 
     core_reset_start_ps    = 0;
+    core_reset_end_cycle   = 0;
     core_resets            = 0;
     core_resets_at_minimum = 0;
     core_reset_shortest    = 0;
@@ -419,6 +421,7 @@ module fkns_tb;
   always @(posedge rst_n) begin
     longint length_ps;
     length_ps = now_ps() - core_reset_start_ps;
+    core_reset_end_cycle = cycle;
     core_resets++;
     if (rst_low_cycles == CORE_RESET_CLK)
       core_resets_at_minimum++;

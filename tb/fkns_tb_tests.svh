@@ -534,12 +534,86 @@
   // reset_core: the core reset alone
   // ==========================================================================
 
+  // A core reset at each of a run of consecutive cycles after the last beat
+  // of a tile on partition 0, across the start of its gain pass. The pass
+  // starts at a slot boundary and the slots count from the end of the last
+  // reset, so the tile is started in the same cycle of a slot every time and
+  // each reset meets the pass at its own step. Every reset discards the tile.
+  task automatic sweep_reset_over_gain_start(input string what);
+    int     phase;
+    int     first;
+    int     resets;
+    int     delay;
+    longint last_beat;
+    longint deadline;
+    string  label;
+
+    phase  = parameter_word(3);
+    first  = parameter_word(4);
+    resets = parameter_word(5);
+    if (phase_beat(phase + 1) - phase_beat(phase) != TILE_BEATS
+        || phase_tile(phase + 1) != phase_tile(phase) || resets == 0)
+      report($sformatf("case error: phase %0d is not one tile without a result", phase));
+
+    for (int index = 0; index < resets; index++) begin
+      delay = first + index;
+      label = $sformatf("%s, reset %0d cycles after the last beat", what, delay);
+
+      // the same cycle of a slot every time
+      @(posedge clk);
+      while ((cycle - core_reset_end_cycle) % 4 != 0)
+        @(posedge clk);
+      #1ps;
+      source.start(phase_beat(phase), phase_beat(phase + 1));
+
+      // the edge that takes the last beat
+      deadline = cycle + 4 * TILE_BEATS;
+      do begin
+        @(posedge clk);
+      end while (!(in_valid === 1'b1 && in_ready === 1'b1 && in_last === 1'b1)
+                 && cycle < deadline);
+      last_beat = cycle;
+      if (cycle >= deadline) begin
+        report({label, ": the input did not take the tile"});
+        return;
+      end
+
+      wait_cycles(40);
+      check_counters(1, 0, 0, {label, ", before the reset"});
+      if (cycle - last_beat >= delay)
+        report($sformatf("%s: the checks took %0d cycles", label, cycle - last_beat));
+      while (cycle - last_beat < delay)
+        @(posedge clk);
+      pulse_core_reset();
+
+      wait_core_ready();
+      check_counters(0, 0, 0, {label, ", after the reset"});
+      apb.check(STATUS_ADDR, 32'h0, 32'hF, {label, ", after the reset: STATUS"});
+      set_enable(1'b1);
+    end
+
+    // The sink expects no tile yet, so a beat of a discarded tile fails there.
+    wait_cycles(2 * TILE_INTERVAL_LIMIT);
+    set_enable(1'b0);
+    check_register_defaults({what, ", at the end"});
+    $display("NOTE %0t tb: %s: %0d resets, %0d to %0d cycles after the last beat", $time, what,
+             resets, first, first + resets - 1);
+  endtask
+
   task automatic test_reset_core();
     longint target;
     int     tiles;
     bit     cut;
 
     bring_up("reset_core");
+
+    // over the start of partition 0's gain pass, before the traffic
+    cycle_limit = cycle + 40000
+                  + longint'(parameter_word(5)) * (parameter_word(4) + 8 * TILE_BEATS);
+    set_enable(1'b1);
+    sweep_reset_over_gain_start("core reset over the gain start");
+    configure();
+
     cycle_limit = cycle + 300000;
     sink.set_ready(1, 20, 400, 50, 800);
     sink.expect_tiles(phase_tile(0), phase_tile(1));

@@ -79,6 +79,16 @@ ENGINE_LATENCY = {32: 74, 64: 139}[EDGE]
 GAIN_PASS_START = 2 * (SLOTS // 2 + ENGINE_LATENCY + 61)
 GAIN_PASS_CYCLES = SLOTS // 2 + 23
 
+# First delay and count of the core reset sweep of reset_core. The sweep
+# starts where a reset reaches u_part0 as its gain pass is estimated to start,
+# after two forward passes of BEATS input cycles, the engine latency and about
+# 13 cycles of sequencer pipeline and hand-over each. The reset reaches u_part0
+# through the synchronizer and six stages (Veranda-FKNS specification, sections
+# 5.4 and 7.2). The 48 resets span twelve four-cycle slots.
+PART0_RESET_DEPTH = 2 + 6
+GAIN_SWEEP_FIRST = 2 * (BEATS + ENGINE_LATENCY + 13) - PART0_RESET_DEPTH
+GAIN_SWEEP_RESETS = 48
+
 
 def scaled(beats_at_64):
     """A beat count of the 64 tile, at the same place in a tile of this edge."""
@@ -508,10 +518,21 @@ def case_reset_core():
     case.begin_phase(fresh=True)
     tag = traffic(case, (1, 3, 5, 7, 0), tag)
     case.begin_phase(fresh=True)
-    traffic(case, (2, 4, 6), tag)
+    tag = traffic(case, (2, 4, 6), tag)
+
+    # One tile of fiber 0 that the bench gives again before each reset of the
+    # sweep. The reset discards it, so it has no expected result.
+    sweep = case.begin_phase(fresh=True)
+    case.add_beats(case.tile_beats(0, tag, noise_tile(case.rng, 2500)))
+
     case.parameters[0] = scaled(200)
     case.parameters[1] = scaled(3000)
     case.parameters[2] = 1234 * SLOTS // 2048
+    case.parameters[3] = sweep
+    case.parameters[4] = GAIN_SWEEP_FIRST
+    case.parameters[5] = GAIN_SWEEP_RESETS
+    case.notes.append(f"phase {sweep}: core reset {GAIN_SWEEP_FIRST} to "
+                      f"{GAIN_SWEEP_FIRST + GAIN_SWEEP_RESETS - 1} cycles after the last beat")
     return case
 
 
