@@ -607,7 +607,7 @@ SCAN_BROKEN := 2
 scan_flush = $(call simulate,$(1)/files.f,$(2),1,+chains=$(1)/chains.txt,$(1)/flush.log) \
              && $(PYTHON) scripts/scan_flush.py check --chains $(1)/chains.txt $(1)/flush.log
 
-.PHONY: scan scan-part scan-top scan-place scan-broken
+.PHONY: scan scan-part scan-top scan-place scan-broken scan-early
 
 scan-place: $(BUILD)/$(PART)/place.odb
 	@echo "scan flush: placed $(PART)"
@@ -623,6 +623,17 @@ scan-broken: $(BUILD)/$(PART)/place.odb
 	  echo "scan flush: passed with chain $(SCAN_BROKEN) cut"; exit 1; \
 	fi
 	@$(PYTHON) scripts/scan_flush.py check --chains $(SCAN_DIR)/broken/chains.txt --broken $(SCAN_BROKEN) $(SCAN_DIR)/broken/flush.log
+
+# The flush must refuse a strobe of scan_out in the cycle in which scan_en
+# rises, since the constraints give that path two shift cycles.
+scan-early: $(BUILD)/$(PART)/place.odb
+	@echo "scan flush: placed $(PART) strobed as scan_en rises, which must fail"
+	@$(PYTHON) scripts/scan_flush.py prepare --top $(PART) --bench $(PART)_scan_tb --dir $(SCAN_DIR)/early \
+	  --log $(PART)=$(BUILD)/$(PART)/place.log $(BUILD)/$(PART)/place.v
+	@$(call simulate,$(SCAN_DIR)/early/files.f,$(PART)_scan_tb,1,+chains=$(SCAN_DIR)/early/chains.txt +early_strobe,$(SCAN_DIR)/early/flush.log) > /dev/null || true
+	@! $(PYTHON) scripts/scan_flush.py check --chains $(SCAN_DIR)/early/chains.txt $(SCAN_DIR)/early/flush.log > $(SCAN_DIR)/early/check.log 2>&1
+	@grep -q 'strobes came within one shift cycle' $(SCAN_DIR)/early/flush.log
+	@echo "scan flush: refused the strobe as scan_en rises, as it must"
 
 scan-part: $(BUILD)/$(PART)/$(SCAN_STAGE).odb
 	@echo "scan flush: $(PART) after $(SCAN_STAGE)"
@@ -663,8 +674,9 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix /slacks.tsv,$(FLAT_RUNS)))
 	@$(PYTHON) scripts/flat_timing_summary.py $(FLAT_DIR) $(FLAT_RUNS)
 
 # Flat timing must fail on a partition whose clock net has no parasitics, on
-# one whose tied flop is not named a spare, and on constraints whose core
-# clock is cut to 700 ps, each for that reason.
+# one whose tied flop is not named a spare, on constraints whose core clock
+# is cut to 700 ps, on shift constraints that hold scan_en, and on shift
+# constraints that cut one clock gate's scan enable, each for that reason.
 flat-timing-negative:
 	@rm -rf $(FLAT_BAD)
 	@$(PYTHON) tests/flat/bad_inputs.py $(FLAT_PART_DIR) constraints/$(TOP) $(FLAT_BAD)
@@ -678,7 +690,13 @@ flat-timing-negative:
 	@$(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),func,SS,$(FLAT_BAD)/func_SS,$(FLAT_BAD)/func.sdc)
 	@! $(PYTHON) scripts/flat_timing_summary.py $(FLAT_BAD) func_SS > /dev/null
 	@grep -q '^  func SS: setup slack -' $(FLAT_BAD)/summary.txt
-	@echo "flat timing failed on all three bad inputs, as it must"
+	@echo "flat timing, shift constraints with scan_en held at 1 (must fail)"
+	@! ( $(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),shift,SS,$(FLAT_BAD)/shift_SS,$(FLAT_BAD)/shift.sdc) ) > /dev/null
+	@grep -q 'scan_en reaches no timed endpoint' $(FLAT_BAD)/shift_SS/flat.log
+	@echo "flat timing, shift constraints that cut one clock gate's scan enable (must fail)"
+	@! ( $(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),shift,SS,$(FLAT_BAD)/shift_gate_SS,$(FLAT_BAD)/shift_gate.sdc) ) > /dev/null
+	@grep -q '1 scan enable pins are not timed from scan_en' $(FLAT_BAD)/shift_gate_SS/flat.log
+	@echo "flat timing failed on all five bad inputs, as it must"
 
 # Release 1.2's risers are drawn on M7 at 0.16 um under a non-default rule,
 # which sign-off's extractor reads at the layer's minimum width. as-drawn times

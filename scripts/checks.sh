@@ -68,6 +68,7 @@ step partition-prove     make prove
 step partition-floorplan make check-floorplan
 step scan-place          make scan-place
 step scan-broken         make scan-broken
+step scan-early          make scan-early
 
 # ==============================================================================
 # Early sign-off of both levels

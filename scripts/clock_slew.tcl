@@ -118,8 +118,9 @@ rename ::set_max_transition_timer ::set_max_transition
 set_cmd_units -time ps -capacitance fF
 
 # The timer passes no rising edge through a clock gate whose test enable is
-# held at 1. In shift mode scan_en is therefore held at the flops' SE pins
-# alone, where it selects the chains, and the gates' SE pins stay free.
+# held at 1. In shift mode, where the constraints leave scan_en free, the
+# flops' SE pins alone are held at 1, where they select the chains, and the
+# gates' SE pins stay free.
 set scan_pins {}
 if {$mode eq "shift"} {
   foreach cell [all_registers -cells] {
@@ -130,7 +131,6 @@ if {$mode eq "shift"} {
   }
   if {![llength $scan_pins]} { slew_fail "no flop has an SE pin to hold in shift mode" }
   step "scan enable at the flops" {
-    unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 $scan_pins
   }
 }

@@ -334,6 +334,62 @@ foreach {side check} {max setup min hold} {
 }
 
 # ==============================================================================
+# Scan enable
+# ==============================================================================
+
+# In shift mode scan_en is free and timed from its port to its budget. Every
+# SE pin of a scan flip-flop or a clock gate, in both levels, must be an
+# endpoint of its paths, unless a tie cell holds it (the spares).
+if {$mode eq "shift"} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {$scan_enable eq ""} { flat_fail "no port scan_en" }
+  set enables {}
+  set tied 0
+  foreach cell [get_cells -hierarchical -quiet *] {
+    set ref [get_property $cell ref_name]
+    if {![string match SDF* $ref] && ![string match ICG* $ref]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/SE]
+    if {$pin eq ""} { flat_fail "[get_full_name $cell] ($ref) has no SE pin" }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr tied
+      continue
+    }
+    dict set enables [get_full_name $pin] 1
+  }
+  if {![dict size $enables]} { flat_fail "no scan enable pin in the design" }
+
+  foreach {side check} {max setup min hold} {
+    set timed {}
+    set worst ""
+    foreach end [find_timing_paths -from $scan_enable -path_delay $side -group_path_count 100000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set timed [get_full_name [get_property $end endpoint]] 1
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    if {$worst eq ""} { flat_fail "scan_en reaches no timed endpoint in $check" }
+    set untimed {}
+    dict for {pin _} $enables {
+      if {![dict exists $timed $pin]} { lappend untimed $pin }
+    }
+    if {[llength $untimed]} { flat_fail "[llength $untimed] scan enable pins are not timed from scan_en in $check" $untimed }
+    set end_pin [get_pins -quiet [get_full_name [get_property $worst endpoint]]]
+    set arrival -
+    if {$end_pin ne ""} {
+      set times [lmap edge {rise fall} { get_property $end_pin arrival_${side}_$edge }]
+      set times [lsearch -all -inline -not $times {*e+*}]
+      if {[llength $times]} {
+        set arrival [format %.4f [expr {$side eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]]
+      }
+    }
+    puts $table [join [list scan_en $check [format %.4f [get_property $worst slack]] [dict size $timed] \
+                       [dict size $enables] $tied $arrival [get_full_name [get_property $worst endpoint]]] \t]
+    report_checks -from $scan_enable -path_delay $side -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 4 > $out/scan_en_$check.rpt
+  }
+  puts "flat: scan_en timed to [dict size $enables] scan enable pins ($tied tied)"
+}
+
+# ==============================================================================
 # Launches at the partitions' budgeted inputs
 # ==============================================================================
 

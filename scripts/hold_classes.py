@@ -14,9 +14,9 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 STAGE_HOLD = re.compile(r"^\s*\S+\s+(hold\d+)\s*\(", re.M)
 
 # Chain ends, in the order that decides a chain with ends of several kinds
-END_CLASSES = ["scan-in link", "data input", "clock-gate enable", "SRAM pin", "port", "logic"]
+END_CLASSES = ["scan-in link", "data input", "scan enable", "clock-gate enable", "SRAM pin", "port", "logic"]
 
-CAUSE_CLASSES = ["scan-in link", "port register", "partition port",
+CAUSE_CLASSES = ["scan-in link", "scan enable", "port register", "partition port",
                  "data input, same leaf", "data input, sibling leaves", "data input, parted higher",
                  "data input, other clock", "logic ahead of a data input", "clock-gate enable", "SRAM pin"]
 RELATIONS = ["same leaf", "sibling leaves", "parted higher", "other clock"]
@@ -504,7 +504,7 @@ def end_kind(design, end):
     index, pin = end
     kind = design.cells[index].kind
     if kind == "flop":
-        return {"SI": "scan-in link", "D": "data input"}.get(pin, f"flop {pin}")
+        return {"SI": "scan-in link", "D": "data input", "SE": "scan enable"}.get(pin, f"flop {pin}")
     if kind == "gate":
         return "clock-gate enable" if pin in ("ENA", "SE") else f"clock gate {pin}"
     if kind in ("logic", "inverter"):
@@ -678,7 +678,9 @@ def classify(design, clocks, cones, index):
     level_port = hold.start_kind == "input port" or any(end[0] == "port" for end in ends)
     partition_port = hold.start_kind == "partition pin" or any(
         end[0] != "port" and design.cells[end[0]].kind == "partition" for end in ends)
-    if level_port:
+    if hold.end_class == "scan enable":
+        hold.cause = "scan enable"
+    elif level_port:
         hold.cause = "port register"
     elif partition_port:
         hold.cause = "partition port"

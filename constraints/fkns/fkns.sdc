@@ -54,8 +54,9 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # Shift mode: the scan muxes select the chains.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free in shift mode and is timed from its port, because
+    # the tester changes it between the shift and the capture of every
+    # pattern.
     # Shift mode: test logic is active.
     set_case_analysis 1 [get_ports test_mode]
   }
@@ -149,9 +150,24 @@ if {$sdc_mode in {func capture free}} {
 }
 
 # scan enable and test mode, west
+# The layout's free mode runs at the functional period, so it times only the
+# hold of scan_en. Shift mode times its setup.
 if {$sdc_mode ne "free"} {
   set_input_delay {*}$core -max $west_budget [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0            [get_ports {scan_en test_mode}]
+} else {
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+
+# scan_en also holds the scan outputs low outside shift mode. The tester
+# raises it at least one shift cycle before the first strobe of scan_out, as
+# the scan flush asserts, so that path has two cycles (Veranda-FKNS
+# integration notes, section 6.1).
+if {$sdc_mode eq "shift"} {
+  # scan_out is strobed no earlier than one shift cycle after scan_en rises.
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+  # Hold stays at the launch edge of the two-cycle setup.
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 # ==============================================================================
@@ -172,6 +188,14 @@ set_input_delay {*}$apb -min 0            [get_ports {scan_in[19]}]
 if {$sdc_mode eq "shift"} {
   set_output_delay {*}$apb -max $west_budget [get_ports {scan_out[19]}]
   set_output_delay {*}$apb -min 0            [get_ports {scan_out[19]}]
+}
+
+# scan enable of the top's pclk domain, west
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$apb -max $west_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb -min 0            -add_delay [get_ports scan_en]
+} elseif {$sdc_mode eq "free"} {
+  set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 }
 
 # ==============================================================================
@@ -238,3 +262,13 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 
 # The synchronizer's first stage and the held words have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan_en has a budget against each clock in shift mode, and each budget
+# times the scan enables of its own domain. Its clk budget does not reach
+# the pclk domain's scan flops, nor its pclk budget the clk domain's.
+if {$sdc_mode eq "shift"} {
+  # Each domain's scan enables are timed to scan_en's budget in that domain.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  # Each domain's scan enables are timed to scan_en's budget in that domain.
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}

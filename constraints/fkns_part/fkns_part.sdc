@@ -52,8 +52,9 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # Shift mode: the scan muxes select the chains.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en stays free in shift mode and is timed from its port, because
+    # the tester changes it between the shift and the capture of every
+    # pattern.
     # Shift mode: test logic is active.
     set_case_analysis 1 [get_ports test_mode]
   }
@@ -166,4 +167,21 @@ set_input_delay {*}$core -min 0            $test_inputs
 if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
   set_output_delay {*}$core -min 0            [get_ports scan_out*]
+}
+
+# The layout's free mode runs at the functional period, so it times only the
+# hold of scan_en. Shift mode times its setup.
+if {$sdc_mode eq "free"} {
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+
+# scan_en also holds the scan outputs low outside shift mode. The tester
+# raises it at least one shift cycle before the first strobe of scan_out, as
+# the scan flush asserts, so that path has two cycles (Veranda-FKNS
+# integration notes, section 6.1).
+if {$sdc_mode eq "shift"} {
+  # scan_out is strobed no earlier than one shift cycle after scan_en rises.
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+  # Hold stays at the launch edge of the two-cycle setup.
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 }

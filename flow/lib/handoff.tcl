@@ -202,8 +202,8 @@ proc write_mode_sdc {block mode corner sdc spef} {
 # constraints therefore hold a 1 that reaches a clock gate's input at the
 # other loads that it reaches (the flip-flops' SE pins, the scan output gates
 # and the blocks below), and leave the gates' inputs free, as the clock slew
-# check does in shift mode. The gates' SE pins are then timed from scan_en,
-# which sign-off holds constant.
+# check does in shift mode. The levels' shift mode leaves scan_en free,
+# so this applies only to a port that a mode holds at 1.
 
 # The clock pin of a clock gate, which passes it to an output through a
 # combinational arc; empty for any other cell

@@ -7,8 +7,11 @@
 Writes OUT_DIR/part, the partition's sign-off outputs with the clock net
 left out of parasitics/SS.spef, OUT_DIR/tied, the same outputs with one
 spare flip-flop renamed so that it is a tied flop without a spare's name,
-and OUT_DIR/func.sdc, the top's functional constraints with the core clock
-cut from 941 to 700 ps. Exits 1 if any change cannot be made."""
+OUT_DIR/func.sdc, the top's functional constraints with the core clock
+cut from 941 to 700 ps, OUT_DIR/shift.sdc, the top's shift constraints with
+scan_en held at 1, and OUT_DIR/shift_gate.sdc, the same constraints with the
+path to one clock gate's scan enable cut. Exits 1 if any change cannot be
+made."""
 
 import re
 import sys
@@ -84,6 +87,17 @@ def main():
         print(f"bad_inputs: {mode_file} does not source {shared}")
         return 1
     (out / "func.sdc").write_text(text)
+
+    # scan_en held in shift mode
+    mode_file = constraints / "shift.sdc"
+    text = mode_file.read_text()
+    if f"source {shared}" not in text:
+        print(f"bad_inputs: {mode_file} does not source {shared}")
+        return 1
+    (out / "shift.sdc").write_text(text + "set_case_analysis 1 [get_ports scan_en]\n")
+    gate = "[lindex [get_cells -hierarchical -filter {ref_name =~ ICG*} *] 0]"
+    (out / "shift_gate.sdc").write_text(
+        text + f"set_false_path -to [get_pins -of_objects {gate} -filter {{lib_pin_name == SE}}]\n")
     return 0
 
 

@@ -18,6 +18,10 @@ module scan_flush #(
   localparam int CLOCK_CORE   = 0;
   localparam int CLOCK_APB    = 1;
 
+  // The constraints give the path from scan_en to scan_out two shift cycles,
+  // so no strobe of scan_out comes within one shift cycle of scan_en's rise.
+  localparam realtime SHIFT_PERIOD = 10ns;
+
   // Two chain lengths and this margin are shifted, and a delay is accepted
   // only over at least this many compared bits.
   localparam int MARGIN       = 64;
@@ -27,9 +31,11 @@ module scan_flush #(
   int   expected_parity [CHAINS];
   int   chain_clock     [CHAINS];
   bit   listed          [CHAINS];
-  bit   sent            [CHAINS][];
-  logic seen            [CHAINS][];
-  int   cycles;
+  bit      sent            [CHAINS][];
+  logic    seen            [CHAINS][];
+  int      cycles;
+  realtime scan_en_rise;
+  int      early_strobes;
 
   // ==========================================================================
   // Chains traced from the netlist
@@ -79,6 +85,10 @@ module scan_flush #(
   // bit t out is the value before rising edge t.
   function automatic void shift_step(int clock, int cycle);
     bit value;
+    if (scan_en !== 1'b1 || $realtime - scan_en_rise < SHIFT_PERIOD) begin
+      early_strobes++;
+      $error("scan flush: scan_out strobed %0t after scan_en rose", $realtime - scan_en_rise);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (chain_clock[chain] == clock) begin
         seen[chain][cycle] = scan_out[chain];
@@ -126,17 +136,26 @@ module scan_flush #(
     string clock_name;
     string measured;
 
-    clk       = 1'b0;
-    pclk      = 1'b0;
-    scan_en   = 1'b1;
-    test_mode = 1'b1;
-    scan_in   = '0;
-    passed    = 0;
+    clk           = 1'b0;
+    pclk          = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b1;
+    scan_in       = '0;
+    passed        = 0;
+    early_strobes = 0;
     read_chains();
     foreach (sent[chain]) begin
       sent[chain] = new[cycles];
       seen[chain] = new[cycles];
     end
+
+    // scan_en rises one shift cycle before the first strobe. +early_strobe
+    // strobes as it rises, which the flush must refuse.
+    #SHIFT_PERIOD;
+    scan_en      = 1'b1;
+    scan_en_rise = $realtime;
+    if (!$test$plusargs("early_strobe"))
+      #SHIFT_PERIOD;
 
     // Both clocks shift at 100 MHz, pclk a quarter period behind clk.
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -162,7 +181,10 @@ module scan_flush #(
       if (good)
         passed++;
     end
-    $display("scan flush %s: %0d of %0d chains pass", passed == CHAINS ? "PASS" : "FAIL", passed, CHAINS);
+    if (early_strobes > 0)
+      $display("scan flush: %0d strobes came within one shift cycle of scan_en's rise", early_strobes);
+    good = passed == CHAINS && early_strobes == 0;
+    $display("scan flush %s: %0d of %0d chains pass", good ? "PASS" : "FAIL", passed, CHAINS);
     if (passed != CHAINS)
       $error("scan flush: %0d chains failed", CHAINS - passed);
     $finish;
