@@ -48,10 +48,14 @@ lib  = { slow = "build/fkns_part/fkns_part_SS.lib", typical = "build/fkns_part/f
 # Power
 # ------------------------------------------------------------------------------
 
+# Peak load is the workload run's steady window at the full tile rate, from
+# the first to the last tile of its rate measurement, which the run prints.
 # The supply enters at the bumps, 20 um squares of M9 at 50 um pitch in a
 # checkerboard centred on the die, each slotted into seven fingers that the
 # bump contacts at their middles.
 [power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
 # 17 x 4 bumps of seven fingers, written by scripts/bump_sources.py from the top's DEF
 sources.VDD = [
   ["M9", 23.540, 33.135],

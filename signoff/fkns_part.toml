@@ -122,6 +122,16 @@ name  = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Peak load is the workload run's steady window at the full tile rate, from
+# the first to the last tile of its rate measurement, which the run prints.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
