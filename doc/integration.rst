@@ -801,11 +801,13 @@ length by at most one flop. The ``pclk`` chain of the top holds all 90
 6.2 Memory test over APB
 ------------------------
 
-A March C- test runs on all 26 macros at once. It takes about 2,571 ``clk``
-cycles from the start to ``STATUS`` bit 2 (Veranda-FKNS specification,
-section 11.2), which does not depend on the tile edge. The procedure is given
+A March C- test runs on all 26 macros at once. Its length is given in the
+Veranda-FKNS specification, section 11.2. The procedure is given
 in the following table, with the registers of the Veranda-FKNS interface,
-section 4.
+section 4. The test starts only with no tile in flight. A tile that is open
+when the input stops stays open and keeps ``STATUS`` bit 0 at 1, so the front
+end must stop after a beat with ``in_last`` before step 1. A core reset, which
+discards every tile, can take the place of steps 1 and 2.
 
 .. list-table::
    :header-rows: 1

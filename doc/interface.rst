@@ -431,7 +431,9 @@ The bits of ``STATUS`` are given in the following table.
      - busy
      - a tile is in flight in the ingress, the egress or any partition buffer,
        or a tile credit has not yet returned to the ingress, as seen two
-       ``clk`` cycles earlier
+       ``clk`` cycles earlier. An open tile is in flight until its last beat,
+       also while the input is stopped. The later beats of a long tile, which
+       are dropped, are not in flight.
    * - 1
      - bist running
      - a memory test runs
@@ -848,9 +850,9 @@ the following table, or it is stated that the order is free.
      - A tile whose gain pass is running may use the old or the new value for
        each bin. Tiles whose gain pass starts after the write use the new value.
    * - ``FIBER_KIND`` written while a tile of that fiber is loading
-     - The tile may use either kind. Tiles that open after the write has ended
-       use the new kind, because the write reaches the framing two ``clk``
-       cycles after it is made.
+     - A tile takes the kind that ``FIBER_KIND`` holds two ``clk`` cycles
+       before the tile's first beat leaves the ingress for its partition,
+       which is after any wait for a tile credit.
    * - ``NOISE_RESTART`` during a gain pass of that fiber slot
      - The running tile completes with the old estimate and writes it back. The
        restart takes effect at the slot's next tile, which uses N' = P and t = 0.

@@ -1480,8 +1480,8 @@ about 18%, because only the input part of each pass shrinks by four.
 6.1 Framing
 -----------
 
-Framing follows ``in_last``, so a reset or a lost beat upstream costs one tile
-and no more. The ingress applies the following rules to every accepted beat,
+Framing follows ``in_last``, so a reset or a lost beat upstream costs one
+tile, and the next tile too when it carries the same fiber and tile tags. The ingress applies the following rules to every accepted beat,
 counting beats of a tile from 1. A tile has 256 beats at an edge of 32, and
 every beat count of this section becomes 1,024, 1,023 or 1,025 at 64 where it is
 256, 255 or 257 here.
@@ -1498,8 +1498,9 @@ every beat count of this section becomes 1,024, 1,023 or 1,025 at 64 where it is
   tile and opens a new tile at this beat. The open tile is dropped and counted,
   and the tag change is flagged.
 * A beat whose fiber or tile tag differs from that of the long tile whose beats
-  are being dropped ends the dropping and opens a new tile at this beat. The
-  tag change is flagged, and the long tile is not counted a second time.
+  are being dropped ends the dropping and opens a new tile at this beat, even
+  when it carries ``in_last``. The tag change is flagged, and the long tile is
+  not counted a second time.
 * After a core reset the ingress frames from the first beat it accepts.
 
 Every tile is steered to its partition from its first beat, and the loader
@@ -2734,9 +2735,11 @@ alone. A spare on a chain, or any other flip-flop off one, fails the flush.
 
 A March C- test runs on all 26 macros at once, the two profile SRAMs and the
 six macros of every partition, with solid data backgrounds and ten operations
-per word: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. A test
-takes about 2,571 cycles from the start to ``STATUS`` bit 2, as measured by the
-memory-test unit test. It is started by a write of 1 to ``BIST_CTRL`` bit 0 and read through
+per word: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
+``STATUS`` bit 2 rises exactly 2,575 ``clk`` cycles after the cycle in which
+the start's write reaches the register unit, at either tile edge (RTL
+simulation of the testbench's mbist run, run record Memory test length). It
+is started by a write of 1 to ``BIST_CTRL`` bit 0 and read through
 ``STATUS`` and ``BIST_FAIL`` (Veranda-FKNS interface, section 4). One testbench
 run performs it, so sign-off simulates it on the final netlists.
 
