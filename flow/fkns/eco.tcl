@@ -323,7 +323,9 @@ repair_design -slew_margin 15
 # from their own extraction, and one pick read a path from out_ready 10 ps
 # shorter than this stage did.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 6
+# The partitions' views read back within 0.5 ps of sign-off, so 3 ps of hold
+# margin covers the rest; 6 ps padded about 200 more paths.
+repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 
