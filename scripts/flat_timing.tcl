@@ -339,10 +339,16 @@ foreach {side check} {max setup min hold} {
 
 # In shift mode scan_en is free and timed from its port to its budget. Every
 # SE pin of a scan flip-flop or a clock gate, in both levels, must be an
-# endpoint of its paths, unless a tie cell holds it (the spares).
+# endpoint of its paths, unless a tie cell holds it (the spares) or the
+# constraints hold it (the pclk chain's, timed against pclk below).
 if {$mode eq "shift"} {
   set scan_enable [get_ports -quiet scan_en]
   if {$scan_enable eq ""} { flat_fail "no port scan_en" }
+  if {![info exists ::pclk_scan_enables] || ![llength $::pclk_scan_enables]} {
+    flat_fail "the shift constraints hold no scan enable of the pclk chain"
+  }
+  set held {}
+  foreach pin $::pclk_scan_enables { dict set held [get_full_name $pin] 1 }
   set enables {}
   set tied 0
   foreach cell [get_cells -hierarchical -quiet *] {
@@ -350,6 +356,7 @@ if {$mode eq "shift"} {
     if {![string match SDF* $ref] && ![string match ICG* $ref]} continue
     set pin [get_pins -quiet [get_full_name $cell]/SE]
     if {$pin eq ""} { flat_fail "[get_full_name $cell] ($ref) has no SE pin" }
+    if {[dict exists $held [get_full_name $pin]]} continue
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
       incr tied
       continue
@@ -387,6 +394,28 @@ if {$mode eq "shift"} {
       -fields {slew cap fanout} -digits 4 > $out/scan_en_$check.rpt
   }
   puts "flat: scan_en timed to [dict size $enables] scan enable pins ($tied tied)"
+
+  # The pclk chain's scan enables, against pclk with the same budget. Paths
+  # that the clk budget launches to them are left out here.
+  unset_case_analysis $::pclk_scan_enables
+  set_input_delay {*}$::apb -max $::west_budget -add_delay $scan_enable
+  set_input_delay {*}$::apb -min 0              -add_delay $scan_enable
+  foreach {side check} {max setup min hold} {
+    set timed {}
+    set worst ""
+    foreach end [find_timing_paths -from $scan_enable -to $::pclk_scan_enables -path_delay $side \
+                   -group_path_count 100000000 -endpoint_path_count 2] {
+      if {[get_property [get_property $end startpoint_clock] name] ne "pclk"} continue
+      dict set timed [get_full_name [get_property $end endpoint]] 1
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    if {[dict size $timed] != [dict size $held]} {
+      flat_fail "scan_en reaches [dict size $timed] of the pclk chain's [dict size $held] scan enables in $check"
+    }
+    puts $table [join [list scan_en_pclk $check [format %.4f [get_property $worst slack]] [dict size $timed] \
+                       [dict size $held] 0 - [get_full_name [get_property $worst endpoint]]] \t]
+  }
+  puts "flat: scan_en timed against pclk to the pclk chain's [dict size $held] scan enables"
 }
 
 # ==============================================================================

@@ -50,11 +50,11 @@ def read_run(path, mode, corner):
             run[key] = number(fields[1], float, where)
         elif key == "peak_mb" and len(fields) == 2:
             run[key] = number(fields[1], int, where)
-        elif key == "scan_en" and len(fields) == 8 and fields[1] in CHECKS:
+        elif key in ("scan_en", "scan_en_pclk") and len(fields) == 8 and fields[1] in CHECKS:
             slack = number(fields[2], float, where)
             timed, enables, tied = (number(field, int, where) for field in fields[3:6])
             arrival = None if fields[6] == "-" else number(fields[6], float, where)
-            run.setdefault("scan_en", {})[fields[1]] = (slack, timed, enables, tied, arrival, fields[7])
+            run.setdefault(key, {})[fields[1]] = (slack, timed, enables, tied, arrival, fields[7])
         elif key in CHECKS and len(fields) == 6 and fields[1] in SCOPES:
             slack = number(fields[2], float, where)
             failing = None if fields[3] == "-" else number(fields[3], int, where)
@@ -73,9 +73,10 @@ def read_run(path, mode, corner):
             if (check, scope) not in run["paths"]:
                 raise Unreadable(f"{path} has no {check} slack ({scope})")
     if mode == "shift":
-        for check in CHECKS:
-            if check not in run.get("scan_en", {}):
-                raise Unreadable(f"{path} has no {check} slack of scan_en")
+        for key in ("scan_en", "scan_en_pclk"):
+            for check in CHECKS:
+                if check not in run.get(key, {}):
+                    raise Unreadable(f"{path} has no {check} slack of {key}")
     if (run["mode"], run["corner"]) != (mode, corner):
         raise Unreadable(f"{path} holds {run['mode']} {run['corner']}, not {mode} {corner}")
     return run
@@ -156,13 +157,16 @@ def main():
         lines.append("")
         lines.append("scan_en in shift mode, from its port to every scan enable pin (arrival in ns):")
         for run in scan_runs:
-            for check in CHECKS:
-                slack, timed, enables, tied, arrival, end = run["scan_en"][check]
-                arrival_text = "-" if arrival is None else f"{arrival:.4f}"
-                lines.append(f"  {run['mode']:<8} {run['corner']:<3} {check:<5} {slack:8.4f}  arrival {arrival_text}  "
-                             f"{enables} enable pins ({tied} tied), {timed} endpoints  -> {end}")
-                if slack < 0:
-                    faults.append(f"{run['mode']} {run['corner']}: scan_en {check} slack {slack:.4f} ns")
+            for key, clock in (("scan_en", "clk"), ("scan_en_pclk", "pclk")):
+                for check in CHECKS:
+                    slack, timed, enables, tied, arrival, end = run[key][check]
+                    arrival_text = "-" if arrival is None else f"{arrival:.4f}"
+                    lines.append(f"  {run['mode']:<8} {run['corner']:<3} {clock:<4} {check:<5} {slack:8.4f}  "
+                                 f"arrival {arrival_text}  {enables} enable pins ({tied} tied), {timed} endpoints"
+                                 f"  -> {end}")
+                    if slack < 0:
+                        faults.append(f"{run['mode']} {run['corner']}: scan_en {check} slack {slack:.4f} ns "
+                                      f"against {clock}")
 
     lines.extend(launch_lines(results, runs))
 

@@ -191,10 +191,8 @@ if {$sdc_mode eq "shift"} {
 }
 
 # scan enable of the top's pclk domain, west
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$apb -max $west_budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$apb -min 0            -add_delay [get_ports scan_en]
-} elseif {$sdc_mode eq "free"} {
+# In the layout's free mode scan_en's hold is timed against pclk as well.
+if {$sdc_mode eq "free"} {
   set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 }
 
@@ -263,12 +261,15 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 # The synchronizer's first stage and the held words have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# scan_en has a budget against each clock in shift mode, and each budget
-# times the scan enables of its own domain. Its clk budget does not reach
-# the pclk domain's scan flops, nor its pclk budget the clk domain's.
+# scan_en's budget counts from clk, and it also reaches the scan enables of
+# the pclk chain. Every path from clk to pclk is bounded to one core period,
+# which that budget cannot meet, so in shift mode those 90 pins are held and
+# flat timing times them against pclk (Veranda-FKNS integration notes,
+# section 5).
 if {$sdc_mode eq "shift"} {
-  # Each domain's scan enables are timed to scan_en's budget in that domain.
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-  # Each domain's scan enables are timed to scan_en's budget in that domain.
-  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set pclk_scan_enables [get_pins -of_objects [all_registers -cells -clock pclk] -filter "lib_pin_name == SE"]
+  # The pclk chain's scan enables are timed against pclk by flat timing.
+  set_case_analysis 1 $pclk_scan_enables
+  # scan_out[19] takes scan_en only through its gate, as the pclk chain's enables do.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[19]}]
 }
