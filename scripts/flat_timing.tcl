@@ -397,9 +397,10 @@ if {$mode eq "shift"} {
 
   # The pclk chain's scan enables, against pclk with the same budget. Paths
   # that the clk budget launches to them are left out here.
+  # The constraints' budget is in ps, and the commands here take ns.
   unset_case_analysis $::pclk_scan_enables
-  set_input_delay {*}$::apb -max $::west_budget -add_delay $scan_enable
-  set_input_delay {*}$::apb -min 0              -add_delay $scan_enable
+  set_input_delay {*}$::apb -max [expr {$::west_budget / 1000.0}] -add_delay $scan_enable
+  set_input_delay {*}$::apb -min 0 -add_delay $scan_enable
   foreach {side check} {max setup min hold} {
     set timed {}
     set worst ""
