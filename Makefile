@@ -692,7 +692,7 @@ flat-timing-negative:
 	@grep -q '^  func SS: setup slack -' $(FLAT_BAD)/summary.txt
 	@echo "flat timing, shift constraints with scan_en held at 1 (must fail)"
 	@! ( $(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),shift,SS,$(FLAT_BAD)/shift_SS,$(FLAT_BAD)/shift.sdc) ) > /dev/null
-	@grep -q 'scan_en reaches no timed endpoint' $(FLAT_BAD)/shift_SS/flat.log
+	@grep -q 'scan enable pins are held constant in shift mode' $(FLAT_BAD)/shift_SS/flat.log
 	@echo "flat timing, shift constraints that cut one clock gate's scan enable (must fail)"
 	@! ( $(call time_flat,$(FLAT_TOP_DIR),$(FLAT_PART_DIR),shift,SS,$(FLAT_BAD)/shift_gate_SS,$(FLAT_BAD)/shift_gate.sdc) ) > /dev/null
 	@grep -q '1 scan enable pins are not timed from scan_en' $(FLAT_BAD)/shift_gate_SS/flat.log

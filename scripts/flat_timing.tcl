@@ -351,6 +351,7 @@ if {$mode eq "shift"} {
   foreach pin $::pclk_scan_enables { dict set held [get_full_name $pin] 1 }
   set enables {}
   set tied 0
+  set constant {}
   foreach cell [get_cells -hierarchical -quiet *] {
     set ref [get_property $cell ref_name]
     if {![string match SDF* $ref] && ![string match ICG* $ref]} continue
@@ -358,11 +359,17 @@ if {$mode eq "shift"} {
     if {$pin eq ""} { flat_fail "[get_full_name $cell] ($ref) has no SE pin" }
     if {[dict exists $held [get_full_name $pin]]} continue
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-      incr tied
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr tied
+      } else {
+        lappend constant [get_full_name $pin]
+      }
       continue
     }
     dict set enables [get_full_name $pin] 1
   }
+  if {[llength $constant]} { flat_fail "[llength $constant] scan enable pins are held constant in shift mode" $constant }
   if {![dict size $enables]} { flat_fail "no scan enable pin in the design" }
 
   foreach {side check} {max setup min hold} {
