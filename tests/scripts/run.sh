@@ -480,7 +480,10 @@ sed 's/^ wire q_wire;$/ reg q_wire;/' "$hold_bench" > "$work/hold_reg.v"
 expect hold-unparsed 2 "hold_reg.v:32: unparsed statement at 'reg'" hold "$work/hold_reg.v"
 
 sed '/^ SDFHx1_ASAP7_75t_R r0 /,/QN/s/\.SE(scan_en)/.SE(held[10])/' "$hold_bench" > "$work/hold_enable.v"
-expect hold-undecided 2 "hold10 ends on flop SE, which has no class" hold "$work/hold_enable.v"
+expect hold-scan-enable 0 "^scan enable +1 +0.06 " hold "$work/hold_enable.v"
+
+sed '/^ SDFHx1_ASAP7_75t_R r0 /,/QN/s/\.CLK(clknet_leaf_0)/.CLK(held[10])/' "$hold_bench" > "$work/hold_clock.v"
+expect hold-undecided 2 "clock net .* is driven by r0 \(SDFHx1_ASAP7_75t_R\), not a clock cell" hold "$work/hold_clock.v"
 
 : > "$work/hold_empty.v"
 expect hold-empty   2 "netlist is empty" hold "$work/hold_empty.v"
