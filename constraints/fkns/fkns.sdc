@@ -266,8 +266,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # which that budget cannot meet, so in shift mode those 90 pins are held and
 # flat timing times them against pclk (Veranda-FKNS integration notes,
 # section 5).
+# The chain is stitched in layout, so a synthesized netlist has neither pins.
 if {$sdc_mode eq "shift"} {
-  set pclk_scan_enables [get_pins -of_objects [all_registers -cells -clock pclk] -filter "lib_pin_name == SE"]
+  set pclk_scan_enables [get_pins -quiet -of_objects [all_registers -cells -clock pclk] -filter "lib_pin_name == SE"]
+}
+if {$sdc_mode eq "shift" && [llength $pclk_scan_enables]} {
   # The pclk chain's scan enables are timed against pclk by flat timing.
   set_case_analysis 1 $pclk_scan_enables
   # scan_out[19] takes scan_en only through its gate, as the pclk chain's enables do.
