@@ -562,6 +562,14 @@ scheme = "synchroniser"
 from   = ["u_apb.acknowledge"]
 reason = "APB acknowledge, a level that stays high until the request falls, into pclk"
 
+# In shift mode the pclk chain's scan enables are held at 1, so the held
+# words are links of that chain; func and capture judge their crossing.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata"]
+reason = "links of the pclk chain in shift mode, whose scan enables the constraints hold; checked as qualified in func and capture"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata"]
