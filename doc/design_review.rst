@@ -1015,3 +1015,100 @@ that leaves it at ``FINAL_STEP``, and it holds outside ``RUN``, so it equals
 ``FINAL_STEP`` only in ``RUN``, and ``done`` takes the same value with or
 without the state term. The other six survivors are those of release 1.3,
 argued above.
+
+9 Release 1.6
+=============
+
+The plan of release 1.6 (the profile unit's reset entry two cycles later,
+the power window, and ``scan_en`` timed from its port in shift) was
+reviewed against the statement of work, the plan and the project as
+released 1.5, by reading only. The reading covered the reset pipelines, the
+broadcast registers and the gain unit's order check, the workload case and
+bench, both levels' constraints, the flat timing, clock slew and hand-off
+scripts, and the scan flush. One serious fault and seven lesser ones were
+shown. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A profile write whose write command falls in the two cycles that the
+       profile unit now stays out of reset reaches its SRAM, while the APB
+       access ends with ``PSLVERR``. Before the change only the cycle of the
+       reset's arrival could do so.
+     - lesser
+     - No change to the design. The outcome was already given for a profile
+       write in flight (old or new entry). The specification's row for an
+       APB access now points to it.
+     - Interface, section 7.1, and the specification, section 7.2.
+   * - G2
+     - The two-cycle path from ``scan_en`` to ``scan_out`` rests on a tester
+       rule that no document stated, and the modes were still described as
+       set by two static inputs. A tester that strobes in the cycle in which
+       ``scan_en`` rises has 972 ps for that path, which sign-off then passes
+       at 10.97 ns.
+     - serious
+     - The rule (``scan_en`` high for one shift cycle, with no clock edge,
+       before the first strobe of every unload) is stated in the integration
+       notes, section 6.1, and referred to in sections 4 and 5 and in the
+       specification, section 7.1. The hand-off text of section 8.3 follows
+       the new shift mode.
+     - The scan flush, which raises ``scan_en`` one shift cycle ahead and
+       counts an earlier strobe (``make scan``, ``make scan-early``).
+   * - G3
+     - The scan flush's strobe check could not fail on the bench's own
+       stimulus and had never been seen to fail.
+     - lesser
+     - ``make scan-early`` strobes as ``scan_en`` rises and must fail for
+       that reason. It runs in CI.
+     - CI step scan-early.
+   * - G4
+     - The ``pclk`` copy of ``scan_en``'s budget had no tester timing behind
+       it. With ``pclk`` 2.5 ns behind ``clk``, a change at ``clk`` + 0 leaves
+       the ``pclk`` chain 2.5 ns, not the 5.5 ns that is timed.
+     - lesser
+     - The integration notes, section 5, give the window against each clock
+       and, for the scan flush's phase, 2.5 to 4.5 ns after ``clk``.
+     - Integration notes, section 5.
+   * - G5
+     - Flat timing's failure for a scan enable pin left untimed was never
+       seen to fail.
+     - lesser
+     - ``make flat-timing-negative`` cuts one clock gate's scan enable and
+       must fail for that reason.
+     - Run record Release 1.6.
+   * - G6
+     - The specification and the integration notes still gave the power of
+       the whole workload run as the peak workload's, about 35% of which is
+       the steady window.
+     - lesser
+     - Both state the window once and give the release 1.6 figures, with
+       release 1.5's whole-run figures beside them.
+     - Sign-off's power and drop of both levels and ``make ir-instances``
+       (run record Release 1.6).
+   * - G7
+     - The memory test's exact length cited a run record that did not exist.
+     - lesser
+     - Run record Memory test length, with its probe and lines.
+     - The mbist run at both tile edges.
+   * - G8
+     - Release 1.4's ECO files came back into the tree, though they name
+       make targets and a build folder that no longer exist.
+     - lesser
+     - Kept, since they stay in the tree outside the build and CI, and
+       they run at commit 5f39583; the specification, section 12, the
+       releases document and the README say so.
+     - README and releases document.
+
+The reset change leaves no spare cycle at ``u_part0``. The gain unit enters
+reset in the cycle after the last broadcast word that it checks, and
+``u_part1`` to ``u_part3`` keep 2, 1 and 2 cycles as before. One more stage on
+the reset path of ``u_part0``, or one hold stage less, brings the assertion
+back, and the bench's sweep fails then (run record Core reset over the start
+of a gain pass, release 1.6).
