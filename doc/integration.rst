@@ -120,7 +120,7 @@ buffers (Veranda-FKNS specification, section 2.2).
      - 62,750 per partition, 24,112 in the top, 275,112 in all
      - both, final netlists
    * - registers
-     - 12,476 per partition, 4,955 in the top
+     - 12,476 per partition, 4,957 in the top (release 1.6)
      - both, final netlists
 
 1.2 Pin sides and layers
@@ -553,9 +553,11 @@ registers first.
 4 Modes
 =======
 
-The mode is set by two static inputs, as given in the following table
-(Veranda-FKNS specification, section 7.1). The hand-off holds one constraint
-file for each mode.
+The mode is set by ``test_mode`` and ``scan_en``, as given in the following
+table (Veranda-FKNS specification, section 7.1). ``test_mode`` is static
+during test. ``scan_en`` changes between the shift and the capture of every
+pattern, and its paths are timed in ``shift`` (section 5). The hand-off holds
+one constraint file for each mode.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +574,7 @@ file for each mode.
      - 0.941 ns
      - normal operation
    * - ``shift``
-     - 1
+     - 1, timed from its port
      - 1
      - 10 ns
      - scan load and unload, ``scan_out`` active
@@ -583,7 +585,8 @@ file for each mode.
      - at-speed capture of the functional paths
 
 ``scan_out`` is held low unless ``scan_en`` is high, so it is timed in
-``shift`` alone.
+``shift`` alone. Each unload must start with ``scan_en`` high for one shift
+cycle before the first strobe of ``scan_out`` (section 6.1).
 
 5 Port budgets
 ==============
@@ -629,10 +632,15 @@ edge.
      - 4.5 ns
      - 4.5 ns
      - both
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk``, and ``pclk`` for the ``pclk`` chain
+     - held at 0
+     - 4.5 ns
+     - input
+   * - ``test_mode``
      - ``clk``
-     - 4.5 ns
-     - 4.5 ns
+     - held at 0 or 1
+     - held at 1
      - input
    * - ``scan_in[18:0]``
      - ``clk``
@@ -651,8 +659,25 @@ edge.
      - both
 
 ``scan_in`` reaches only scan inputs while ``scan_en`` is low, so its paths get
-six core periods in ``func`` and ``capture``. The resets are asynchronous and
-ask nothing of the chip but their minimum lengths (section 3). Inside, each
+six core periods in ``func`` and ``capture``.
+
+``scan_en`` is timed in ``shift`` from its port, with a minimum of 0 and a
+maximum of 4.5 ns against ``clk``, to the SE pin of every scan flip-flop and
+clock gate of the ``clk`` domain in both levels. Sign-off bounds every path
+from ``clk`` to ``pclk`` to one core period, which that budget cannot meet,
+so the shift constraints hold the SE pins of the 90 flip-flops of the
+``pclk`` chain, and flat timing times them against ``pclk`` with the same
+budget. ``scan_en`` must therefore change between 0 and 4.5 ns after a rising
+edge of ``clk`` and between 0 and 4.5 ns after one of ``pclk``. With ``pclk``
+2.5 ns behind ``clk``, as in the scan flush, that is between 2.5 and 4.5 ns
+after the edge of ``clk``. Its paths through the gates of the scan outputs
+have two shift cycles (section 6.1), except the path to ``scan_out[19]``,
+which is not timed. In the release 1.6 layouts flat timing gives ``scan_en``
++2.285 ns of setup at SS and +0.093 ns of hold at FF to the ``clk``
+domain's 54,889 scan enables, and +4.622 ns and +0.198 ns to the ``pclk``
+chain's 90 (run record Release 1.6).
+
+The resets are asynchronous and ask nothing of the chip but their minimum lengths (section 3). Inside, each
 reaches the first stage of its synchronizers within one core period, a
 bound that ignores clock latency. Each reset's input delay counts from the
 reference of section 2.2 of its own clock, with a minimum of 0 and a maximum
@@ -661,7 +686,7 @@ each output's budget in each mode's period (constraints of ``fkns``). The
 rise cannot pass the gates, because the registers behind them are held low
 by the synchronous reset, and it is a false path, which the testbench's
 checks at every reset's rise prove. Every such path is within its budget in
-the release 1.5 layout (Veranda-FKNS interface, section 7.3).
+the release 1.6 layout (Veranda-FKNS interface, section 7.3).
 
 6 Test
 ======
@@ -718,6 +743,14 @@ The partition's chains are release 1.3's. The top keeps its four chains and
 4,955 flops, and the scan flush passes on all 20 chains of the release 1.5
 netlists (run record Release 1.5).
 
+Release 1.6 lays both levels out again, and every chain is stitched again on
+its level's tree before hold repair, so test patterns must be generated again
+from the release 1.6 netlists or chain order files. The top holds two more
+flops, the profile reset's hold stages, so its ``clk`` chains hold 1,622,
+1,622 and 1,623 flops. The ports, clocks and the partition's chains of 3,119
+keep their lengths, and the scan flush passes on all 20 chains of the release
+1.6 netlists (run record Release 1.6).
+
 Release 1.2 builds a new clock distribution at the top, and the top's chains
 16 to 19 are stitched again on it before hold repair, as in release 1.1. Their
 new order is the second interface change of release 1.2, and test patterns
@@ -728,7 +761,7 @@ clock-path slew limit, so its chains were stitched again on it: 12,475 of its
 in release 1.1. The ports, the clock and the length of every chain stay.
 
 The chain lengths are given in the following table, from the scan flush of
-both final netlists in the release run (``make scan``, Release 1.1), which
+both final netlists in the release 1.6 run (``make scan``, Release 1.6), which
 flushed all 20 chains, and from the chain order files of the hand-off in the
 same run (section 8.2), whose rows agree with the flush for every chain.
 
@@ -744,14 +777,14 @@ same run (section 8.2), whose rows agree with the flush for every chain.
      - 3,119
      - 3,119 (``fkns_part_chains.tsv``, chains 0 to 3)
      - 16
-   * - ``scan_in[16]`` in the top
-     - 1,621
-     - 1,621 (``fkns_chains.tsv``)
-     - 1
-   * - ``scan_in[18:17]`` in the top
+   * - ``scan_in[17:16]`` in the top
      - 1,622
      - 1,622 (``fkns_chains.tsv``)
      - 2
+   * - ``scan_in[18]`` in the top
+     - 1,623
+     - 1,623 (``fkns_chains.tsv``)
+     - 1
    * - ``scan_in[19]`` in the top
      - 90
      - 90 (``fkns_chains.tsv``)
@@ -759,6 +792,13 @@ same run (section 8.2), whose rows agree with the flush for every chain.
 
 The longest chain sets the shift length, which is 3,119 cycles of ``clk`` at
 10 ns, or 31.19 us.
+
+Every scan output is its chain's last link AND ``scan_en``, so that it stays
+low outside shift. That path is timed over two shift cycles, so each unload
+must start with ``scan_en`` high for at least one shift cycle, with no edge
+of ``clk`` or ``pclk``, before the first strobe of ``scan_out``. This holds
+after every capture too. The scan flush raises ``scan_en`` one shift cycle
+ahead of its first strobe, and it fails on a strobe that comes earlier.
 
 The order of the flops in each chain is handed off in ``LEVEL_chains.tsv``
 (section 8.1), with one row for every scan flop of the level itself. The
@@ -920,117 +960,78 @@ the peak workload. The block's share of that limit is 1.9% for the top and
 10), so the chip's own drop up to the bumps is not counted in these figures.
 
 The power of the peak workload is given in the following table, from the
-sign-off runs of both levels in release 1.1 (Release 1.1) and, for release
-1.0, from the whole sign-off run of the partition and the top's run with the
-level below, both on the content of commit e62a378 (Whole sign-off at tile
-edge 32, sections 1 and 2). Power is at SS in ``func`` mode over the
-testbench's workload run. Each SRAM counts at the power that the kit's SRAM
-Liberty gives it, which is mostly the clock pin's energy at every edge, plus
-the specification's 2.0 mW per 256x128 and 3.5 mW per 256x256. That is about
-5.0 mW per 256x128 and 6.6 mW per 256x256 (Veranda-FKNS specification,
-section 10). The power and drop figures include it. The Liberty's energy and
-the specification's figure both stand for an access every cycle, so the
-figures are pessimistic by the Liberty's share, 18.2 mW of a partition's
-power and 79.1 mW of the block's in both releases, and they are estimates
-(section 9).
+sign-off runs of both levels in release 1.6 (run record Release 1.6). Power is
+at SS in ``func`` mode over the steady window of the testbench's workload
+run, from the first to the last tile of its rate measurement, in which all
+eight fibers carry full-scale broadband noise at the full tile rate
+(Veranda-FKNS specification, section 10). Each SRAM counts at the power that
+the kit's SRAM Liberty gives it, which is mostly the clock pin's energy at
+every edge, plus the specification's 2.0 mW per 256x128 and 3.5 mW per
+256x256, about 5.0 mW and 6.6 mW in all. The power and drop figures include
+it, so they are pessimistic by the Liberty's share and are estimates
+(section 9). The logic is sign-off's ``power_mw`` less its
+``macro_power_mw``. The top's run counts each partition with the power of the
+partition's own run, so its ``power_mw`` is the block's, and the top's own
+row is that figure less four partitions.
 
-The logic is sign-off's ``power_mw`` less its ``macro_power_mw``, and it is
-also the sum of the clock, sequential and combinational groups. The top's run
-counts each partition with the power of the partition's own run, so its
-``power_mw`` is the block's. The top's own row is that figure less four
-partitions, and its own logic is the top's ``power_mw`` less its
-``macro_power_mw``. The block's logic is four times the partition's and the
-top's own.
-
-.. list-table:: Power
+.. list-table:: Power over the steady window
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
-   * - Level, release
+   * - Level
      - Total (mW)
      - SRAMs (mW)
      - Logic (mW)
      - Clock (mW)
      - Sequential (mW)
      - Combinational (mW)
-   * - ``fkns_part``, 1.0
-     - 46.89
-     - 30.23
-     - 16.66
-     - 3.14
-     - 8.01
-     - 5.51
-   * - ``fkns_part``, 1.1
-     - 46.75
-     - 30.23
-     - 16.52
-     - 3.01
-     - 8.03
-     - 5.48
-   * - top's own, 1.0
-     - 21.33
-     - 13.15
-     - 8.17
-     - 2.26
-     - 3.86
-     - 2.05
-   * - top's own, 1.1
-     - 21.39
+   * - ``fkns_part``
+     - 56.68
+     - 30.49
+     - 26.18
+     - 4.81
+     - 11.75
+     - 9.63
+   * - top's own
+     - 23.45
      - 13.16
-     - 8.23
-     - 2.31
-     - 3.87
-     - 2.05
-   * - ``fkns`` with its four partitions, 1.0
-     - 208.89
-     - 134.09
-     - 74.80
-     - 14.83
-     - 35.89
-     - 24.08
-   * - ``fkns`` with its four partitions, 1.1
-     - 208.40
-     - 134.09
-     - 74.31
-     - 14.35
-     - 36.00
-     - 23.97
+     - 10.29
+     - 2.49
+     - 4.61
+     - 3.19
+   * - ``fkns`` with its four partitions
+     - 250.15
+     - 135.14
+     - 115.01
+     - 21.72
+     - 51.59
+     - 41.70
 
-The block's logic is 0.48 mW (0.6%) lower than in release 1.0. Each
-partition's logic is 0.14 mW lower, 0.13 mW of it in the clock tree, and the
-top's own logic draws 0.06 mW more.
+Over the whole run, as release 1.5 took it, the partition drew 47.85 mW and
+the block 212.8 mW.
 
 The static drop of each level alone at 1.0 times load is given in the
 following table, from the drop check of the same runs. The top's drop is that
 of its grid with each partition drawing its current as one node.
 
-.. list-table:: Drop
+.. list-table:: Drop at 1.0 times load
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 40 30 30
 
    * - Level
-     - VDD, 1.0
-     - VDD, 1.1
-     - VSS, 1.0
-     - VSS, 1.1
+     - VDD
+     - VSS
    * - ``fkns_part`` alone
-     - 0.81 mV (0.129%)
-     - 1.03 mV (0.164%)
-     - 0.91 mV (0.144%)
-     - 1.80 mV (0.286%)
-   * - ``fkns`` alone, worst at ``u_part3``
-     - 7.77 mV (1.234%)
-     - 7.75 mV (1.230%)
-     - 7.53 mV (1.195%)
-     - 7.50 mV (1.191%)
+     - 1.04 mV (0.165%)
+     - 1.15 mV (0.183%)
+   * - ``fkns`` alone, partitions' currents included
+     - 9.39 mV (1.491%)
+     - 9.10 mV (1.444%)
 
-Both levels stay within their shares. The partition's drop rose in release
-1.1, most on VSS, whose worst point now lies at the clock buffer
-``clkbuf_2_3_0_clk`` at (132.246, 106.92) um in the partition.
-The drop at each partition instance at 1.25 times load, with the drops of
-both levels added, is given in the Veranda-FKNS specification, section 10.
-Its worst is 1.318% of the supply, on VSS at ``u_part1``, against 1.145% in
-release 1.0 and the limit of 3%.
+Both levels stay within their shares. The drop at each partition instance at
+1.25 times load, with the drops of both levels added, is given in the
+Veranda-FKNS specification, section 10. Its worst is 1.291%, on VSS at ``u_part1``, of the
+supply, against the limit of 3%.
 
 8 Hand-off views
 ================
@@ -1222,19 +1223,16 @@ corner, the hand-off netlist and the constraints of the mode and corner
 mix neither with another extraction of the block nor with the constraints of
 another corner.
 
-In ``shift`` the chip must read the hand-off constraints of that mode as
-written. They hold ``scan_en`` at 1 at the SE pins of the flip-flops, at the
-gates of the scan outputs and, in the top, at the partitions' ``scan_en``
-pins, and leave the SE pins of the clock gates free. The kit's clock gate
-Liberty gives the gate's arcs from CLK to GCLK a condition on SE and ENA, and
-a timer that holds SE at 1 may then pass only the falling edge to the gated
-registers, which are most of the partition's flip-flops. OpenROAD's timer
-does so, and the port budgets then count from another register than
-sign-off's, which times with gate views whose clock arcs carry no condition.
-A chip that holds ``scan_en`` at its port must read such gate views instead.
-With SE free, the clock gates' SE pins are timed from ``scan_en`` against
-its shift budget (5 ns in the partition, 4.5 ns at the top), a check that
-sign-off does not make.
+In ``shift`` the hand-off constraints leave ``scan_en`` free, as sign-off's
+do, and time it from its port to every SE pin, the clock gates' included,
+against its shift budget (5 ns in the partition, 4.5 ns at the top). The
+kit's clock gate Liberty gives the gate's arcs from CLK to GCLK a condition
+on SE and ENA, and a timer that holds SE at 1 may then pass only the falling
+edge to the gated registers, which are most of the partition's flip-flops.
+OpenROAD's timer does so, and the port budgets then count from another
+register than sign-off's, which times with gate views whose clock arcs carry
+no condition. A chip that holds ``scan_en`` at its port must read such gate
+views instead.
 
 The extraction and the constraints per corner were first built and read back
 on the release 1.1 layouts (run record Hand-off views and readback against

@@ -579,7 +579,9 @@ table.
    * - ``prof_in_valid``
      - in
      - 1
-     - broadcast word valid, from the west
+     - broadcast word valid, from the west. The broadcast must run for at
+       least two cycles after ``rst_n`` falls, since the gain unit enters
+       reset three cycles after the pin
    * - ``prof_in_kind``
      - in
      - 1
@@ -784,8 +786,8 @@ is carried out normally if the core has left reset when its request reaches the
 The three handshake outputs fall with their reset pins, in any phase of the
 clock, and do not wait for the synchronized reset to reach their registers.
 The bounds from the pin's fall to the output's fall are given in the
-following table, measured in ``func`` on the release 1.5 layout with its
-final extraction (run record Release 1.5). The budget is the period of the
+following table, measured in ``func`` on the release 1.6 layout with its
+final extraction (run record Release 1.6). The budget is the period of the
 output's clock less the output's external delay and the clock uncertainty,
 counted from the reset's fall at the mean clock arrival. Every bound is
 within its budget at both corners.
@@ -800,16 +802,16 @@ within its budget at both corners.
      - FF
    * - ``rst_n`` falls to ``in_ready`` falls
      - 533 ps
-     - 281.4 ps
-     - 193.4 ps
+     - 296.7 ps
+     - 205.9 ps
    * - ``rst_n`` falls to ``out_valid`` falls
      - 493 ps
-     - 290.4 ps
-     - 198.9 ps
+     - 291.4 ps
+     - 197.2 ps
    * - ``presetn`` falls to ``pready`` falls
      - 5.47 ns
-     - 187.6 ps
-     - 89.3 ps
+     - 145.0 ps
+     - 69.1 ps
 
 The outputs' registers are cleared by the synchronous reset well within the
 minimum reset lengths (Veranda-FKNS specification, section 7.3), so no output

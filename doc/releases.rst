@@ -1085,3 +1085,157 @@ Release 1.3's open items that the partition and the design carry stay:
 * Sign-off's equivalence check of the partition rests some compare points,
   in the engine's twiddle multipliers, on random cycles rather than a full
   proof.
+
+8 Release 1.6
+=============
+
+8.1 Changes
+-----------
+
+The work of release 1.6 is in commit cf9277c. It mends a fault of the reset
+order, takes power and static drop at peak load, and times ``scan_en`` from
+its port. Both levels are laid out again from their committed scripts, since
+the layout's free mode now times the hold of ``scan_en``. The pins, pin order
+and outline of both levels are release 1.3's, placed from the pin plan. The
+plan of the release was reviewed by reading (design review, section 9).
+
+The profile unit enters reset two cycles after the other regions of the top
+and leaves reset with them (specification, sections 5.1 and 7.2). Before,
+the broadcast into ``u_part0`` stopped four cycles before that partition's
+gain unit entered reset, and a core reset in the first steps of a gain pass
+fired the gain unit's broadcast-order assertion on legal input. The top
+gains two flip-flops and an OR, and no netlist of the partition changes. The
+bench's ``reset_core`` run now sweeps 48 core resets, one a cycle, over the
+start of partition 0's gain pass at either tile edge. Before the mend 14 of
+the 48 fire the assertion at 32 and 13 at 64, in both simulators, and with
+it every run of both benches passes, with seed 4 too (run record Core reset
+over the start of a gain pass, release 1.6).
+
+Power and static drop are taken over the workload run's steady window at
+both levels, from 41,148 to 66,201 ns of the run, in which all eight fibers
+carry full-scale broadband noise at the full tile rate (specification,
+section 10). Before, both levels averaged over the whole run, about 35% of
+which is that window.
+
+``scan_en`` is timed in ``shift`` from its port with its 4.5 ns budget
+(5 ns at the partition's pin) to the SE pin of every scan flip-flop and
+clock gate of the ``clk`` domain at both levels, and flat timing times the
+90 scan enables of the ``pclk`` chain against ``pclk`` (integration notes,
+section 5). The paths from ``scan_en`` through the gates of the scan outputs
+have two shift cycles, since the tester raises ``scan_en`` one shift cycle
+before the first strobe (integration notes, section 6.1). On release 1.5's
+layouts the new shift constraints read hold misses of up to 47.9 ps at SS
+at ``scan_en``'s SE pins. The layout's free mode now times ``scan_en``'s
+hold, and the repair mended them with 2 buffers in the partition and 3 at
+the top.
+
+The top's ECO stage repairs hold with a margin of 3 ps in place of 6 ps.
+With 6 ps the new top took 442 hold buffers, and with 3 ps 246, at the same
+hold slack in the hand-off readback.
+
+The documents close six points of the memory-test procedure, the framing
+rules, the ``FIBER_KIND`` and ``STATUS`` rows and the memory test's length
+(run record Memory test length). Release 1.4's ECO files are kept in the
+tree, outside the build and CI, and run at commit 5f39583.
+
+Release 1.6 changes the interface in the following (integration notes,
+sections 5, 6.1 and 8.1):
+
+* ``scan_en`` is timed in ``shift``, with the window of section 5, and each
+  unload must start with ``scan_en`` high for one shift cycle before the
+  first strobe of ``scan_out``,
+* the chain order files and spare cell files of both levels, which are
+  written again from the release 1.6 layouts, so test patterns must be
+  generated again from them,
+* the broadcast into a partition must run for two cycles after its
+  ``rst_n`` falls (interface, section 5).
+
+On a clean clone of commit afaa20a with an empty HOME, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=12`` built both levels, gave
+SIGNOFF PASS for ``fkns_part``, and failed ``fkns`` on one check of 30,
+crossings in ``shift``, where the held words of the APB request are links of
+the ``pclk`` chain. Every own check passed. Commit b59f755 lists those words
+for ``shift`` with scheme other, and ``--only crossings`` passes on the same
+layout. The top's whole run on that commit, and a run under the release
+bars, are not made, so release 1.6 is not signed off at the top (run record
+Release 1.6).
+
+8.2 Targets
+-----------
+
+The figures of release 1.6 against release 1.5 are given in the following
+table, from run record Release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 32 16
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6 (target)
+     - State
+   * - profile broadcast at a core reset
+     - assertion fires in 14 of 48 swept resets (13 at 64)
+     - none fires at either edge, in both simulators (none)
+     - met
+   * - ``scan_en`` in ``shift``, flat, SS setup and FF hold
+     - held, not timed
+     - ``clk`` domain +2.285 / +0.093 ns, ``pclk`` chain +4.622 / +0.198 ns
+       (at least 0)
+     - met
+   * - power and drop over the steady window
+     - whole run: partition 47.85 mW, block 212.8 mW, top 1.259%
+     - partition 56.68 mW, block 250.15 mW; partition 0.183%, top 1.491%,
+       worst instance 1.291% at 1.25 x (shares 0.5%, 1.9%, limit 3%)
+     - met
+   * - sign-off of both levels
+     - SIGNOFF PASS under the release bars
+     - partition PASS; top 29 of 30, crossings in ``shift`` mended by
+       configuration and not rerun whole (PASS)
+     - open
+   * - top setup and hold in sign-off
+     - +64.9/+7.5 ps
+     - +14.6/+11.5 ps (at least 0)
+     - met
+   * - top hold buffers
+     - 346
+     - 246 (at most release 1.3's 295)
+     - met
+   * - partition hold buffers
+     - 478 (release 1.3's layout)
+     - 419: scan-in 16, scan enable 2, port registers 8, parted 168, logic
+       221, SRAM pins 4
+     - reported
+   * - reset bounds at SS, ``rst_n`` to ``in_ready`` and ``out_valid``,
+       ``presetn`` to ``pready``
+     - 281.4, 290.4, 187.6 ps
+     - 296.7, 291.4, 145.0 ps against 533, 493 ps and 5.47 ns
+     - met
+   * - top clock network power at SS
+     - 2.348 mW (whole run)
+     - 2.494 mW over the steady window
+     - reported
+   * - CI
+     - 20.8 minutes
+     - 23 of 23 steps in 34.2 minutes beside a sign-off run (aim 20)
+     - open
+
+8.3 Left open
+-------------
+
+* The top's whole sign-off on commit b59f755 and a run of both levels under
+  the release bars. The runs of afaa20a wrote the record themselves, since
+  the release bars refuse ``--record``, and the top failed crossings in
+  ``shift`` only.
+* Sign-off's shift mode holds the 90 scan enables of the ``pclk`` chain. It
+  bounds every path from ``clk`` to ``pclk`` to one core period, which
+  ``scan_en``'s 4.5 ns budget cannot meet, and the locked limits allow no
+  longer maximum delay. Flat timing times them against ``pclk``, and the
+  path from ``scan_en`` to ``scan_out[19]`` is not timed.
+* The profile reset's mend leaves no spare cycle at ``u_part0``, and the
+  bench's sweep covers ``u_part0`` and the first 31 steps of its pass only.
+* The profile run's writes are timed from an estimate of the gain pass's
+  start that is 85 to 87 cycles late (run record Core reset over the start
+  of a gain pass, release 1.6).
+* The open items of sections 5.4 and 7.3 that the design carries stay, with
+  the partition's clock network power at 4.81 mW over the steady window.

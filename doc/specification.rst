@@ -1095,8 +1095,13 @@ word p cycles after partition 0.
 
 An APB access to a profile SRAM may use any of the three cycles of a slot in
 which the broadcast does not read that SRAM. The broadcast stops only for the
-memory test, and it starts and stops at slot boundaries only, so a partition
-never sees part of a slot. The sweep address keeps counting while the test
+memory test and for a core reset. For the test it starts and stops at slot
+boundaries only. A core reset stops it at once, but the profile unit enters
+reset two cycles after the other regions (section 7.2), so the broadcast
+reaches each partition until that partition is in reset. A partition that
+leaves reset waits for the next slot start. A partition out of reset therefore
+never sees part of a slot. After a core reset the sweep starts again at word 0
+in the first cycle of a slot. The sweep address keeps counting while the test
 runs, and the broadcast resumes at the address it has reached.
 
 A gain pass starts at a slot boundary and covers the 64 words once, wrapping
@@ -1679,7 +1684,9 @@ runs at 0.941 ns (1.0625 GHz) in the functional and capture modes and at 10 ns
 in shift. The APB clock ``pclk`` runs at 10 ns in every mode. The uncertainty is
 28 ps for setup and 8 ps for hold in every mode, with 5% on-chip variation.
 Setup is met at SS, 0.63 V and 100 C, and hold at SS and FF. The modes are set by
-two static inputs, as given in the following table.
+``test_mode``, which is static during test, and ``scan_en``, which changes
+between the shift and the capture of every pattern, as given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -1698,11 +1705,11 @@ two static inputs, as given in the following table.
      - 10 ns
      - all functional paths
    * - ``shift``
-     - 1
+     - 1, timed from its port
      - 1
      - 10 ns
      - 10 ns
-     - scan chains and ``scan_out``
+     - scan chains, ``scan_out``, and ``scan_en`` to every SE pin
    * - ``capture``
      - 0
      - 1
@@ -1718,7 +1725,9 @@ and write data into its own flip-flops in the cycle in which the synchronized
 request arrives, and starts the access one ``clk`` cycle later, so the bound
 covers only a wire and the register unit decodes the address in a cycle of its
 own. Each access takes one ``clk`` cycle for this copy. ``scan_out`` is forced low unless ``scan_en`` is
-high, so only shift mode times it.
+high, so only shift mode times it. The tester raises ``scan_en`` one shift
+cycle before the first strobe of ``scan_out``, so that path has two shift
+cycles (Veranda-FKNS integration notes, section 6.1).
 
 7.2 Resets
 ----------
@@ -1740,7 +1749,11 @@ The core reset leaves its two-flop synchronizer through one more stage in the
 west column, and the stage after it is copied once per region: the APB
 handshake, the register unit, the profile unit and the memory test in the west
 column, the ingress, the egress, and each partition's quarter of the strips.
-Every copy leaves reset in the same cycle. The stream stages in the strips take
+Every copy leaves reset in the same cycle. The profile unit's copy enters reset
+two cycles after the others and leaves it with them. Its broadcast reaches the
+gain unit of ``u_part0`` over two registers, and that unit enters reset four
+cycles after the regions, so the broadcast runs until the gain unit is in
+reset (section 5.1). The stream stages in the strips take
 the reset of the ingress or the egress, and the control stages take the
 partition's copy. The depth of each path after the synchronizer is given in the
 following table.
@@ -1755,6 +1768,9 @@ following table.
    * - west column units, ingress, egress, stream stages
      - west stage, regional copy
      - 2
+   * - profile unit and the broadcast stage into ``u_part0``
+     - west stage, regional copy, entry held for two more cycles
+     - 2 (4 on entry)
    * - ``u_part0``, ``u_part1``
      - west stage, strip copy, one control stage, three stages in the
        partition
@@ -1837,7 +1853,8 @@ The outcome of each reset is given in the following table.
      - stopped, every macro undefined
    * - APB access in flight
      - ends with ``PSLVERR`` and no effect, unless its answer was decided
-       before the reset
+       before the reset, except that a profile write may still reach its
+       SRAM (profile SRAMs row)
      - both handshake ends idle, a write may or may not take effect
      - both handshake ends idle
 
@@ -2502,7 +2519,11 @@ load they share 3% / 1.25 = 2.4%, as given in the following table.
      - 18.9 mV
 
 Sign-off measures the power of each level at the SS corner in ``func`` mode
-over the testbench's workload run. Each SRAM counts at the power that the
+over the steady window of the testbench's workload run, from the first to the
+last tile of its rate measurement (41,148 to 66,201 ns of the run), in which
+all eight fibers carry full-scale broadband noise at the full tile rate. The
+run prints the window, and both levels' sign-off configurations read it. The
+partition's power is that of ``u_part0`` in the same run. Each SRAM counts at the power that the
 kit's SRAM Liberty gives it plus the specification's figure of 2.0 mW per
 256x128 and 3.5 mW per 256x256 for an access every cycle (55 mW for all 26),
 which the sign-off limits add to every instance of the macro. The flow hands
@@ -2546,40 +2567,36 @@ current as the partition's own run does. The Liberty's clock-pin energy and
 the specification's figure both stand for an access every cycle, so the power
 and drop figures are pessimistic by the Liberty's share, about 3.0 mW per
 256x128 and 3.1 mW per 256x256. The drop has not been computed without it.
-The power of the workload in the same runs and in the sign-off runs of the
-release 1.1 layouts (Release 1.1) is given in the following table. The logic
-is sign-off's ``power_mw`` less its ``macro_power_mw``, and the block's logic
-is that of the four partitions and the top's own.
+The power of the workload over its steady window in the sign-off runs of
+release 1.6 (run record Release 1.6) is given in the following table, beside
+the whole-run figures of release 1.5. The logic is sign-off's ``power_mw``
+less its ``macro_power_mw``, and the block's logic is that of the four
+partitions and the top's own.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - Figure
-     - ``fkns_part``, 1.0
-     - ``fkns_part``, 1.1
-     - ``fkns`` with four partitions, 1.0
-     - ``fkns`` with four partitions, 1.1
+     - ``fkns_part``, 1.6
+     - ``fkns_part``, 1.5 (whole run)
+     - ``fkns`` with four partitions, 1.6
+     - ``fkns`` with four partitions, 1.5 (whole run)
    * - power (``power_mw``)
-     - 46.89 mW
-     - 46.75 mW
-     - 208.89 mW
-     - 208.40 mW
+     - 56.68 mW
+     - 47.85 mW
+     - 250.15 mW
+     - 212.8 mW
    * - SRAMs
-     - 30.23 mW (6)
-     - 30.23 mW (6)
-     - 134.09 mW (26)
-     - 134.09 mW (26)
-   * - of which the Liberty's share
-     - 18.23 mW
-     - 18.23 mW
-     - 79.09 mW
-     - 79.09 mW
+     - 30.49 mW (6)
+     - 30.22 mW (6)
+     - 135.14 mW (26)
+     - 134.1 mW (26)
    * - logic
-     - 16.66 mW
-     - 16.52 mW
-     - 74.80 mW, of which the top's own 8.17 mW
-     - 74.31 mW, of which the top's own 8.23 mW
+     - 26.18 mW
+     - 17.63 mW
+     - 115.01 mW, of which the top's own 10.29 mW
+     - 78.73 mW, of which the top's own 8.21 mW
 
 The project's own script (``make ir-instances``) adds, for each partition
 instance and rail, the top's worst drop over that instance's M6 supply pins to
@@ -2594,97 +2611,83 @@ takes it from its M6 pins, and the grid's voltage is read there and where the
 M7 straps join the pins. The sign-off solver's one-node figure is listed beside
 it.
 
-The drop figures of the release 1.1 layouts at 1.25 times the workload's
-power are given in the following table (``make ir-instances`` on the sign-off
-runs of the release 1.1 layouts, Release 1.1), with the share of release 1.0
-(``make ir-instances`` on the sign-off runs of commit e62a378, Whole sign-off
-at tile edge 32). Each level alone meets its share at 1.0 times load: the
-partition 0.164% on VDD and 0.286% on VSS, and the top with the partitions'
-currents 1.230% on VDD and 1.191% on VSS, at ``u_part3``. In release 1.0 these
-were 0.129%, 0.144%, 1.234% and 1.195%. The partition's worst points moved,
-and its drop on VSS doubled, which raises every instance's sum on VSS by
-about 1.1 mV at 1.25 times load.
+The drop figures of the release 1.6 layouts at 1.25 times the power of the
+workload's steady window are given in the following table (``make
+ir-instances`` on the sign-off runs of commit afaa20a, run record Release
+1.6). Each level alone meets its share at 1.0 times load: the partition
+0.165% on VDD and 0.183% on VSS, and the top with the partitions' currents
+1.491% on VDD and 1.444% on VSS. Over the whole run, in release 1.5, the top
+read 1.259% and the worst instance 1.176% at ``u_part3`` VDD.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 12 12 12 22 22
+   :widths: 14 8 14 14 25 25
 
    * - Instance
      - Rail
      - Drop at 1.25 x
      - Share of 0.63 V
-     - Share in release 1.0
      - Top's worst point (um)
      - Partition's worst point (um)
    * - ``u_part0``
      - VDD
-     - 7.111 mV
-     - 1.129%
-     - 1.086%
+     - 7.692 mV
+     - 1.221%
      - (223.648, 176.436)
-     - (152.694, 200.622)
+     - (197.244, 200.082)
    * - ``u_part0``
      - VSS
-     - 8.143 mV
-     - 1.292%
-     - 1.115%
+     - 7.768 mV
+     - 1.233%
      - (178.214, 180.372)
-     - (234.774, 121.512)
+     - (234.234, 200.352)
    * - ``u_part1``
      - VDD
-     - 6.945 mV
-     - 1.102%
-     - 1.060%
-     - (417.382, 176.436)
-     - (343.350, 200.622)
+     - 7.790 mV
+     - 1.237%
+     - (430.716, 189.396)
+     - (387.900, 200.082)
    * - ``u_part1``
      - VSS
-     - 8.305 mV
-     - 1.318%
-     - 1.145%
-     - (371.484, 180.372)
-     - (425.430, 121.512)
+     - 8.132 mV
+     - 1.291%
+     - (384.284, 197.652)
+     - (424.890, 200.352)
    * - ``u_part2``
      - VDD
-     - 6.982 mV
-     - 1.108%
-     - 1.068%
-     - (588.448, 146.196)
-     - (534.006, 200.622)
+     - 7.620 mV
+     - 1.210%
+     - (542.940, 193.716)
+     - (578.556, 200.082)
    * - ``u_part2``
      - VSS
-     - 8.245 mV
-     - 1.309%
-     - 1.132%
-     - (588.246, 180.372)
-     - (616.086, 121.512)
+     - 7.926 mV
+     - 1.258%
+     - (588.246, 184.692)
+     - (615.546, 200.352)
    * - ``u_part3``
      - VDD
-     - 7.161 mV
-     - 1.137%
-     - 1.095%
-     - (733.596, 176.436)
-     - (724.662, 200.622)
+     - 8.107 mV
+     - 1.287%
+     - (827.414, 193.716)
+     - (769.212, 200.082)
    * - ``u_part3``
      - VSS
-     - 8.264 mV
-     - 1.312%
-     - 1.135%
-     - (781.596, 180.372)
-     - (806.742, 121.512)
+     - 7.981 mV
+     - 1.267%
+     - (781.596, 184.692)
+     - (806.202, 200.352)
    * - ``fkns`` alone
      - VDD
-     - 5.872 mV
-     - 0.932%
-     - 0.934%
-     - (733.596, 176.436)
+     - 6.807 mV
+     - 1.081%
+     - (827.414, 193.716)
      - -
    * - ``fkns`` alone
      - VSS
-     - 6.050 mV
-     - 0.960%
-     - 0.964%
-     - (371.484, 180.372)
+     - 6.691 mV
+     - 1.062%
+     - (384.284, 197.652)
      - -
 
 11 Test
@@ -2876,7 +2879,9 @@ the repeaters of each branch, with its RTL, constraint and testbench changes
 as patches to a copy of the design and a sign-off configuration of its own.
 Its ``out_valid`` path read 562 ps at SS against 493 ps, since the spare
 clusters held no stronger buffer (run record ECO layout). Release 1.5 lays
-the top out again from its own scripts with the paths designed in, and the
-ECO's configuration, patches, limits, make targets and CI steps have left the
-project. The partition is release 1.3's, and the top's pins, pin order and
-outline are those of the pin plan (section 8.1), as in release 1.3.
+the top out again from its own scripts with the paths designed in. The
+ECO's patches, script, sign-off configuration and limits stay in the tree
+(``eco/``, ``flow/fkns_eco/``, ``signoff/fkns_eco*.toml``), outside the build
+and CI, and run with make at release 1.4's commit 5f39583. The top's pins,
+pin order and outline are those of the pin plan (section 8.1), as in release
+1.3.
