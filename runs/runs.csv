@@ -91,3 +91,8 @@ reset-branches-1.5-flat,fkns with fkns_part,flat (extracted),0.0251,,0.0075,,,,r
 release-1.5,fkns_part,sign-off (extracted),0.0329,,0.0135,,0,9972.3,release-1.5.rst
 release-1.5,fkns,sign-off (extracted),0.0649,,0.0075,,0,3571.1,release-1.5.rst
 release-1.5-flat-timing,fkns with fkns_part,flat (extracted),0.0251,,0.0075,,,,release-1.5.rst
+shift-readback-1.5-layout,fkns,hand-off readback in shift (extracted),-2.1660,,-0.0479,,,,release-1.6.rst
+hold-margin-3-trial,fkns,hand-off readback (extracted),0.0146,,0.0115,,,,release-1.6.rst
+release-1.6,fkns_part,sign-off (extracted),0.0303,,0.0112,,0,9962.2,release-1.6.rst
+release-1.6,fkns,sign-off (extracted),0.0146,,0.0115,,0,3584.3,release-1.6.rst
+release-1.6-flat-timing,fkns with fkns_part,flat (extracted),0.0151,,0.0112,,,,release-1.6.rst
