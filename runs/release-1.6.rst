@@ -72,7 +72,8 @@ handoff THREADS=8`` and then ran::
 
 The release bars refuse ``--record`` ("CI and releases compare figures with
 the record; write it in a run of your own"), so this run wrote the record
-(commit cf9277c) and no run under the release bars was made. Its lines::
+(commit cf9277c), and the run under the release bars followed (section 3).
+Its lines::
 
   SIGNOFF PASS fkns_part: 30 passed; not applicable: antenna, rebuilt, levels, record
   SIGNOFF FAIL fkns (not signed off): 29 passed; failed: crossings; not applicable: antenna, rebuilt, faults, record
@@ -95,14 +96,56 @@ The top's crossings check failed in ``shift`` alone::
 With the ``pclk`` chain's scan enables held in ``shift``, the held words of
 the APB request are links of that chain. Commit b59f755 lists them for
 ``shift`` with scheme other, and ``signoff run signoff/fkns.toml --only
-crossings`` on a copy of the clone with that entry passed (12 of 12). The
-top's whole run on that commit was not made.
+crossings`` on a copy of the clone with that entry passed (12 of 12).
 
 The final DEFs of the clone equal the working build's: the partition's that
 of the working build (MD5 d4e9a44e...), the top's that of the trial with the
 hold margin of 3 ps (a6dbd8dc...).
 
-3. Figures
+3. Release run
+==============
+
+A fresh clone of commit 76b0844, with ``build/`` a new folder, the locked
+limits beside it and an empty HOME, ran::
+
+  make -j 3 signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=12
+
+It took 110.3 minutes alone on the machine. It built both levels from
+synthesis to GDS, the partition's views and the hand-off of both levels, ran
+the whole sign-off of the partition and then of the top under the release
+bars, then every own check, and exited 0. The lines of the run::
+
+  SIGNOFF PASS fkns_part: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS fkns: 31 passed; not applicable: antenna, rebuilt, faults
+  scan flush PASS: 4 of 4 chains
+  scan flush PASS: 20 of 20 chains
+  FLAT TIMING PASS
+  PASS: clock slew within the limit at every clock tree pin of 18 runs
+  PASS: every routed wire at its layer's default width in 2 layouts
+  PASS: worst 1.291 % at u_part1 VSS
+  every target met (both floorplan checks)
+  XCHECK PASS
+  PASS: fkns_part: pins, order on each edge and outline as in flow/fkns_part/pin_plan.tsv in 2 files
+  PASS: fkns: pins, order on each edge and outline as in flow/fkns/pin_plan.tsv in 2 files
+  HANDOFF AGAINST SIGNOFF PASS: fkns_part, no worst slack more optimistic than sign-off's by 0.5 ps or more, 4 below it
+  HANDOFF AGAINST SIGNOFF PASS: fkns, no worst slack more optimistic than sign-off's by 0.5 ps or more, 2 below it
+
+The lock check passed at both levels (2 of 2 items each), the record check
+passed against the record of commit cf9277c (20 of 20 items for the
+partition, 21 of 21 for the top), the top's crossings check passed 13 of 13
+items, and the partition's faults check passed. The top lists no sign-off
+fault of its own. The final DEFs equal those of the clone of commit afaa20a
+by MD5::
+
+  a6dbd8dcda42...  build/fkns/final.def
+  d4e9a44ebc9b...  build/fkns_part/final.def
+
+The sign-off and flat timing figures of the next section came out the same
+in this run as in the run of section 2. The hold buffer counts and the reset
+bounds were read on the outputs of section 2's run, whose final DEFs are
+these.
+
+4. Figures
 ==========
 
 The figures of both levels and of flat timing are given in the following
@@ -134,7 +177,7 @@ arrival (``report_checks -fall_from``): ``rst_n`` to ``in_ready`` 296.7 and
 205.9 ps, to ``out_valid`` 291.4 and 197.2 ps, ``presetn`` to ``pready``
 145.0 and 69.1 ps, with sign-off slack +235.3 and +200.6 ps at SS.
 
-4. Bad inputs of the new checks
+5. Bad inputs of the new checks
 ===============================
 
 ``make flat-timing-negative`` failed on all five bad inputs, the two new
@@ -148,11 +191,9 @@ ones for their reasons::
   scan flush: 2 strobes came within one shift cycle of scan_en's rise
   scan flush FAIL: 4 of 4 chains pass
 
-5. Open
+6. Open
 =======
 
-* The top's whole sign-off on commit b59f755, and a run of both levels under
-  the release bars, are not made.
 * The 90 scan enables of the ``pclk`` chain are held in sign-off's shift
   mode and timed by flat timing alone, and the path from ``scan_en`` to
   ``scan_out[19]`` is not timed.

@@ -96,3 +96,6 @@ hold-margin-3-trial,fkns,hand-off readback (extracted),0.0146,,0.0115,,,,release
 release-1.6,fkns_part,sign-off (extracted),0.0303,,0.0112,,0,9962.2,release-1.6.rst
 release-1.6,fkns,sign-off (extracted),0.0146,,0.0115,,0,3584.3,release-1.6.rst
 release-1.6-flat-timing,fkns with fkns_part,flat (extracted),0.0151,,0.0112,,,,release-1.6.rst
+release-1.6-release-run,fkns_part,sign-off under the release bars (extracted),0.0303,,0.0112,,0,9962.2,release-1.6.rst
+release-1.6-release-run,fkns,sign-off under the release bars (extracted),0.0146,,0.0115,,0,3584.3,release-1.6.rst
+release-1.6-release-run-flat-timing,fkns with fkns_part,flat (extracted),0.0151,,0.0112,,,,release-1.6.rst
