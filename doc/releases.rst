@@ -1092,7 +1092,7 @@ Release 1.3's open items that the partition and the design carry stay:
 8.1 Changes
 -----------
 
-The work of release 1.6 is in commit cf9277c. It mends a fault of the reset
+Release 1.6 is commit 76b0844. It mends a fault of the reset
 order, takes power and static drop at peak load, and times ``scan_en`` from
 its port. Both levels are laid out again from their committed scripts, since
 the layout's free mode now times the hold of ``scan_en``. The pins, pin order
@@ -1151,14 +1151,16 @@ sections 5, 6.1 and 8.1):
   ``rst_n`` falls (interface, section 5).
 
 On a clean clone of commit afaa20a with an empty HOME, ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=12`` built both levels, gave
-SIGNOFF PASS for ``fkns_part``, and failed ``fkns`` on one check of 30,
-crossings in ``shift``, where the held words of the APB request are links of
-the ``pclk`` chain. Every own check passed. Commit b59f755 lists those words
-for ``shift`` with scheme other, and ``--only crossings`` passes on the same
-layout. The top's whole run on that commit, and a run under the release
-bars, are not made, so release 1.6 is not signed off at the top (run record
-Release 1.6).
+SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_JOBS=12`` wrote the record of
+sign-off's figures, gave SIGNOFF PASS for ``fkns_part``, and failed ``fkns``
+on one check of 30, crossings in ``shift``, where the held words of the APB
+request are links of the ``pclk`` chain. Commit b59f755 lists those words
+for ``shift`` with scheme other. On a clean clone of commit 76b0844, with
+the locked limits beside it and an empty HOME, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=12`` built both levels again,
+to the same final DEFs, and gave SIGNOFF PASS for ``fkns_part`` and for
+``fkns`` under the release bars, each with 31 checks passed, and every own
+check passed (run record Release 1.6).
 
 8.2 Targets
 -----------
@@ -1190,9 +1192,8 @@ table, from run record Release 1.6.
      - met
    * - sign-off of both levels
      - SIGNOFF PASS under the release bars
-     - partition PASS; top 29 of 30, crossings in ``shift`` mended by
-       configuration and not rerun whole (PASS)
-     - open
+     - SIGNOFF PASS at both levels under the release bars (PASS)
+     - met
    * - top setup and hold in sign-off
      - +64.9/+7.5 ps
      - +14.6/+11.5 ps (at least 0)
@@ -1217,16 +1218,13 @@ table, from run record Release 1.6.
      - reported
    * - CI
      - 20.8 minutes
-     - 23 of 23 steps in 34.2 minutes beside a sign-off run (aim 20)
+     - 24.9 minutes at the landing of commit 76b0844, 34.2 beside a
+       sign-off run (aim 20)
      - open
 
 8.3 Left open
 -------------
 
-* The top's whole sign-off on commit b59f755 and a run of both levels under
-  the release bars. The runs of afaa20a wrote the record themselves, since
-  the release bars refuse ``--record``, and the top failed crossings in
-  ``shift`` only.
 * Sign-off's shift mode holds the 90 scan enables of the ``pclk`` chain. It
   bounds every path from ``clk`` to ``pclk`` to one core period, which
   ``scan_en``'s 4.5 ns budget cannot meet, and the locked limits allow no
