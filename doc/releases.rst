@@ -1218,8 +1218,8 @@ table, from run record Release 1.6.
      - reported
    * - CI
      - 20.8 minutes
-     - 24.9 minutes at the landing of commit 76b0844, 34.2 beside a
-       sign-off run (aim 20)
+     - 24.9 minutes at the landing of commit 76b0844, 28.7 alone on a
+       clone of 897df16, 34.2 beside a sign-off run (aim 20)
      - open
 
 8.3 Left open
