@@ -140,14 +140,14 @@ by MD5::
   a6dbd8dcda42...  build/fkns/final.def
   d4e9a44ebc9b...  build/fkns_part/final.def
 
-CI (``.ci/run``) on a fresh clone of commit 897df16, which changes records
-and documents only after 76b0844, passed 23 of 23 steps with an empty HOME
-in 28.7 minutes alone on the machine.
-
 The sign-off and flat timing figures of the next section came out the same
 in this run as in the run of section 2. The hold buffer counts and the reset
 bounds were read on the outputs of section 2's run, whose final DEFs are
 these.
+
+CI (``.ci/run``) on a fresh clone of commit 897df16, which changes records
+and documents only after 76b0844, passed 23 of 23 steps with an empty HOME
+in 28.7 minutes alone on the machine.
 
 4. Figures
 ==========
