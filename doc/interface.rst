@@ -853,8 +853,8 @@ the following table, or it is stated that the order is free.
        each bin. Tiles whose gain pass starts after the write use the new value.
    * - ``FIBER_KIND`` written while a tile of that fiber is loading
      - A tile takes the kind that ``FIBER_KIND`` holds two ``clk`` cycles
-       before the tile's first beat leaves the ingress for its partition,
-       which is after any wait for a tile credit.
+       before the framing sends the tile's first beat, which is after any wait
+       for a tile credit.
    * - ``NOISE_RESTART`` during a gain pass of that fiber slot
      - The running tile completes with the old estimate and writes it back. The
        restart takes effect at the slot's next tile, which uses N' = P and t = 0.
